@@ -1,0 +1,456 @@
+.. ============================================================================
+.. interface.rst : ports, registers and records of the TCU
+.. ============================================================================
+
+===========================================
+Pornic-TCU trace capture and merge unit
+===========================================
+Interface specification
+-------------------------------------------
+
+1. Overview
+===========
+
+The trace capture and merge unit (TCU) collects events from 32 trace sources
+and writes them to one export link as 128-bit records, in an order that
+depends only on the events' stamps and source numbers. This document gives
+everything that can be seen at the ports and registers of the top level
+``tcu`` and of its hardened partition ``tcu_part``. The plan, the floorplan
+and the derivation of the sizes are in the TCU specification (spec.rst).
+
+Two clocks are used. The trace clock ``clk`` runs at 1.1 GHz and clocks the
+sources, the sync count, the register port and the merge. The export link
+clock ``exp_clk`` runs at 800 MHz and is asynchronous to ``clk``.
+
+2. Top-level ports
+==================
+
+The ports of ``tcu`` are listed below. Source ``i`` uses bit ``i`` of
+``src_valid`` and ``src_credit`` and bits ``64*i+63`` to ``64*i`` of
+``src_data``.
+
+=================  =====  =========  ==========  ============================================
+Port               Dir    Width      Clock       Description
+=================  =====  =========  ==========  ============================================
+``clk``            in     1                      Trace clock
+``rst_n``          in     1          async       Trace domain reset, asserted low
+``exp_clk``        in     1                      Export link clock
+``exp_rst_n``      in     1          async       Export domain reset, asserted low
+``src_valid``      in     32         ``clk``     One event on the source's data this cycle
+``src_data``       in     2048       ``clk``     Event: stamp in bits 63:48, payload in 47:0
+``src_credit``     out    32         ``clk``     One credit returned to the source
+``sync_count``     in     32         ``clk``     Global sync count
+``cfg_req``        in     1          ``clk``     Register request
+``cfg_write``      in     1          ``clk``     1 for a write, 0 for a read
+``cfg_addr``       in     12         ``clk``     Byte address of a 32-bit register
+``cfg_wdata``      in     32         ``clk``     Write data
+``cfg_ack``        out    1          ``clk``     Register acknowledge
+``cfg_rdata``      out    32         ``clk``     Read data, valid while ``cfg_ack`` is high
+``exp_valid``      out    1          ``exp_clk`` A record is on offer
+``exp_data``       out    128        ``exp_clk`` The record
+``exp_ready``      in     1          ``exp_clk`` The receiver takes the record
+``scan_en``        in     1                      Scan shift enable
+``scan_in``        in     19                     Scan chain inputs
+``scan_out``       out    19                     Scan chain outputs
+=================  =====  =========  ==========  ============================================
+
+Scan chains 0 to 15 run through the partitions (chains 4N to 4N+3 through
+``u_partN``). Chains 16 and 17 are the top's trace clock registers and chain
+18 its export clock registers. In functional mode ``scan_en`` is 0.
+
+3. Sync count
+=============
+
+``sync_count`` is the chip's global sync count. It must increase by exactly
+one in every trace clock cycle while the unit is in use. The unit derives
+the count of each pipeline stage from it, and a count that stops or jumps
+breaks the ordering and the stamps.
+
+In this document "the count at cycle t" is the value of ``sync_count`` at
+the port in cycle t.
+
+4. Source links
+===============
+
+4.1 Transfers
+-------------
+
+A source presents one event by holding ``src_valid[i]`` high for one cycle
+with the event on its 64 data bits. Bits 63:48 are the stamp S, the low
+16 bits of the count at which the source retired the event. Bits 47:0 are
+the payload, which the unit never interprets.
+
+A source sends an event only while it holds a credit, and each event spends
+one credit. The unit returns a credit by a one-cycle pulse on
+``src_credit[i]``.
+
+4.2 Rules that a source must keep
+---------------------------------
+
+The ordering of section 7 holds only while every source keeps these rules.
+
+================  =================================================================
+Rule              Requirement
+================  =================================================================
+Order             The stamps of one source never decrease from event to event.
+Lateness          An event is presented no later than the cycle in which the count
+                  is S + 48. It is then said to be at most 48 counts late.
+Retirement        A source that has no credit holds its retirement, so that no
+                  event waits for a credit after it has been stamped.
+First credit      A source discards, without sending them, events that it retired
+                  before it received its first credit after a reset.
+Reset             The source's link logic is reset by ``rst_n``, and leaves reset
+                  no later than 8 cycles after ``rst_n`` rises at the port.
+================  =================================================================
+
+4.3 Credits
+-----------
+
+After a reset each source holds no credit. No credit is returned in the
+first 16 cycles after ``rst_n`` rises at the port. The unit then owes each
+source 64 initial credits, and returns them in consecutive cycles.
+
+The unit keeps one count of credits owed for each source. The count is
+increased by the initial credits, by each event whose buffer entry is freed
+and by each discarded event, and decreased by each pulse. At most one pulse
+per source is sent in a cycle, and a pulse is sent in every cycle in which
+the count is above zero. A source therefore never holds more than 64
+credits, and gets back every credit that it spends.
+
+An event is discarded when its source is disabled for that event's stamp
+(section 6.2). Its credit is returned as for any other event.
+
+4.4 Late events
+---------------
+
+The unit latches the count in the cycle in which each event arrives. An
+event that arrives more than 48 counts after its stamp is late. It is kept
+and exported, but it may then leave out of order. Each late event sets bit
+``LATE`` of ``STATUS`` and its source's bit of ``LATE_SOURCES``.
+
+5. Register port
+================
+
+5.1 Transfer
+------------
+
+The register port is a four-phase request and acknowledge transfer in the
+trace clock domain.
+
+1. The requester drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and
+   then raises ``cfg_req``. It holds them stable until ``cfg_ack`` is high.
+2. The unit performs the access and raises ``cfg_ack``. For a read,
+   ``cfg_rdata`` is valid for as long as ``cfg_ack`` is high.
+3. The requester lowers ``cfg_req``.
+4. The unit lowers ``cfg_ack``. The requester may raise ``cfg_req`` again
+   once it has seen ``cfg_ack`` low.
+
+``cfg_ack`` rises no earlier than 2 cycles after ``cfg_req`` rises and
+falls 1 to 3 cycles after ``cfg_req`` falls. A read has no side effect.
+``cfg_rdata`` is 0 while ``cfg_ack`` is low. Address bits 1:0 are ignored.
+An address that is not in the map reads 0 and ignores writes, and its
+transfer completes normally.
+
+No transfer is accepted while the trace domain is in reset: ``cfg_ack``
+stays low. A request that is held high through a reset is served once the
+reset has ended. A reset in the middle of a transfer ends it: ``cfg_ack``
+falls, and whether a write took effect is not defined, since the reset
+clears every register that a write reaches.
+
+5.2 Register map
+----------------
+
+The registers are listed below. All are 32 bits wide. A reset of the trace
+domain sets each to its reset value. RW1C bits are cleared by writing 1.
+
+=======  =================  ======  ===========  =============================================
+Offset   Name               Access  Reset        Description
+=======  =================  ======  ===========  =============================================
+0x000    ``ID``             RO      0x54435501   Identification
+0x004    ``ENABLE``         RW      0x00000000   Bit i enables source i
+0x008    ``STATUS``         mixed   0x00000000   Sticky flags and state, below
+0x00C    ``LATE_SOURCES``   RW1C    0x00000000   Bit i: source i delivered a late event
+0x010    ``RECORDS``        RO      0x00000000   Records written to the export buffer
+0x014    ``DISCARDS``       RO      0x00000000   Events discarded from disabled sources
+0x018    ``COUNT``          RO      undefined    The count when the read is performed
+0x01C    ``CHANGE_COUNT``   RO      0x00000000   Effective count E of the last enable change
+=======  =================  ======  ===========  =============================================
+
+The fields of ``STATUS`` are listed below.
+
+=====  ==============  ======  ===================================================================
+Bit    Name            Access  Set when
+=====  ==============  ======  ===================================================================
+0      ``LATE``        RW1C    An event arrived more than 48 counts after its stamp
+1      ``ORDER``       RW1C    A record's key was lower than the key of the record before it
+2      ``AGE``         RW1C    A held event reached an age of 16384 counts
+3      ``AGE_STATE``   RO      Records are being flagged for age (section 8.3)
+7:4    ``IDLE``        RO      Bit N: partition N reports idle
+8      ``EMPTY``       RO      The export buffer is empty, as seen from the trace clock side
+9      ``CHANGING``    RO      An enable change is open (section 6.2)
+10     ``READY``       RO      All initial credits have been returned
+31:11  reserved        RO      0
+=====  ==============  ======  ===================================================================
+
+``RECORDS`` and ``DISCARDS`` count modulo 2^32 and return their value in the
+cycle in which the read is performed.
+
+5.3 Accesses that meet
+----------------------
+
+Where a register access and the hardware act on one register in the same
+cycle, the outcome is fixed as follows.
+
+=================================  ===============================================================
+Case                               Outcome
+=================================  ===============================================================
+RW1C write and a new flag event    The bit is set: the hardware's set wins over the clear
+Read and a counter increment       The read returns the value before the increment
+Read of a flag set in that cycle   The read returns the value before the set
+Write to ``ENABLE`` while a        The transfer waits: ``cfg_ack`` rises only after the open
+change is open                     change has closed
+Write to ``ENABLE`` before all     The transfer waits: ``cfg_ack`` rises only after
+initial credits are returned       ``STATUS.READY`` is 1
+=================================  ===============================================================
+
+6. Source enables
+=================
+
+6.1 Normal operation
+--------------------
+
+After a reset every source is disabled. An event from a disabled source is
+discarded, its credit is returned and ``DISCARDS`` is incremented. A
+disabled source that holds no event takes no part in the ordering.
+
+6.2 Enable changes
+------------------
+
+A write to ``ENABLE`` is an enable change. It takes effect at an effective
+count E, which is the count in the cycle in which the write's ``cfg_ack``
+rises, plus 16. E is readable in ``CHANGE_COUNT``. All 32 sources and all
+four partitions use the same E.
+
+For each event, the setting that applies is chosen by its stamp, not by its
+time of arrival: an event whose stamp S is earlier than E (low 16 bits,
+compared as in section 7.2) is accepted or discarded by the setting before
+the change, and one with S at or after E by the new setting. Two runs with
+the same events and the same writes at the same counts therefore export the
+same records, however the events' arrival times differ within the 48-count
+bound.
+
+The change stays open until the count reaches E + 64. While it is open a
+source that the change disabled still takes part in the ordering, since
+events stamped before E may still arrive, and a further write to ``ENABLE``
+waits.
+
+7. Ordering
+===========
+
+7.1 The merged order
+--------------------
+
+Each accepted event is exported once. The records leave in ascending order
+of their key, which is the event's stamp followed by its source number. Two
+events of one source with equal stamps leave in their order of arrival.
+This holds while the sources keep the rules of section 4.2 and every held
+event is younger than 16384 counts.
+
+An event becomes eligible when the count, delayed as the event is, reaches
+S + 48. An event that arrives 48 counts late is therefore eligible on
+arrival. Eligibility is kept once reached.
+
+7.2 Stamp comparison
+--------------------
+
+Stamps are 16 bits. Stamp A is earlier than stamp B when (A - B) mod 65536
+is 32768 or more. The comparison is exact while the events compared are
+less than 32768 counts apart.
+
+7.3 Latency
+-----------
+
+An uncontended event reaches the export buffer no later than 11 trace cycles
+after it becomes eligible. From the export buffer to ``exp_valid`` it takes
+at most 1 trace cycle and 5 export cycles while ``exp_ready`` is high and
+the buffer is otherwise empty. Measured at the ports, an uncontended event
+is on offer at the export link within 11 x 0.909 ns + 0.909 ns + 5 x 1.25 ns
+of the cycle in which the count reaches S + 48, or of its arrival if that is
+later.
+
+7.4 Throughput
+--------------
+
+The merge writes one record in every trace cycle while eligible events are
+held and the export buffer has room, whether they come from all sources,
+one partition or one source. The export link moves one record per export
+cycle. When the export buffer is full, the merge stops, and the overload
+backs up through the partitions' queues and buffers to the sources' credits.
+
+8. Records
+==========
+
+8.1 Format
+----------
+
+Each record is 128 bits. Its fields are listed below.
+
+=========  ======  ====================================================================
+Bits       Width   Field
+=========  ======  ====================================================================
+127:96     32      Header word, always 0x54435552
+95:87      9       Reserved, 0
+86         1       ``ORDER`` flag: the record's key is lower than the previous record's
+85         1       ``AGE`` flag: the record was written while the age state was on
+84:80      5       Source number, 0 to 31
+79:48      32      Full stamp
+47:0       48      Payload, as received
+=========  ======  ====================================================================
+
+8.2 Full stamp
+--------------
+
+The full stamp is the largest 32-bit value V, no later than the count at
+which the record is built, whose low 16 bits equal the event's stamp S. It
+equals the source's full retirement count while the event is younger than
+65536 counts when the record is built.
+
+8.3 Age
+-------
+
+In every cycle the unit compares the count with the stamp of the oldest
+event at the head of each partition's stream. When one of these reaches an
+age of 16384 counts, bit ``AGE`` of ``STATUS`` is set and the age state
+begins. While the age state is on, every record written carries the
+``AGE`` flag, since its stamp may be wrong. The age state ends when the
+unit holds no event. The slowest export drain that keeps every event
+younger than 16384 counts is given in the specification.
+
+8.4 Order check
+---------------
+
+The unit compares each record's key (full stamp, then source number) with
+the previous record's. A lower key sets the record's ``ORDER`` flag and bit
+``ORDER`` of ``STATUS``. The first record after a trace reset has no
+predecessor.
+
+9. Export link
+==============
+
+The export link is a valid and ready link on ``exp_clk``. A record is
+transferred at a rising edge of ``exp_clk`` at which ``exp_valid`` and
+``exp_ready`` are both high. Once ``exp_valid`` is high, it stays high and
+``exp_data`` stays unchanged until the record is transferred, except when
+the export domain itself is reset. ``exp_data`` is 0 while ``exp_valid`` is
+low.
+
+10. Resets
+==========
+
+10.1 Reset inputs
+-----------------
+
+``rst_n`` resets the trace domain and ``exp_rst_n`` the export domain. Each
+is asserted low, asynchronous at the port and synchronized in its own domain
+and into the other one. Both clocks must run during a reset. The minimum
+lengths below cover the synchronizers, the path into the partitions, the
+partitions' clock gates and the deepest pipeline that each reset clears.
+
+==============  ============================  =========================================
+Reset           Minimum length                 Counted in
+==============  ============================  =========================================
+``rst_n``       32 trace cycles                cycles of ``clk`` while low
+``exp_rst_n``   16 export cycles               cycles of ``exp_clk`` while low
+==============  ============================  =========================================
+
+10.2 What each reset does
+-------------------------
+
+The effect of each reset is listed below.
+
+====================  =================================================================
+Reset                 Effect
+====================  =================================================================
+``rst_n`` alone       Every trace domain register is cleared: partitions, merge,
+                      formatter and registers. Held events are lost, and credits are
+                      withdrawn (the sources are reset too). The export buffer is
+                      emptied on both sides. A record on offer at the export link
+                      stays on offer until it is transferred. After the reset the
+                      initial credits of section 4.3 are returned.
+``exp_rst_n`` alone   The export link stage is cleared and ``exp_valid`` falls. The
+                      export buffer is emptied on both sides, and the records in it
+                      are lost. The merge stops while the export domain is in reset,
+                      and held events back up as in section 7.4. No held event
+                      outside the export buffer is lost.
+Both                  Both of the above. No record stays on offer.
+====================  =================================================================
+
+``exp_valid`` is low from the third ``exp_clk`` cycle after ``exp_rst_n``
+falls until at least one cycle after the export domain leaves reset, unless
+a record was on offer when ``rst_n`` alone was asserted.
+
+11. Partition interface
+=======================
+
+11.1 Ports of ``tcu_part``
+--------------------------
+
+Each partition serves eight sources. Its source links are those of section
+4, with local source numbers 0 to 7. The ports are listed below.
+
+=======================  =====  =====  ===================================================
+Port                     Dir    Width  Description
+=======================  =====  =====  ===================================================
+``clk``                  in     1      Trace clock
+``rst_n``                in     1      Synchronous reset from the top, asserted low
+``src_valid``            in     8      Source link valid
+``src_data``             in     512    Source link data
+``src_credit``           out    8      Source link credit
+``cnt_count``            in     16     Low 16 bits of the count two cycles earlier
+``ctl_enable``           in     8      Enables after the last change
+``ctl_enable_prev``      in     8      Enables before the last change
+``ctl_change_count``     in     16     Low 16 bits of E of the last change
+``ctl_change_open``      in     1      The last change is open
+``mrg_valid``            out    1      An event on ``mrg_event``
+``mrg_event``            out    67     Local source (66:64), stamp (63:48), payload (47:0)
+``mrg_credit``           in     1      One head buffer entry freed at the top
+``mrg_key_valid``        out    1      ``mrg_key`` holds a lower bound
+``mrg_key``              out    19     Lowest key: stamp (18:3), local source (2:0)
+``mrg_held``             out    1      The partition holds at least one event
+``mrg_idle``             out    1      The partition is idle
+``sts_ready``            out    1      All initial credits have been returned
+``sts_late``             out    8      Pulse: a late event arrived from this source
+``sts_discard``          out    8      Pulse: an event from this source was discarded
+``scan_en``              in     1      Scan shift enable
+``scan_in``              in     4      Scan chain inputs
+``scan_out``             out    4      Scan chain outputs
+=======================  =====  =====  ===================================================
+
+11.2 Merged stream and key
+--------------------------
+
+The partition sends its events in key order on ``mrg_valid`` and
+``mrg_event``. It sends an event only while it holds a credit from the top,
+and the top returns one on ``mrg_credit`` for each event that it takes from
+its head buffer. The partition starts with as many credits as the top's head
+buffer has entries.
+
+``mrg_key``, ``mrg_held`` and ``mrg_idle`` travel in step with the stream.
+In the cycle in which they are valid they describe everything that the
+partition holds and has not yet sent on ``mrg_event``: no event that the
+partition sends later has a key below ``mrg_key``. Each source contributes
+one key to it:
+
+=======================================  ==========================================
+Source state                             Key offered
+=======================================  ==========================================
+Head staged                              The head's key
+Entries buffered, staging refilling      The key of its last event to leave staging
+Empty and taking part in the ordering    (C - 47, source), C its aligned count
+Empty and not taking part                None
+=======================================  ==========================================
+
+The partition is idle when no source takes part in the ordering, it holds no
+event and no credit is owed between it and the top. The top ignores an idle
+partition. The partition's root clock gate closes only after the idle report
+has passed every register that the top reads.
