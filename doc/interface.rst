@@ -239,7 +239,9 @@ the same events and the same writes at the same counts therefore export the
 same records, however the events' arrival times differ within the 48-count
 bound.
 
-The change stays open until the count reaches E + 64. While it is open a
+A source that the change enables takes part in the ordering from the
+cycle in which the change reaches its partition. The change stays open
+until the count reaches E + 64. While it is open a
 source that the change disabled still takes part in the ordering, since
 events stamped before E may still arrive, and a further write to ``ENABLE``
 waits.
@@ -322,15 +324,24 @@ In every cycle the unit compares the count with the stamp of the oldest
 event at the head of each partition's stream. When one of these reaches an
 age of 16384 counts, bit ``AGE`` of ``STATUS`` is set and the age state
 begins. While the age state is on, every record written carries the
-``AGE`` flag, since its stamp may be wrong. The age state ends when the
-unit holds no event. The slowest export drain that keeps every event
-younger than 16384 counts is given in the specification.
+``AGE`` flag, since its stamp and its place in the order may be wrong. The
+age state ends when the unit holds no event outside the export buffer. The
+slowest export drain that keeps every event younger than 16384 counts is
+given in the specification.
+
+The merge never stops for age. Past 32768 counts the stamp comparison of
+section 7.2 no longer ranks an old event ahead of a young one, so while the
+age state is on the picks ignore virtual keys and refill bounds, and an
+event that enters staging counts as eligible. Each partition keeps its own
+age state, set when one of its staged heads reaches 16384 counts and ended
+when it holds no event.
 
 8.4 Order check
 ---------------
 
 The unit compares each record's key (full stamp, then source number) with
-the previous record's. A lower key sets the record's ``ORDER`` flag and bit
+the previous record's. Full stamps are compared modulo 2^32, as in section
+7.2 with 32 bits, so the wrap of the count sets no flag. A lower key sets the record's ``ORDER`` flag and bit
 ``ORDER`` of ``STATUS``. The first record after a trace reset has no
 predecessor.
 
@@ -385,8 +396,8 @@ Reset                 Effect
 Both                  Both of the above. No record stays on offer.
 ====================  =================================================================
 
-``exp_valid`` is low from the third ``exp_clk`` cycle after ``exp_rst_n``
-falls until at least one cycle after the export domain leaves reset, unless
+``exp_valid`` is low from the fourth rising edge of ``exp_clk`` after
+``exp_rst_n`` falls until at least one cycle after the export domain leaves reset, unless
 a record was on offer when ``rst_n`` alone was asserted.
 
 11. Partition interface

@@ -1,0 +1,174 @@
+.. ============================================================================
+.. design_review.rst : review findings on the TCU specification
+.. ============================================================================
+
+===========================================
+Pornic-TCU trace capture and merge unit
+===========================================
+Design review
+-------------------------------------------
+
+1. Findings
+===========
+
+The specification was reviewed before design work by working concrete cases
+through it, and again later. Each finding below shows a failing case. A
+finding is high where it gives wrong output, a deadlock, lost data or a
+missed target, and medium where it costs margin or forces a later redesign.
+Bench runs are named by their plusargs, and the two Murphi models run with
+``make model``. The findings and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A partition's last enabled source is disabled while it is empty. Its
+       root clock gate closes before "no key" has passed the pick and output
+       registers, and the top keeps a frozen virtual key that stays lowest,
+       so the merge never pops again.
+     - High
+     - The gate closes only after the idle report has passed each register
+       that the top reads, and the top ignores an idle partition
+       (TCU specification, section 4.5).
+     - ``+test=enables`` (last source of a partition disabled during
+       traffic in the others), pick model
+   * - R2
+     - A partition's gate closes while the top still owes it credits. The
+       returned credits hit a stopped counter, and after as many episodes as
+       the head buffer has entries the partition can never send.
+     - High
+     - The gate stays open while a credit is owed in either direction.
+     - ``+test=enables`` (more disable and enable episodes of one partition
+       than head buffer entries), credit link model
+   * - R3
+     - During reset the gate enable depends on flip-flops that are not yet
+       reset. In four-state simulation it is unknown, and from a random
+       start state the gate can stay closed, so the reset never reaches the
+       partition.
+     - High
+     - A reset forces the gate open, and each reset's minimum length covers
+       the path into the partition, the gate and the clearing edge
+       (TCU specification, section 2.2).
+     - Four-state reset simulation with tracing off, ``+test=resets`` from
+       a random start state
+   * - R4
+     - A pipelined eight-way pick can pop a source only every other cycle,
+       so one partition or one source merges at most 50 records per 100
+       cycles. Traffic on all 32 sources hides it.
+     - High
+     - The eight-way pick is a one-cycle pick-and-advance loop with three
+       entries of staging per source, and only the output mux is
+       registered after it.
+     - ``+test=one_partition`` and ``+test=one_source``, each printing
+       ``merge_rate_pct``, held at 100 by the goal
+   * - R5
+     - A disabled source keeps sending. Its events are discarded without
+       returning credits, and after 64 of them the source can never send
+       again, even once enabled.
+     - High
+     - A discard returns its credit. A count of credits owed per source
+       takes initial credits, frees and discards in one cycle and sends at
+       most one pulse a cycle.
+     - ``+test=enables`` (more than 64 discards, then full rate after
+       enabling again)
+   * - R6
+     - With a slow receiver the unit holds about 2,500 events, and heads
+       wait past 32,768 counts. The window compare then ranks them as
+       future, virtual keys win, the merge stops, and past 65,536 counts
+       the stamps are 65,536 low.
+     - High
+     - Eligibility is sticky, virtual keys are C - 47, the slowest drain is
+       stated (one record in four export cycles), and older records are
+       flagged with a sticky status bit (TCU specification, section 6).
+     - ``+test=slow_drain`` (exact order and stamps at the stated drain),
+       ``+test=stall`` (flag, status bit, merge keeps running)
+   * - R7
+     - The ingress and a source leave reset through different
+       synchronizers. If the source is a cycle later, it misses its first
+       credit and runs with 63 in some runs only.
+     - Medium
+     - Initial credits start 16 cycles after ``rst_n`` rises, and a source
+       must leave reset within 8 (TCU interface specification, section 4.3).
+     - ``+test=resets`` (source released up to 8 cycles late receives
+       exactly 64 credits)
+   * - R8
+     - ``rst_n`` alone clears the export stage while a record waits with
+       ``exp_ready`` low, and ``exp_valid`` falls without a transfer.
+     - Medium
+     - The crossed trace reset empties the buffer, and a record on offer
+       stays until it is transferred.
+     - ``+test=resets`` with the link protocol assertion
+   * - R9
+     - An event 48 counts late ties with an empty source's virtual key and
+       loses a cycle, and the top waits for the partition's in-flight
+       events, so it reaches the export buffer in cycle 12 against 11.
+     - Medium
+     - Virtual keys are C - 47, the lowest key travels in step with the
+       stream, and the one-cycle pick removes a stage. The budget is 9
+       cycles (TCU specification, section 5.1).
+     - Latency assertion in each run, ``+test=latency`` (tie case in each
+       partition)
+   * - R10
+     - With each bump modelled as one point, the top's drop is about 3% at
+       full load against its share, while the partition's share is three
+       times what it needs.
+     - High
+     - Each bump is modelled as points on the M9 straps under its pad, bump
+       rows alternate rails, one row lies over the export buffer, and the
+       split is 2.0% top and 0.4% partition at full load.
+     - Sign-off ir at both levels, IR maps at 1.25 times full load
+   * - R11
+     - The head buffers, pick and formatter need about 800 um2 at a
+       routable density, against 144 um2 at the channel crossing.
+     - Medium
+     - Head buffers and pick sit in the vertical channel arms beside the
+       crossing, and the formatter moves to the east column.
+     - Top placement run (density and overflow near the crossing, slack of
+       the four-way pick loop)
+   * - R12
+     - Enables acted on arrival time. Two runs enable source 3 at count
+       1000, and its event stamped 995 arrives at 999 in one run and 1003
+       in the other, so one stream has an extra record.
+     - High
+     - Each enable change has one effective count E for all partitions.
+       Events are kept or discarded by comparing their stamp with E, and a
+       disabled source stays in the ordering until the change closes
+       (TCU interface specification, section 6.2).
+     - ``+test=enables`` (same writes, link delays varied within the bound,
+       identical streams)
+   * - R13
+     - Enables written before the initial credits arrive make sources hold
+       stamped events for a credit. An event stamped 1010 then arrives 80
+       counts late and leaves after one stamped 1012.
+     - High
+     - A source discards events retired before its first credit and
+       retires only with a credit. A write to ``ENABLE`` waits for
+       ``STATUS.READY`` (TCU interface specification, sections 4.2 and 5.3).
+     - ``+test=resets`` (enable written during the initial credits, order
+       checked)
+   * - R14
+     - The export link stalls for about 60 us. An event stamped 1000 reaches
+       the formatter with a true age of 65,636, the 16-bit age reads 100, and
+       the record has a wrong stamp and no age flag.
+     - High
+     - The age of each partition's stream head is checked every cycle,
+       which sees 16,384 before a wrap. The age state then flags records
+       until the unit has drained (TCU interface specification, section 8.3).
+     - ``+test=stall`` (``exp_ready`` low and ``exp_rst_n`` held for over
+       65,536 counts)
+   * - R15
+     - A source refilling its staging offered no key. The partition's key
+       then rested on empty sources at C - 47, and the top popped another
+       partition's event stamped 1010 ahead of the buffered event stamped
+       1000.
+     - High
+     - A refilling source offers the key of its last event to leave staging
+       (TCU interface specification, section 11.2).
+     - ``+test=refill`` (refill gap against another partition's candidate),
+       pick model with the refill state

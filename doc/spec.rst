@@ -1,0 +1,789 @@
+.. ============================================================================
+.. spec.rst : TCU specification, floorplan and clocking
+.. ============================================================================
+
+===========================================
+Pornic-TCU trace capture and merge unit
+===========================================
+Specification
+-------------------------------------------
+
+1. Design
+=========
+
+The trace capture and merge unit (TCU) takes events from 32 trace sources
+and writes them as 128-bit records to one export link, in an order that
+depends only on the events' stamps and source numbers. Each source sends up
+to one 64-bit event per trace cycle on a credit link. Four identical
+partitions each buffer eight sources in SRAM and merge them in key order.
+The top merges the four partition streams, builds the records and passes
+them through an export buffer into the export link clock. The unit is built
+on ASAP7 for a trace clock of 1.1 GHz. What is seen at the ports and
+registers is specified in the TCU interface specification.
+
+1.1 Levels
+----------
+
+The unit is built as two levels, listed below. Partition ``u_partN``
+serves sources 8N to 8N+7.
+
+===========  ============  ============================  ================  ==========================================
+Level        Module        Instances                     Cells (estimate)  Macros
+===========  ============  ============================  ================  ==========================================
+Partition    ``tcu_part``  ``u_part0`` to ``u_part3``    22,000 each       8 ``fakeregfile_64x64``
+Top          ``tcu``       1                             14,000 own        4 ``fakeregfile_128x64``, 4 ``tcu_part``
+===========  ============  ============================  ================  ==========================================
+
+The unit has about 102,000 placed cells (36,000 unique) and 36 SRAM macros.
+The specification's cell ceilings are twice the estimates, 44,000 for the
+partition and 28,000 for the top's own logic.
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks and modes
+--------------------
+
+The unit has two clocks, listed below. Clock names in the constraints equal
+the port names.
+
+=================  ===========  ========================  ===========  ==================
+Clock              Port         Functional                Scan shift   Uncertainty
+=================  ===========  ========================  ===========  ==================
+Trace clock        ``clk``      0.909 ns (1.1 GHz)        10 ns        8 ps hold,
+                                                                       27 ps setup
+Export link clock  ``exp_clk``  1.25 ns (800 MHz),        10 ns        38 ps hold and
+                                asynchronous to ``clk``                setup
+=================  ===========  ========================  ===========  ==================
+
+The modes are ``func`` and ``shift``. Setup is timed at SS (0.63 V, 100 C)
+and hold at SS and FF. In ``shift`` the constraints hold ``scan_en`` at 1 by
+case analysis and both clocks run at 10 ns. The two clocks share no
+synchronous path. A signal crosses between them only through a ``tcu_sync``
+wrapper or through the Gray-coded pointers of the export buffer.
+
+2.2 Reset structure
+-------------------
+
+Each clock domain has a reset (``rst_n``, ``exp_rst_n``), asserted low and
+asynchronous at the port. All flip-flops use synchronous resets, because
+ASAP7 has no scan flop with an asynchronous reset and each flip-flop must be
+a mux-D scan flop. ``tcu_reset`` synchronizes each reset in its domain with
+a two-stage ``tcu_sync`` and also synchronizes the result into the other
+domain. The trace reset reaches a partition through a register at the top, a
+register near the channel crossing and the partition's input register, which
+is on the ungated clock. A reset forces the root clock gates open, to let a
+synchronous reset reach a partition whose gate was closed.
+
+The minimum length of a reset covers its synchronizer, the path into the
+partitions, the root clock gate, the clearing edge and the return of the
+export buffer pointers across the clocks. The steps of ``rst_n`` are listed
+below in trace cycles. The path into the export domain starts once the
+reset register at the top is set and runs beside the path into the
+partitions.
+
+=========  =======================================================  ======  ====
+Path       Step                                                     Cycles  Done
+=========  =======================================================  ======  ====
+Both       Port synchronizer, two stages and the asynchronous edge  3       3
+Both       Reset register at the top                                1       4
+Partition  Register near the crossing, partition input register     2       6
+Partition  Root clock gate forced open                              1       7
+Partition  First gated edge clears the partition's registers        1       8
+Export     Crossing into the export domain, 3 export cycles         5       9
+           (3.75 ns)
+Export     Read side cleared, 1 export cycle (1.25 ns)              2       11
+Export     Read pointer back through the trace side's synchronizer  3       14
+=========  =======================================================  ======  ====
+
+The longest path is 14 trace cycles. The steps of ``exp_rst_n`` are listed
+below in export cycles.
+
+=======================================================  ======  ====
+Step of ``exp_rst_n``                                    Cycles  Done
+=======================================================  ======  ====
+Port synchronizer, two stages and the asynchronous edge  3       3
+Export stage and read side cleared                       1       4
+Crossing into the trace domain, 3 trace cycles (2.7 ns)  3       7
+Write side emptied and merge stopped, 1 trace cycle      1       8
+Write pointer back through the export side's             3       11
+synchronizer
+=======================================================  ======  ====
+
+The minimum lengths in the TCU interface specification, section 10.1, are
+32 trace cycles for ``rst_n`` and 16 export cycles for ``exp_rst_n``. They
+leave 18 and 5 cycles of margin for reset buffering that layout may add.
+Both clocks must run during a reset.
+
+2.3 Reset release and initial credits
+-------------------------------------
+
+After ``rst_n`` rises at the port, the ingress leaves reset 5 or 6 trace
+cycles later (two synchronizer stages, one possible cycle for the
+asynchronous edge and the three registers of section 2.2). Each ingress then
+waits 11 cycles before it returns its 64 initial credits, one a cycle,
+which keeps the first 16 cycles free of credit pulses. A source's
+link logic leaves reset no later than 8 cycles after ``rst_n`` rises, which
+leaves 8 cycles of margin. The last initial credit leaves about 80 cycles
+after the release, and ``STATUS.READY`` is set a few cycles later, once the
+four ``sts_ready`` outputs have reached the register block.
+
+3. Units
+========
+
+Each unit is one module file. SRAMs, clock gates and synchronizers sit
+behind the wrappers ``tcu_ram64x64``, ``tcu_ram128x64``, ``tcu_clock_gate``
+and ``tcu_sync``. The project's models of the two register files have the
+pins of the kit's LEF, because the kit's models of them do not.
+
+3.1 Partition units
+-------------------
+
+The units of ``tcu_part`` are listed below. The register bits are estimates
+from the widths, and section 12 uses them to size the scan chains.
+
+=================  =========  ====================================================  ===========
+Unit               Instances  Function                                              Register
+                                                                                    bits
+=================  =========  ====================================================  ===========
+``tcu_ingress``    8          Link register, count latched at arrival (the count    728
+                              is ``cnt_count`` + 2), lateness flag, discard by
+                              stamp against E, credits owed and credit pulse
+``tcu_srcbuf``     8          64-entry buffer in one ``fakeregfile_64x64``,         120
+                              pointers, write-through bypass while empty
+``tcu_stage``      8          Head staging of three entries with sticky             1,712
+                              eligibility, and the key of the last event to
+                              leave staging
+``tcu_pick8``      1          Eight-way pick-and-advance loop in one cycle (28      90
+                              pairwise window compares, select, pop), pick
+                              register and in-step key
+``tcu_outq``       1          Flop output queue of ``OUT_QUEUE_DEPTH`` entries,     1,180
+                              output register, credits from the top
+``tcu_part_ctl``   1          Root clock gate, enable inputs, idle report,          63
+                              initial credit timer, age watch, status
+=================  =========  ====================================================  ===========
+
+3.2 Top units
+-------------
+
+The units of ``tcu`` are listed below.
+
+=================  ==================================================================  ===========
+Unit               Function                                                            Register
+                                                                                       bits
+=================  ==================================================================  ===========
+``tcu_count``      Sync count port register and the aligned copies to the               144
+                   partitions, the head buffers and the formatter
+``tcu_pick4``      Four head buffers of 4 entries, captured in-step keys, the           1,260
+                   one-cycle pick-and-advance loop, credit returns, age watch
+``tcu_format``     Transport register, record build, full stamp, order check,           200
+                   age state
+``tcu_expbuf``     Export buffer control, Gray pointers across clocks, four             72
+                   ``fakeregfile_128x64``
+``tcu_export``     Export link stage with a skid entry, which keeps a record on         270
+                   offer through a trace reset until it is transferred
+``tcu_regs``       Register block on the request and acknowledge port, ``ctl_``         306
+                   registers and ``sts_`` capture
+``tcu_reset``      Reset synchronizers, crossed resets and reset registers              14
+=================  ==================================================================  ===========
+
+A record holds the header word, the flags, the source number, the full
+stamp and the payload (TCU interface specification, section 8.1). Two
+``fakeregfile_128x64`` side by side hold 128 records as their low and high
+64 bits, and the two pairs give the 256 records of the export buffer.
+
+4. Ordering
+===========
+
+4.1 Keys and the aligned count
+------------------------------
+
+The key of an event is its 16-bit stamp followed by its 5-bit source
+number. Stamps are compared in the 16-bit window of the TCU interface
+specification, section 7.2. A stage that picks compares stamps with the sync
+count delayed exactly as the events reaching that stage are (the aligned
+count, C). At the partition's pick, C is ``cnt_count``, the count at the
+port two cycles earlier. For an event staged through the bypass this is the
+count of the cycle in which it arrived.
+
+An event with stamp S is eligible when C has reached S + 48, and the
+staging register keeps the flag once set. Because no event arrives more
+than 48 counts late, all events stamped up to C - 48 have then reached the
+staging registers or the buffers behind their sources' heads. The eligible
+head with the lowest key can then leave. Stamps of one source do not
+decrease and its buffer is first in, first out, which keeps two events of
+one source with equal stamps in their order of arrival.
+
+4.2 Key offered by each source
+------------------------------
+
+Each source offers one key, a lower bound on the keys that it can still
+deliver. The keys are listed below.
+
+=======================================  ====================================================
+Source state                             Key offered
+=======================================  ====================================================
+Head staged                              The head's key
+Entries buffered, staging refilling      The key of its last event to leave staging
+Empty and taking part in the ordering    (C - 47, source)
+Empty and not taking part                None
+=======================================  ====================================================
+
+An empty source that takes part offers the virtual key C - 47, because all
+of its events stamped up to C - 48 have arrived. An eligible head has a
+stamp of at most C - 48 and ranks below any virtual key. An event that
+arrives 48 counts late is not delayed by a tie with an empty
+source. A refilling source offers the key of the event that last left its
+staging, because its buffered events have stamps no lower than that one.
+That key is lower than any key still held in the partition, and the
+refilling source holds up the partition's pick until its staging has
+refilled, which takes at most the buffer's read latency.
+
+A source takes part in the ordering while it is enabled, while an open
+enable change (section 4.6) leaves it enabled under the previous setting,
+or while it holds events.
+
+4.3 Partition pick and in-step key
+----------------------------------
+
+In each cycle ``tcu_pick8`` pops the eligible staged head with the lowest
+key, unless a source is refilling or the output queue has no room. The pick,
+the select and the pop form one loop that completes in one cycle. Only the
+output mux is registered after it. The partition's stream is in key
+order.
+
+The partition also sends the top the lowest key of what it holds and has
+not yet transferred, on ``mrg_key``, with ``mrg_held`` and ``mrg_idle``.
+These are computed at the pick and pass through the same registers as the
+stream. In any cycle they describe the partition as of the event on
+``mrg_event`` in that cycle, and the key presented with an event includes
+that event.
+
+4.4 Top pick
+------------
+
+The events in the head buffers are all eligible, since a partition pops only
+eligible heads. In each cycle ``tcu_pick4`` takes the lowest of the heads of
+its non-empty head buffers as its candidate. A partition whose head buffer
+is empty, which is not idle and whose key is valid, is represented by its
+in-step key, which stands for all that it has in flight. The top pops its
+candidate only if the candidate's key is lower than each such key. An idle
+partition takes no part.
+
+The pick pops only while the export buffer has room for the popped record
+and for the records between the pick and the buffer. The three registers
+after the pick do not stall, and an event waits only in a head buffer or
+before it.
+
+4.5 Idle partitions
+-------------------
+
+A partition is idle when no source takes part in the ordering, it holds no
+event and no credit is owed between it and the top. Its root clock gate may
+then close, but only after the idle report has passed each register that
+the top reads. The gate stays open while a credit is owed either way, to
+avoid losing a credit that the top returns. The top ignores a partition
+that reports idle, so that a key frozen behind a closed gate cannot hold up
+the merge.
+
+The idle report must reach ``STATUS.IDLE`` later than the last record
+popped from that partition reaches the export buffer. A read that finds
+``IDLE`` at 0xF and ``EMPTY`` at 1 then shows that all accepted events have
+left the export buffer.
+
+4.6 Enable changes
+------------------
+
+A write to ``ENABLE`` takes effect at the effective count E, the count in
+the cycle in which the write's ``cfg_ack`` rises plus 16 (TCU interface
+specification, section 6.2). The register block holds the new and the
+previous enables, E and an open flag, and sends them to the four partitions
+on ``ctl_enable``, ``ctl_enable_prev``, ``ctl_change_count`` and
+``ctl_change_open``. The ingress selects the setting by the event's stamp
+while the change is open, and uses the new setting once it has closed.
+
+The margin of 16 counts covers the 4 cycles from the register write to the
+ingress compare (register block, ``ctl_`` register near the crossing,
+partition input register, ingress), because the first event stamped E can
+arrive when the count at the port reaches E. The change closes at E + 64.
+The last event stamped before E arrives by E + 47 and is compared at the
+ingress 2 cycles later, which leaves 15 counts of margin. While the change
+is open, a source that it disabled takes part in the ordering, and a
+further write to ``ENABLE`` waits.
+
+A write to ``ENABLE`` also waits until the initial credits have all been
+returned (``STATUS.READY``). A source discards the events that it retired
+before its first credit and retires only while it holds a credit. No event
+then waits at a source for a credit, and the 48-count bound holds from the
+first enabled event on.
+
+4.7 Protocol models
+-------------------
+
+The ordering protocol is model-checked in Murphi (``make model``). One model
+covers the credit link with resets, enables and discards. The other covers
+the pick pipelines cycle by cycle, with the source keys of section 4.2, the
+in-step key, idle partitions and the root gate, at two partitions of two
+sources with a small stamp window. Their findings are entered in the TCU
+design review.
+
+5. Pipeline and throughput
+==========================
+
+5.1 Latency budget
+------------------
+
+An uncontended event must reach the export buffer within 11 trace cycles of
+becoming eligible (TCU interface specification, section 7.3). The stages
+are listed below for an event that arrives 48 counts late and is eligible on
+arrival. Each row gives the clock edge, counted from its arrival at the
+port, at which the event enters the register named.
+
+=====  ====================================================================
+Edge   Register
+=====  ====================================================================
+1      Ingress register
+2      Staging register, through the bypass of the empty buffer
+3      Pick register (eight-way pick and pop)
+4      Partition output register, through the output mux and queue bypass
+5      Top head buffer
+6      Top pick register (four-way pick and pop)
+7      Transport register in the east arm of the horizontal channel
+8      Formatter register in the east column
+9      Export buffer write
+=====  ====================================================================
+
+The design uses 9 of the 11 cycles. The 2 spare cycles are kept for a
+register that layout may need on the long wires into the east column or
+from the count register to the partitions. The export side takes 1 trace
+cycle for the write pointer register and 5 export cycles for the pointer
+synchronizer, its asynchronous edge, the SRAM read and the export stage. At
+the ports the bound is 11 x 0.909 + 0.909 + 5 x 1.25 = 17.16 ns from the
+cycle in which the count reaches S + 48.
+
+5.2 Throughput
+--------------
+
+The merge writes one record in each trace cycle while eligible events are
+held and the export buffer has room. This holds for all 32 sources, for one
+partition and for one source, because both pick loops complete in one cycle
+and staging supplies a new head from a source in each cycle. A bench run
+that measures the merge prints ``FIGURE merge_rate_pct N``, the records
+written per 100 trace cycles over a window of saturated traffic with room in
+the export buffer. The specification's goal holds the lowest of these runs
+at 100.
+
+The export link moves one record per export cycle, which is
+0.8 / 1.1 = 0.727 records per trace cycle. Sustained overload fills the
+export buffer, stops the merge and then backs up through the queues,
+buffers and credits.
+
+5.3 Credit loops
+----------------
+
+Each source holds at most 64 credits against its 64-entry buffer. An event
+spends its credit at the source. The credit is returned when the event's
+buffer entry is freed, as it moves into staging or passes there through the
+bypass, or when the event is discarded. The buffer cannot overflow. With
+traffic flowing, a credit comes back 3 trace cycles after the event arrives
+(ingress, staging, credit pulse register). A source whose own
+credit-to-event latency is under 61 cycles can send in each cycle.
+
+The partition sends an event to the top only while it holds one of 4
+credits, one for each entry of its head buffer. The round trip takes 4
+cycles. The partition output register is loaded at edge k, the head buffer
+at k + 1, the top pops and registers ``mrg_credit`` at k + 2, and the
+partition's credit counter counts it at k + 3, in time to load the output
+register again at k + 4. Four entries carry one event per cycle from a
+single partition, where three would limit it to 75 records per 100 cycles.
+
+5.4 Output queue depth
+----------------------
+
+The output queue holds the partition's merged stream while the top serves
+other partitions. Its depth does not change throughput, since a lone
+partition passes through the queue bypass at one event per cycle and the
+head buffer credits cover the round trip. Only the storage under overload
+and the partition's size depend on it. An entry of 67 bits takes about 130
+cells with its write enable and read mux, and 8 entries change the
+partition by about 1,000 cells (5% of 22,000). The depth is set after the
+first synthesis to bring the partition nearest 22,000 cells, as the default
+of ``OUT_QUEUE_DEPTH`` in the RTL, since the top instantiates the partition
+without overrides. The values are listed below.
+
+===============================  ========================================
+Item                             Value
+===============================  ========================================
+Planned depth                    16
+Accepted range                   8 to 24
+Depth chosen                     to be measured at the first synthesis
+Partition cells at that depth    to be measured at the first synthesis
+===============================  ========================================
+
+6. Export buffer and age
+========================
+
+6.1 Fill time
+-------------
+
+The export buffer holds 256 records. During a full-rate burst it gains
+1 - 0.727 = 0.273 records per trace cycle, and an empty buffer fills in
+256 / 0.273 = 939 trace cycles (853 ns). Only then does the merge stop.
+
+6.2 Slowest export drain
+------------------------
+
+Under full overload each place that can hold an event is full. The places
+are listed below, at the largest accepted queue depth.
+
+=============================================  =============================  ========
+Storage                                        Derivation                     Events
+=============================================  =============================  ========
+Source buffers, staging and ingress registers  32 x (64 + 3 + 1)              2,176
+Output queues, pick and output registers       4 x (24 + 2)                   104
+Top head buffers                               4 x 4                          16
+Top pick, transport and formatter registers    3                              3
+Export buffer                                  256                            256
+Export stage and skid entry                    2                              2
+Total                                          N                              2,557
+=============================================  =============================  ========
+
+An event with stamp S has arrived by S + 48, as have the events that leave
+ahead of it, which have lower stamps. From then on at most N records leave
+before its own, and it reaches the formatter at most 9 cycles after it
+leaves its partition's head buffer. If the link accepts r records per trace
+cycle, the event's age at the formatter is at most 48 + 9 + N / r counts.
+Keeping this below 2^14 = 16,384 needs r >= 2,557 / 16,327 = 0.157 records
+per trace cycle, which is 0.215 records per export cycle, or one record in
+4.6 export cycles.
+
+The receiver must therefore accept on average at least one record in four
+export cycles, over any interval of 16,384 trace cycles (at least 2,979
+records). At that rate r is 0.182, the oldest event is at most
+57 + 2,557 / 0.182 = 14,121 counts old, and 2,263 counts are left.
+
+6.3 Age state and stamp reconstruction
+--------------------------------------
+
+The formatter builds the full stamp from the event's 16-bit stamp S and its
+32-bit aligned count C as V = C - ((C - S) mod 65536). V is the full
+retirement count while the event is younger than 65,536 counts. Record
+order and stamps are exact while all held events are younger than 16,384
+counts, half of the 32,768 counts over which the window compare is exact.
+
+In each cycle ``tcu_pick4`` compares the heads of its four head buffers with
+its aligned count. An age grows by one count per cycle, and a check in each
+cycle sees an age of 16,384 before the 16-bit difference can wrap, however
+long the export link stalls. The first such head sets ``STATUS.AGE`` and
+turns the age state on. While it is on, each record written carries the
+``AGE`` flag, and the top pops the lowest head without waiting for in-step
+keys, to avoid a stop of the merge on stale virtual keys. The age state ends
+when no partition reports ``mrg_held`` and the head buffers and the
+registers up to the formatter are empty.
+
+Each partition also watches the age of its staged heads. From the cycle in
+which one of them reaches 16,384 counts until the partition holds no event,
+any entry that enters its staging counts as eligible. An entry that waited
+in a buffer through a long stall would otherwise fall outside the window
+and stop its source. The order in this state is not guaranteed, and the
+records carry the ``AGE`` flag.
+
+7. Partition floorplan
+======================
+
+7.1 Outline
+-----------
+
+The partition is a 1.4:1 rectangle at 53% utilization, counting standard
+cells without fill and decap, plus macros, over the core on the final
+layout. The first estimate is 3,400 um2 of cells and
+8 x 8.36 x 28 = 1,873 um2 of macros, 5,273 um2 in all. At 53% the core is
+9,948 um2, which gives a height of (9,948 / 1.4)^0.5 = 84 um and a width of
+118 um. The outline is corrected at the same ratio once the first routed
+cell area is known. Routing uses M1 to M6.
+
+7.2 Placement
+-------------
+
+In the partition's coordinates the long north edge is the outer edge and
+the south edge the inner edge. The bands from north to south are listed
+below.
+
+==================  ========  ==========================================================
+Band                Height    Contents
+==================  ========  ==========================================================
+Ingress band        16 um     Eight ingress units, each below its source's pins
+Macro row           28 um     Eight macros in four facing pairs, each pair with a
+                              logic column of about 10 um between its pin edges
+South band          40 um     Staging, the eight-way pick, the output queue and the
+                              control unit
+==================  ========  ==========================================================
+
+The macros have all their signal pins on the west edge (M4). In each pair
+the west macro is mirrored, and both pin edges face the shared column, which
+holds the buffer pointers, the read path into staging and the hold buffers
+that the macro pins need. Source i's macro lies under source i's pins. The
+staging registers and the pick are gathered east of centre, to keep the
+pick loop within about 80 um of wire, with the queue at the east end beside
+the inner pins.
+
+7.3 Pins
+--------
+
+The partition's signal pins are on M5 and are listed below.
+
+===============================================  =====  ===========================================
+Pins                                             Count  Place
+===============================================  =====  ===========================================
+``src_valid``, ``src_data``, ``src_credit``      528    Outer north edge, each source's 66 pins in
+                                                        a 14.75 um slot at about 0.19 um pitch,
+                                                        above its macro
+``mrg_``, ``cnt_``, ``ctl_``, ``sts_``, scan,    168    Inner south edge, the east 30 um
+``clk``, ``rst_n``
+===============================================  =====  ===========================================
+
+8. Top floorplan
+================
+
+8.1 Array
+---------
+
+The top places the partitions in a 2 x 2 array, listed below. The outer
+edges then lie on the die's north and south edges, and the four inner pin
+clusters meet at the crossing of the channels.
+
+============  ============  ===========  ================  ===============================
+Instance      Place         Orientation  Sources           Inner pin cluster
+============  ============  ===========  ================  ===============================
+``u_part0``   North-west    R0           0 to 7, north     South-east corner
+``u_part1``   North-east    MY           8 to 15, north    South-west corner
+``u_part2``   South-west    MX           16 to 23, south   North-east corner
+``u_part3``   South-east    R180         24 to 31, south   North-west corner
+============  ============  ===========  ================  ===============================
+
+8.2 Channels and columns
+------------------------
+
+The channels between the partitions are 12 um wide. The head buffers of
+``u_part0`` and ``u_part1`` sit in the north arm of the vertical channel
+beside the crossing, those of ``u_part2`` and ``u_part3`` in the south arm,
+and the four-way pick at the crossing between them. The ``cnt_``, ``ctl_``
+and ``mrg_credit`` registers sit there too, next to the partitions' pin
+clusters. The head buffers and pick need about 500 um2 of cells, about
+800 um2 at a routable density, against 2 x 12 x 84 um2 in the two arms.
+
+The east arm of the horizontal channel carries the picked stream (72 wires,
+with the transport register half way), the ``ctl_`` and ``sts_`` wires and
+the partitions' scan wires, about 300 wires in all. A 12 um channel gives
+250 tracks on M4 and 187 on M6. The sync count enters on the west edge at
+channel height and runs along the west arm to the crossing.
+
+The east column holds the formatter, the export buffer, the export stage and
+the register block. The four ``fakeregfile_128x64`` (8.36 x 33.6 um each)
+stand as two facing pairs, one above the other, with their pin edges toward
+a shared logic column, in a block of about 25 x 67 um under one bump row.
+
+A strip about 5 um deep along the north and south edges holds the top's
+port buffers, each top port outward of the partition pin that it feeds. The
+width is 2 x 118 + 12 = 248 um for the array, plus about 36 um for the east
+column and 6 um for a west strip, about 290 um in all. The height is
+2 x 84 + 12 + 2 x 5 = 190 um. Top routing uses M1 to M7, and M8 and M9
+carry the supply grid.
+
+8.3 Top ports
+-------------
+
+The top's port groups are placed as listed below.
+
+========================================  =======================  ==============================
+Ports                                     Budget                   Side
+========================================  =======================  ==============================
+Source links                              455 ps in and out        Sources 0 to 15 north,
+                                                                   16 to 31 south
+``sync_count``                            500 ps in                West, at channel height
+``clk``, ``rst_n``                                                 West
+Register port                             410 ps in and out        East
+Export link                               500 ps in and out        East
+``exp_clk``, ``exp_rst_n``                                         East
+Scan                                      2.5 ns in and out,       East
+                                          shift mode
+========================================  =======================  ==============================
+
+8.4 Partition port budgets
+--------------------------
+
+The partition's port budgets follow from the top floorplan. A source link
+crosses the top only through a port buffer and about 5 um of wire, which are
+given 45 ps. The other partition ports face top registers near the
+crossing, within 40 um of wire. On the top's side, a register's
+clock-to-output or setup, one buffer, the wire and up to 100 ps of clock
+skew between the levels take about 250 to 270 ps. The budgets are listed
+below, with the time left inside the partition from a 909 ps cycle less
+27 ps of uncertainty.
+
+======================================  ======  ==============  ===========  ====================================
+Ports                                   Dir     Delay (max)     Left inside  Derivation
+======================================  ======  ==============  ===========  ====================================
+``src_valid``, ``src_data``             in      500 ps          382 ps       455 ps at the top port plus 45 ps
+``src_credit``                          out     500 ps          382 ps       455 ps at the top port plus 45 ps
+``mrg_valid``, ``mrg_event``,           out     450 ps          432 ps       The top side needs about 270 ps,
+``mrg_key_valid``, ``mrg_key``,                                              which leaves 180 ps
+``mrg_held``, ``mrg_idle``
+``sts_ready``, ``sts_late``,            out     450 ps          432 ps       As the ``mrg_`` outputs
+``sts_discard``
+``mrg_credit``                          in      350 ps          532 ps       The top side needs about 250 ps,
+                                                                             which leaves 100 ps
+``cnt_count``                           in      350 ps          532 ps       As ``mrg_credit``, with time left
+                                                                             for the window compare
+``ctl_enable``, ``ctl_enable_prev``,    in      350 ps          532 ps       As ``mrg_credit``
+``ctl_change_count``,
+``ctl_change_open``, ``rst_n``
+``scan_in``, ``scan_out``, ``scan_en``  both    2.5 ns, shift                As the top's scan ports
+======================================  ======  ==============  ===========  ====================================
+
+The minimum delays are 0. Hold across the boundary is checked by flat timing
+of the routed levels, with a margin of 6 ps kept inside the partition.
+
+9. Power grid and IR drop
+=========================
+
+The partition's grid has M1 and M2 rails along the rows and M5 and M6
+straps, with its supply pins on the M6 straps. The M5 straps cross the
+macros' M4 supply stripes. The top adds M7 straps that drop onto the
+partitions' M6 straps and onto the top's M6, and the main grid of wide M8 and
+M9 straps. Bumps sit on a 50 um grid in rows of alternating rail, about 4
+rows of 6 over the die. The IR analysis takes each bump as points on the M9
+straps under its pad, because one point per bump overstates the drop on the
+thin M9. The export buffer macros lie under one bump row.
+
+Static drop is proportional to current, and the specification's 3% at 1.25
+times full load is 3 / 1.25 = 2.4% at full load. The drops of the two levels
+add, and the limit is shared as listed below.
+
+=============  ==================  ==================  ==============================================
+Level          At full load        At 1.25 x full      Reason
+=============  ==================  ==================  ==============================================
+Top            2.0%                2.5%                Carries the whole current from the bumps
+                                                       through M9 down to the partitions' M6
+Partition      0.4%                0.5%                Carries only its own current, at most 84 um
+                                                       from an M6 strap
+Total          2.4%                3.0%
+=============  ==================  ==================  ==============================================
+
+Full load has all sources bursting and the export link draining. Each
+``fakeregfile_64x64`` counts 1.5 mW and each ``fakeregfile_128x64`` 2.5 mW,
+58 mW of macros in all (12 mW in a partition and 10 mW at the top). The
+full-load power and the IR maps at 1.25 times full load are measured on the
+routed design.
+
+10. Clock distribution
+======================
+
+The trace clock enters on the west edge. A short branch feeds the count
+register there, and the trunk runs along the west arm to the crossing. At
+the crossing it feeds the four partitions' ``clk`` pins, the registers in
+the channel arms, and a branch east to the east column. Each partition's
+clock passes one root clock gate (``tcu_clock_gate``) just inside its pin.
+The gate's enable is the partition's reset, any source taking part, any
+event held, any credit owed to or by the top, or the drain time that lets
+the idle report pass the registers that the top reads. The ingress valid,
+discard and credit flip-flops, the partition's input registers and the
+gate's enable logic stay on the ungated branch. The ingress registers that
+face the source links are balanced within 30 ps of each other, as the port
+skew check requires.
+
+SRAM enables are driven only for real accesses. The top gates its pick,
+formatter and export write side while all four partitions report idle, and
+the export domain's read side while the buffer is empty. A reset forces the
+gates open. The count and its distribution keep running with tracing off.
+
+Skew through the hierarchy must stay within 100 ps, shared as listed below.
+The gates add depth to the partition's tree, which this budget absorbs.
+
+=============================================================  ============
+Part                                                           Skew
+=============================================================  ============
+Inside a partition, gated and ungated branches                 40 ps
+Top tree, between partition pins and the top's registers       40 ps
+Difference between a partition's timing view and its layout    20 ps
+Total                                                          100 ps
+=============================================================  ============
+
+The top's tree is balanced to the insertion delay that the partitions'
+routed timing views give. The export clock enters on the east edge and
+feeds only the east column.
+
+11. Power targets
+=================
+
+The unit is on each shipped part and is used only by testers, which makes
+its standard-cell power with tracing off the figure that matters most. The
+targets are listed below as ratios to the full-load standard-cell power.
+
+============================================================  =========  ======================
+Case                                                          Limit      Activity run
+============================================================  =========  ======================
+Tracing off, count running                                    15%        ``+test=idle``
+One partition tracing at a quarter of the merge rate          40%        ``+test=quarter_rate``
+Full load, all sources bursting, export draining              100%       ``+test=workload``
+============================================================  =========  ======================
+
+With tracing off, only the clock tree up to the root gates, the count
+register and its copies, the ungated ingress flip-flops and the register
+block toggle. With one partition at a quarter rate, three partitions and
+their macros are gated. Both ratios are measured on the routed design with
+the activity of the named runs.
+
+12. Test
+========
+
+Scan is mux-D. Each partition has four chains (chains 4N to 4N+3 in
+``u_partN``), and the top has three, two on ``clk`` (16 and 17) and one on
+``exp_clk`` (18). The top has 4 x 4 + 3 = 19 scan inputs and
+outputs. From the register estimates of section 3, a partition chain holds
+about 1,000 flip-flops, a top trace chain about 1,100 and the export chain
+about 300. The lengths are measured after scan insertion.
+
+Clock gates take ``scan_en`` on their test enable. No chain crosses a clock
+domain or ends on a synchronizer's first stage. Shift runs at 100 MHz on
+both clocks.
+
+13. Targets
+===========
+
+The targets of the design are listed below with the check that measures
+each.
+
+==========================  ================================================  ============================
+Target                      Value                                             Checked by
+==========================  ================================================  ============================
+Trace clock                 1.1 GHz at SS (0.63 V, 100 C), hold also at FF,   Sign-off timing
+                            uncertainty 27 ps setup and 8 ps hold
+Export link clock           800 MHz, asynchronous, uncertainty 38 ps          Sign-off timing
+Scan shift                  100 MHz, modes ``func`` and ``shift``             Sign-off timing, scan shift
+                                                                              simulation
+Clock skew                  At most 100 ps through the hierarchy              Flat timing script
+Port budgets                455 ps source links, 500 ps sync count, 410 ps    Sign-off constraints
+                            register port, 500 ps export link (section 8.3)
+SLVT cells                  At most 35% at each level, LVT free               Vt share script
+Partition                   1.4:1 at 53% utilization, M1 to M6, source        Floorplan rules script
+                            links outer, merged output and configuration
+                            inner
+Top                         Channels at most 12 um, routing to M7, pin        Floorplan rules script
+                            sides of section 8.3
+Supply grid and IR drop     M8 and M9 fed from bumps at 50 um, 3% per rail    Sign-off grid and ir
+                            at 1.25 x full load (section 9)
+Macro power                 1.5 mW per 64x64, 2.5 mW per 128x64               Sign-off power
+Standard-cell power ratios  Idle at most 15%, one partition at a quarter      Power ratio script
+                            rate at most 40%
+Merge rate                  100 records per 100 trace cycles, lowest of the   Sign-off goal
+                            saturated runs
+Latency                     At most 11 trace cycles from eligible to the      Bench assertion
+                            export buffer
+Pick loops                  One cycle, top and partition                      Sign-off timing
+Size                        22,000 cells per partition, 14,000 top, 36        Sign-off size
+                            macros (estimates)
+==========================  ================================================  ============================
+
+Figures that rest on the typical-only views of the two register files (SRAM
+path slack, macro power) are estimates.
