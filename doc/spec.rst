@@ -416,9 +416,15 @@ Item                             Value
 ===============================  ========================================
 Planned depth                    16
 Accepted range                   8 to 24
-Depth chosen                     to be measured at the first synthesis
-Partition cells at that depth    to be measured at the first synthesis
+Cells at depth 16                14,964 (first synthesis)
+Cells at depth 24                16,960 (synthesis after the change)
+Depth chosen                     24
 ===============================  ========================================
+
+At depth 16 the first synthesis gave 14,964 cells, 32% under the estimate.
+The largest accepted depth, 24, comes nearest the estimate and was chosen.
+The remaining gap is not filled, because no logic is added to reach a size.
+Scan, the clock tree and timing repair add to the count after synthesis.
 
 6. Export buffer and age
 ========================
