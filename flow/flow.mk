@@ -1,0 +1,67 @@
+# ============================================================================
+# flow.mk : partition targets from synthesis to placement
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+PART_DIR   := build/tcu_part
+ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Synthesis inputs
+# ----------------------------------------------------------------------------
+RTL_tcu_part        ?= $(wildcard rtl/lib/tcu_sync.sv rtl/lib/tcu_clock_gate.sv rtl/lib/tcu_ram64x64.sv) \
+                       $(sort $(wildcard rtl/part/*.sv))
+SDC_tcu_part        := constraints/tcu_part.func.sdc
+MACRO_LIBS_tcu_part := $(ASAP7_LIBS)/fakeregfile_64x64.lib
+
+export FLOW_HOME
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage runs again only when the content of one of its inputs changed. Each
+# stamp holds the hash of those inputs, and is rewritten only when it differs.
+LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl $(SDC_tcu_part)
+
+$(PART_DIR)/synth.stamp:     $(RTL_tcu_part) $(SDC_tcu_part) $(MACRO_LIBS_tcu_part) tools/synth.tcl
+$(PART_DIR)/floorplan.stamp: $(PART_DIR)/synth.v       flow/floorplan.tcl $(LAYOUT_SCRIPTS)
+$(PART_DIR)/scan.stamp:      $(PART_DIR)/floorplan.odb flow/scan.tcl      $(LAYOUT_SCRIPTS)
+$(PART_DIR)/pdn.stamp:       $(PART_DIR)/scan.odb      flow/pdn.tcl       $(LAYOUT_SCRIPTS)
+$(PART_DIR)/place.stamp:     $(PART_DIR)/pdn.odb       flow/place.tcl     $(LAYOUT_SCRIPTS)
+$(PART_DIR)/report.stamp:    $(PART_DIR)/place.odb     flow/report.tcl    $(LAYOUT_SCRIPTS)
+$(PART_DIR)/netlist.stamp:   $(PART_DIR)/place.odb     flow/netlist.tcl   $(LAYOUT_SCRIPTS)
+
+$(PART_DIR)/%.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_STAMP)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Partition targets
+# ----------------------------------------------------------------------------
+.PHONY: part-synth part-floorplan part-scan part-pdn part-place part-report part-picture \
+        part-check-floorplan part-equivalence ci-flow
+
+part-synth:     $(PART_DIR)/synth.v
+part-floorplan: $(PART_DIR)/floorplan.odb
+part-scan:      $(PART_DIR)/scan.odb
+part-pdn:       $(PART_DIR)/pdn.odb
+part-place:     $(PART_DIR)/place.odb
+part-report:    $(PART_DIR)/place.rpt
+
+# Layout picture, drawn by OpenROAD from the placed DEF
+part-picture: $(PART_DIR)/place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PART_DIR)/picture.log 2>&1
+	cp $(PART_DIR)/tcu_part_place.png build/tcu_part_place.png
+
+# Floorplan and scan rules on the placed design
+part-check-floorplan: $(PART_DIR)/place.odb
+	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Placed netlist against the RTL
+part-equivalence: $(PART_DIR)/equivalence/report.json
+
+# Continuous integration: the partition through placement, then its checks
+ci-flow: part-report part-check-floorplan
