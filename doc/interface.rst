@@ -147,7 +147,8 @@ trace clock domain.
 
 ``cfg_ack`` rises no earlier than 2 cycles after ``cfg_req`` rises and
 falls 1 to 3 cycles after ``cfg_req`` falls. A read has no side effect.
-``cfg_rdata`` is 0 while ``cfg_ack`` is low. Address bits 1:0 are ignored.
+``cfg_rdata`` is 0 while ``cfg_ack`` is low and during the acknowledge of a
+write. Address bits 1:0 are ignored.
 An address that is not in the map reads 0 and ignores writes, and its
 transfer completes normally.
 
@@ -330,11 +331,18 @@ slowest export drain that keeps every event younger than 16384 counts is
 given in the specification.
 
 The merge never stops for age. Past 32768 counts the stamp comparison of
-section 7.2 no longer ranks an old event ahead of a young one, so while the
-age state is on the picks ignore virtual keys and refill bounds, and an
-event that enters staging counts as eligible. Each partition keeps its own
-age state, set when one of its staged heads reaches 16384 counts and ended
-when it holds no event.
+section 7.2 no longer ranks an old event ahead of a young one, so the picks
+change their rules while events are old:
+
+* Each partition keeps its own age state, set when one of its staged heads
+  reaches 16384 counts and ended when the partition holds no event. While
+  it is on, the partition's pick ignores virtual keys and refill bounds,
+  and an event that enters staging counts as eligible, even before S + 48.
+* The top ignores the partitions' keys in every cycle that follows one in
+  which the head of a partition's stream at the top was 16384 counts old
+  or older, and then pops the lowest head that it holds.
+
+Records written under these rules carry the ``AGE`` flag.
 
 8.4 Order check
 ---------------

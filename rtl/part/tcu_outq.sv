@@ -29,7 +29,10 @@ module tcu_outq #(
   output logic        mrg_key_valid,
   output logic [18:0] mrg_key,
   output logic        mrg_held,
-  output logic        mrg_idle
+  output logic        mrg_idle,
+
+  // Partition holds an event after this cycle
+  output logic        held
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -119,9 +122,6 @@ module tcu_outq #(
     end
   end
 
-  no_extra_credit : assert property (@(posedge clk)
-    !rst_n || !mrg_credit || credits != ALL_CREDITS);
-
   // A pop can land in the queue two cycles later without a send between
   assign room = count < (FULL_COUNT - COUNT_BITS'(pick_valid));
   assign busy = pick_valid | ~queue_empty | (credits != ALL_CREDITS);
@@ -150,6 +150,7 @@ module tcu_outq #(
   end
 
   assign after_empty = count_next == '0;
+  assign held        = ~after_empty | held_view;
 
   // --------------------------------------------------------------------------
   // Merged stream register
@@ -170,7 +171,7 @@ module tcu_outq #(
       mrg_valid     <= send;
       mrg_key_valid <= ~after_empty | pick_key_valid;
       mrg_key       <= after_empty ? pick_key : after_key;
-      mrg_held      <= ~after_empty | held_view;
+      mrg_held      <= held;
       mrg_idle      <= after_empty & ~held_view & ~taking_part_view & (credits_next == ALL_CREDITS);
     end
   end
@@ -181,5 +182,32 @@ module tcu_outq #(
       mrg_event <= {send_entry[50:48], send_entry[66:51], send_entry[47:0]};
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Checks start once the reset has been low for four cycles and released.
+  // From a random start the reset pipeline can give shorter pulses, which
+  // leave the neighbouring units unreset. The flags take an initial value for
+  // simulation, so they use a plain always block, and synthesis removes them
+  // along with the checks.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen    = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (!rst_n && &reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_extra_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !mrg_credit || credits != ALL_CREDITS);
 
 endmodule

@@ -58,6 +58,10 @@ module tcu_part #(
   logic        pick_valid;
   logic        queue_busy;
   logic        credit_start;
+  logic [15:0] age_limit;
+  logic [7:0]  head_aged;
+  logic        held;
+  logic        age_state;
 
   tcu_part_ctl u_ctl (
     .clk              (clk),
@@ -75,12 +79,16 @@ module tcu_part #(
     .change_open      (change_open),
     .stamp_limit      (stamp_limit),
     .stamp_limit_next (stamp_limit_next),
+    .age_limit        (age_limit),
     .event_valid      (event_valid),
     .head_valid       (head_valid),
     .buffered         (buffered),
     .taking_part      (taking_part),
     .held_view        (held_view),
     .taking_part_view (taking_part_view),
+    .head_aged        (head_aged),
+    .held             (held),
+    .age_state        (age_state),
     .pick_valid       (pick_valid),
     .queue_busy       (queue_busy),
     .credit_start     (credit_start),
@@ -155,6 +163,9 @@ module tcu_part #(
       .stamp_limit      (stamp_limit),
       .stamp_limit_next (stamp_limit_next),
       .pop              (pop[i]),
+      .age_limit        (age_limit),
+      .age_state        (age_state),
+      .head_aged        (head_aged[i]),
       .occupancy        (occupancy),
       .offer_valid      (offer_valid[i]),
       .offer_class      (offer_class[i]),
@@ -211,7 +222,8 @@ module tcu_part #(
     .mrg_key_valid    (mrg_key_valid),
     .mrg_key          (mrg_key),
     .mrg_held         (mrg_held),
-    .mrg_idle         (mrg_idle)
+    .mrg_idle         (mrg_idle),
+    .held             (held)
   );
 
 endmodule

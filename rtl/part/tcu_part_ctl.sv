@@ -22,6 +22,7 @@ module tcu_part_ctl (
   output logic        change_open,
   output logic [15:0] stamp_limit,
   output logic [15:0] stamp_limit_next,
+  output logic [15:0] age_limit,
 
   // Source state
   input  logic [7:0]  event_valid,
@@ -30,6 +31,11 @@ module tcu_part_ctl (
   output logic [7:0]  taking_part,
   output logic        held_view,
   output logic        taking_part_view,
+
+  // Age
+  input  logic [7:0]  head_aged,
+  input  logic        held,
+  output logic        age_state,
 
   // Pick and queue activity
   input  logic        pick_valid,
@@ -47,8 +53,9 @@ module tcu_part_ctl (
   // stamp_limit is C - 47, C being cnt_count of the same cycle, the count as
   // delayed for the staging. It is the virtual stamp, the last stamp that is
   // eligible in the next cycle, and the arrival count of the event in a link
-  // register minus 48. These registers stop with the gate. They load at the
-  // first edge after it opens, before any source takes part.
+  // register minus 48. age_limit is C - 16384. These registers stop with the
+  // gate. They load at the first edge after it opens, before any source
+  // takes part.
   assign stamp_limit_next = cnt_count - 16'd46;
 
   always_ff @(posedge gated_clk) begin
@@ -58,12 +65,14 @@ module tcu_part_ctl (
       change_count <= '0;
       change_open  <= 1'b0;
       stamp_limit  <= '0;
+      age_limit    <= '0;
     end else begin
       enable       <= ctl_enable;
       enable_prev  <= ctl_enable_prev;
       change_count <= ctl_change_count;
       change_open  <= ctl_change_open;
       stamp_limit  <= stamp_limit_next;
+      age_limit    <= cnt_count - 16'd16383;
     end
   end
 
@@ -76,6 +85,20 @@ module tcu_part_ctl (
   assign taking_part      = enable | (enable_prev & {8{change_open}});
   assign held_view        = |(event_valid | head_valid | buffered);
   assign taking_part_view = |taking_part;
+
+  // --------------------------------------------------------------------------
+  // Age state
+  // --------------------------------------------------------------------------
+
+  // Set by a staged head of 16384 counts or more, cleared once the partition
+  // holds no event. Held events keep the gate open, so the clear is clocked.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      age_state <= 1'b0;
+    end else begin
+      age_state <= |head_aged | (age_state & held);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Root clock gate

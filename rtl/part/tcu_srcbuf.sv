@@ -61,10 +61,6 @@ module tcu_srcbuf (
     end
   end
 
-  // A source that keeps to its credits never finds the buffer full
-  no_overflow : assert property (@(posedge clk)
-    !rst_n || !write || (write_pointer - read_pointer) != 7'd64);
-
   tcu_ram64x64 u_ram (
     .clk           (clk),
     .write_enable  (write),
@@ -74,5 +70,33 @@ module tcu_srcbuf (
     .read_address  (read_pointer[5:0]),
     .read_data     (fill_data)
   );
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Checks start once the reset has been low for four cycles and released.
+  // From a random start the reset pipeline can give shorter pulses, which
+  // leave the neighbouring units unreset. The flags take an initial value for
+  // simulation, so they use a plain always block, and synthesis removes them
+  // along with the checks.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen    = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (!rst_n && &reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A source that keeps to its credits never finds the buffer full
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !write || (write_pointer - read_pointer) != 7'd64);
 
 endmodule

@@ -20,6 +20,11 @@ module tcu_stage (
   input  logic [15:0] stamp_limit_next,
   input  logic        pop,
 
+  // Age
+  input  logic [15:0] age_limit,
+  input  logic        age_state,
+  output logic        head_aged,
+
   // Offer to the pick
   output logic [2:0]  occupancy,
   output logic        offer_valid,
@@ -51,7 +56,9 @@ module tcu_stage (
 
   assign in_valid    = fill_valid | bypass_valid;
   assign in_data     = fill_valid ? fill_data : bypass_data;
-  assign in_eligible = not_later(in_data[63:48], stamp_limit);
+  // Past 32768 counts the window reads an event that waited in the buffer as
+  // unripe, so in the age state every entry counts as eligible on arrival
+  assign in_eligible = age_state | not_later(in_data[63:48], stamp_limit);
 
   // Sticky eligibility for the next cycle
   logic [2:0] now_eligible;
@@ -130,9 +137,6 @@ module tcu_stage (
     payload <= pop ? shift_payload : hold_payload;
   end
 
-  no_overflow : assert property (@(posedge clk)
-    !rst_n || !in_valid || !valid[2]);
-
   // Key of the last event to leave
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,15 +153,51 @@ module tcu_stage (
   // An empty staging with entries still in the buffer offers the key of the
   // last event to leave, which blocks the pick until the refill lands.
   // Class 1 marks keys that stand for eligible events, so that they rank
-  // ahead of virtual keys and unripe heads even past the stamp window.
+  // ahead of virtual keys and unripe heads even past the stamp window. The
+  // age state withdraws refill bounds and virtual keys, since past 32768
+  // counts the window ranks them ahead of old heads.
   logic refilling;
 
   assign refilling    = ~valid[0] & buffered;
   assign occupancy    = valid;
-  assign offer_valid  = valid[0] | refilling | taking_part;
+  assign offer_valid  = valid[0] | (~age_state & (refilling | taking_part));
   assign head_ready   = valid[0] & eligible[0];
   assign offer_class  = head_ready | refilling;
   assign offer_stamp  = stamp[0];
   assign head_payload = payload[0];
+
+  // --------------------------------------------------------------------------
+  // Age
+  // --------------------------------------------------------------------------
+
+  // age_limit is C - 16384, so the head is aged when C - S is 16384 or more
+  assign head_aged = valid[0] & (16'(age_limit - stamp[0]) < 16'hC000);
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Checks start once the reset has been low for four cycles and released.
+  // From a random start the reset pipeline can give shorter pulses, which
+  // leave the neighbouring units unreset. The flags take an initial value for
+  // simulation, so they use a plain always block, and synthesis removes them
+  // along with the checks.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen    = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (!rst_n && &reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !in_valid || !valid[2]);
 
 endmodule

@@ -99,6 +99,26 @@ module tcu_export (
   // Checks
   // ---------------------------------------------------------------------------
 
-  skid_overflow : assert property (@(posedge exp_clk) disable iff (link_rst_n !== 1'b1) !(incoming && valid_2 && !accept));
+  // Checks start once the reset has been low for four cycles and released.
+  // From a random start the reset pipeline can give shorter pulses, which
+  // leave the neighbouring units unreset. The flags take an initial value for
+  // simulation, so they use a plain always block, and synthesis removes them
+  // along with the checks.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen    = 1'b0;
+  end
+
+  always @(posedge exp_clk) begin
+    reset_history <= {reset_history[1:0], !link_rst_n};
+    if (!link_rst_n && &reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  skid_overflow : assert property (@(posedge exp_clk) disable iff (link_rst_n !== 1'b1 || !reset_seen) !(incoming && valid_2 && !accept));
 
 endmodule

@@ -115,13 +115,15 @@ module tcu_pick4 (
   logic [3:0][3:0]  ahead;
   logic [3:0]       win;
 
-  // Candidates
+  // Candidates. The partitions' keys are dropped in the cycle after a head
+  // was aged, since past 32768 counts the window ranks a young key ahead of
+  // an old head. The registered age_event keeps the compare off the loop.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       front[p]           = entry[p][read_index[p]];
       real_head[p]       = fill[p] != 3'd0;
       candidate[p]       = real_head[p] ? front[p][63:48] : key_stamp[p];
-      candidate_valid[p] = real_head[p] | key_live[p];
+      candidate_valid[p] = real_head[p] | (key_live[p] & !age_event);
     end
   end
 
@@ -226,8 +228,28 @@ module tcu_pick4 (
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks start once the reset has been low for four cycles and released.
+  // From a random start the reset pipeline can give shorter pulses, which
+  // leave the neighbouring units unreset. The flags take an initial value for
+  // simulation, so they use a plain always block, and synthesis removes them
+  // along with the checks.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '0;
+    reset_seen    = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (!rst_n && &reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < 4; p++) begin : g_check
-    head_buffer_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(mrg_valid[p] && fill[p] == 3'd4));
+    head_buffer_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(mrg_valid[p] && fill[p] == 3'd4));
   end
 
 endmodule
