@@ -1,7 +1,8 @@
 # ============================================================================
 # check_floorplan.tcl : placed partition against its floorplan and scan rules
 # ============================================================================
-# Run by OpenROAD from the project's root. PLACED_DEF may name another DEF.
+# Run by OpenROAD from the project's root. PLACED_DEF may name another DEF,
+# and FINAL_LAYOUT=1 holds it to the final utilization.
 
 source flow/settings.tcl
 
@@ -35,8 +36,12 @@ proc microns {value} {
 # Core shape and utilization
 # ----------------------------------------------------------------------------
 # The clock tree and the repairs after placement still add cells, so the
-# placed design must stay under the final target.
+# placed design must stay under the final target. The final layout must come
+# within a margin of it, counting every cell but fill and decap.
+set final_layout [expr {[info exists ::env(FINAL_LAYOUT)] && $::env(FINAL_LAYOUT)}]
+set final_margin 0.02
 set cell_area  0.0
+set tap_area   0.0
 set macro_area 0.0
 set macros     {}
 foreach inst [$block getInsts] {
@@ -45,18 +50,29 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {![string match TAPCELL* [$master getName]]} {
+    } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+    } elseif {[string match TAPCELL* [$master getName]]} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set core_width  [microns [$core dx]]
 set core_height [microns [$core dy]]
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set ratio       [expr {$core_width / $core_height}]
 rule [expr {abs($ratio - $aspect_ratio) < 0.05}] \
     "core ratio [format %.3f $ratio], $aspect_ratio expected"
-rule [expr {$utilization <= $target_utilization && $utilization >= $target_utilization - 0.10}] \
-    "placed utilization [format %.1f%% [expr {100 * $utilization}]], up to [expr {100 * $target_utilization}]% and at most 10 points under"
+if {$final_layout} {
+    set utilization [expr {($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
+    rule [expr {abs($utilization - $target_utilization) <= $final_margin}] \
+        "final utilization [format %.1f%% [expr {100 * $utilization}]],\
+         [expr {100 * $target_utilization}]% within [expr {100 * $final_margin}] points expected"
+} else {
+    set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+    rule [expr {$utilization <= $target_utilization && $utilization >= $target_utilization - 0.10}] \
+        "placed utilization [format %.1f%% [expr {100 * $utilization}]], up to [expr {100 * $target_utilization}]% and at most 10 points under"
+}
 
 # ----------------------------------------------------------------------------
 # Macro row
@@ -175,8 +191,8 @@ foreach supply {VDD VSS} {
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each chain runs from scan_in[k] to scan_out[k] through SI and QN, across
-# buffers and inverters that repair may have put in. Every flop lies on
-# exactly one chain, and no plain flop is left.
+# buffers, hold buffers and inverters that repair may have put in. Every flop
+# lies on exactly one chain, and no plain flop is left.
 proc loads_through_buffers {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -186,7 +202,7 @@ proc loads_through_buffers {net} {
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "SI"} {
             lappend found $iterm
-        } elseif {[regexp {^(BUF|INV)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
             set next [[$inst findITerm Y] getNet]
             if {$next ne "NULL"} {
                 lappend found {*}[loads_through_buffers $next]
@@ -203,7 +219,7 @@ proc reaches_port {net name} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
             set next [[$inst findITerm Y] getNet]
             if {$next ne "NULL" && [reaches_port $next $name]} {
                 return 1
@@ -256,7 +272,8 @@ rule [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-puts "check_floorplan: $def_file, $checked rules, $failures failed, chains $lengths"
+puts "check_floorplan: $def_file, $checked rules, $failures failed,\
+    utilization [format %.1f%% [expr {100 * $utilization}]], chains $lengths"
 if {$failures} {
     exit 1
 }
