@@ -163,6 +163,8 @@ clears every register that a write reaches.
 
 The registers are listed below. All are 32 bits wide. A reset of the trace
 domain sets each to its reset value. RW1C bits are cleared by writing 1.
+Read-only state bits show the live state, so ``STATUS`` reads ``EMPTY``
+and ``IDLE`` bits set soon after a reset.
 
 =======  =================  ======  ===========  =============================================
 Offset   Name               Access  Reset        Description

@@ -10,8 +10,7 @@ module tcu_count (
   output logic [31:0] format_count
 );
 
-  // Stage k holds the count of k cycles ago, as an event that has passed
-  // k registers since the source port sees it
+  // Stage k holds the count of k cycles ago
   logic [31:0] count_stage [1:7];
 
   always_ff @(posedge clk) begin

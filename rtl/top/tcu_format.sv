@@ -88,11 +88,15 @@ module tcu_format (
 
   logic [36:0] record_key;
   logic [36:0] previous_key;
+  logic [36:0] key_step;
   logic        previous_valid;
   logic        order_flag;
 
+  // Keys compare in a window modulo 2^37, so the wrap of the count at
+  // 2^32 raises no flag
   assign record_key   = {format_stamp, format_source};
-  assign order_flag   = previous_valid & (record_key < previous_key);
+  assign key_step     = record_key - previous_key;
+  assign order_flag   = previous_valid & key_step[36];
   assign record_write = format_valid & !hold;
   assign order_event  = record_write & order_flag;
 

@@ -34,7 +34,7 @@ module tcu_pick4 (
   output logic             busy
 );
 
-  localparam logic [15:0] AGE_LIMIT_BITS = 16'hC000;
+  localparam logic [15:0] AGE_LIMIT = 16'd16384;
 
   // Stamp a is earlier than stamp b when (a - b) mod 65536 is 32768 or more
   function automatic logic stamp_earlier(logic [15:0] a, logic [15:0] b);
@@ -202,7 +202,7 @@ module tcu_pick4 (
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       age[p]  = pick_count - front[p][63:48];
-      aged[p] = real_head[p] & |(age[p] & AGE_LIMIT_BITS);
+      aged[p] = real_head[p] & (age[p] >= AGE_LIMIT);
     end
   end
 
