@@ -454,7 +454,7 @@ The partition sends its events in key order on ``mrg_valid`` and
 ``mrg_event``. It sends an event only while it holds a credit from the top,
 and the top returns one on ``mrg_credit`` for each event that it takes from
 its head buffer. The partition starts with as many credits as the top's head
-buffer has entries.
+buffer has entries, which is four.
 
 ``mrg_key``, ``mrg_held`` and ``mrg_idle`` travel in step with the stream.
 In the cycle in which they are valid they describe everything that the
