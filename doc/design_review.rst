@@ -65,7 +65,7 @@ Bench runs are named by their plusargs, and the two Murphi models run with
      - The eight-way pick is a one-cycle pick-and-advance loop with three
        entries of staging per source, and only the output mux is
        registered after it.
-     - ``+test=one_partition`` and ``+test=one_source``, each printing
+     - ``+test=partition`` and ``+test=source``, each printing
        ``merge_rate_pct``, held at 100 by the goal
    * - R5
      - A disabled source keeps sending. Its events are discarded without
@@ -86,8 +86,8 @@ Bench runs are named by their plusargs, and the two Murphi models run with
      - Eligibility is sticky, virtual keys are C - 47, the slowest drain is
        stated (one record in four export cycles), and older records are
        flagged with a sticky status bit (TCU specification, section 6).
-     - ``+test=slow_drain`` (exact order and stamps at the stated drain),
-       ``+test=stall`` (flag, status bit, merge keeps running)
+     - ``+test=drain`` (exact order and stamps at the stated drain),
+       ``+test=age`` (flag, status bit, merge keeps running)
    * - R7
      - The ingress and a source leave reset through different
        synchronizers. If the source is a cycle later, it misses its first
@@ -140,8 +140,8 @@ Bench runs are named by their plusargs, and the two Murphi models run with
        Events are kept or discarded by comparing their stamp with E, and a
        disabled source stays in the ordering until the change closes
        (TCU interface specification, section 6.2).
-     - ``+test=enables`` (same writes, link delays varied within the bound,
-       identical streams)
+     - ``+test=order`` (same writes, events at E - 1, E and E + 1 with two
+       arrival timings, identical streams), credit link model
    * - R13
      - Enables written before the initial credits arrive make sources hold
        stamped events for a credit. An event stamped 1010 then arrives 80
@@ -150,8 +150,8 @@ Bench runs are named by their plusargs, and the two Murphi models run with
      - A source discards events retired before its first credit and
        retires only with a credit. A write to ``ENABLE`` waits for
        ``STATUS.READY`` (TCU interface specification, sections 4.2 and 5.3).
-     - ``+test=resets`` (enable written during the initial credits, order
-       checked)
+     - ``+test=enables`` (an ``ENABLE`` write right after a reset waits for
+       the initial credits)
    * - R14
      - The export link stalls for about 60 us. An event stamped 1000 reaches
        the formatter with a true age of 65,636, the 16-bit age reads 100, and
@@ -160,8 +160,9 @@ Bench runs are named by their plusargs, and the two Murphi models run with
      - The age of each partition's stream head is checked every cycle,
        which sees 16,384 before a wrap. The age state then flags records
        until the unit has drained (TCU interface specification, section 8.3).
-     - ``+test=stall`` (``exp_ready`` low and ``exp_rst_n`` held for over
-       65,536 counts)
+     - ``+test=age`` (``exp_ready`` low, then ``exp_rst_n`` held, each past
+       16,384 counts and the second past 32,768; the 65,536-count stall of
+       the case itself is not run)
    * - R15
      - A source refilling its staging offered no key. The partition's key
        then rested on empty sources at C - 47, and the top popped another
@@ -170,5 +171,16 @@ Bench runs are named by their plusargs, and the two Murphi models run with
      - High
      - A refilling source offers the key of its last event to leave staging
        (TCU interface specification, section 11.2).
-     - ``+test=refill`` (refill gap against another partition's candidate),
+     - ``+test=order`` (refill gap against another partition's candidate),
        pick model with the refill state
+
+2. Model results
+================
+
+The credit link model and the pick pipeline model found no fault in the
+design as specified. Each deliberately wrong variant of a rule (an early
+gate, idle ignoring owed credits, keys ignored at the top, virtual keys
+at C - 46, E at the write, a change closing at E, a first credit in the
+release cycle, a discard without credit, no bypass into staging) gave a
+counterexample. These are listed with their bench cases in the TCU
+ordering models document.
