@@ -72,6 +72,7 @@ package tcu_ref_pkg;
     longint      arrival;
     realtime     eligible;
     bit          late;
+    bit          aged;
   } event_t;
 
   typedef struct {
@@ -148,6 +149,7 @@ package tcu_ref_pkg;
     // checking modes
     bit      exact_order;
     bit      age_allowed;
+    bit      age_expected;
     bit      latency_check;
     realtime latency_bound;
     realtime latency_worst;
@@ -171,6 +173,7 @@ package tcu_ref_pkg;
       old_until       = 0.0;
       exact_order     = 1;
       age_allowed     = 0;
+      age_expected    = 0;
       latency_check   = 0;
       latency_bound   = 0.0;
       latency_worst   = 0.0;
@@ -300,6 +303,7 @@ package tcu_ref_pkg;
       item.arrival  = cycle;
       lateness      = count - item.stamp;
       item.late     = lateness > LATENESS_LIMIT;
+      item.aged     = lateness >= AGE_LIMIT;
       item.eligible = cycle_start + (item.late ? 0.0 : period * real'(LATENESS_LIMIT - int'(lateness)));
       if (item.late) begin
         late_seen            = 1;
@@ -432,19 +436,17 @@ package tcu_ref_pkg;
       if (record.order) begin
         order_seen = 1;
       end
-      if (!age_allowed) begin
-        if (record.age) begin
+
+      // An event held at the age limit starts the age state before its own record
+      if (record.age) begin
+        if (!age_allowed) begin
           error($sformatf("AGE flag set on a young record: %s", show_record(data)));
+        end else if (age_closed) begin
+          error($sformatf("AGE flag set after the age state had ended: %s", show_record(data)));
         end
-      end else begin
-        if (record.age) begin
-          if (age_closed) begin
-            error($sformatf("AGE flag set after the age state had ended: %s", show_record(data)));
-          end
-          age_flagged++;
-        end else if (age_flagged > 0 && !age_closed) begin
-          error($sformatf("AGE flag clear while the age state is on: %s", show_record(data)));
-        end
+        age_flagged++;
+      end else if (age_expected || pending[source][0].aged || (age_allowed && age_flagged > 0 && !age_closed)) begin
+        error($sformatf("AGE flag clear while the age state is on: %s", show_record(data)));
       end
 
       // Outside the age state no event leaves before it is eligible

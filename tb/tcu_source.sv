@@ -46,6 +46,7 @@ package tcu_source_pkg;
     int          repeat_max;
     int          directed;
     int          directed_late;
+    int          directed_age;
     bit          held;
     logic [31:0] retire_state;
     logic [31:0] late_state;
@@ -66,6 +67,7 @@ package tcu_source_pkg;
       last_slot     = 0;
       directed      = 0;
       directed_late = 0;
+      directed_age  = 0;
       held          = 0;
       burst_left    = 0;
       gap_left      = 0;
@@ -120,6 +122,14 @@ package tcu_source_pkg;
     function void retire_now(int count, int lateness);
       directed      = count;
       directed_late = lateness;
+      directed_age  = 0;
+    endfunction
+
+    // Present one event in the next cycle whose stamp lies age counts back
+    function void retire_aged(int age);
+      directed      = 1;
+      directed_late = 0;
+      directed_age  = age;
     endfunction
 
     function bit idle();
@@ -305,7 +315,7 @@ package tcu_source_pkg;
         end
         credits--;
         reserved++;
-        queue_stamp.push_back(count[15:0]);
+        queue_stamp.push_back(count[15:0] - 16'(directed > 0 ? directed_age : 0));
         high = next_retire();
         low  = next_retire();
         queue_payload.push_back({high[15:0], low});

@@ -124,6 +124,7 @@ module tcu_tb;
   longint      req_fall_cycle   = 0;
   longint      ack_rise_cycle   = 0;
   logic [31:0] ack_rise_count   = '0;
+  bit          ack_write        = 0;
   bit          reset_since_req  = 0;
 
   always @(posedge clk) begin : trace_engine
@@ -213,6 +214,9 @@ module tcu_tb;
       end
 
       // acknowledge rises
+      if (cfg_ack && !sampled_ack) begin
+        ack_write = cfg_write;
+      end
       if (cfg_ack && !sampled_ack && !low) begin
         ack_rise_cycle = at;
         ack_rise_count = count;
@@ -227,6 +231,9 @@ module tcu_tb;
       end
 
       // acknowledge holds and falls
+      if (cfg_ack && ack_write && cfg_rdata != '0) begin
+        error($sformatf("cfg_rdata %08h during the acknowledge of a write", cfg_rdata));
+      end
       if (cfg_ack && sampled_ack && !cfg_write && cfg_rdata != sampled_rdata) begin
         error("cfg_rdata changed while cfg_ack is high");
       end
@@ -281,9 +288,12 @@ module tcu_tb;
   bit           offer_open      = 0;
   logic [127:0] offer_data      = '0;
   realtime      offer_start     = 0.0;
+  realtime      offer_last      = 0.0;
+  realtime      offer_previous  = 0.0;
   bit           offer_broken    = 0;
   longint       transfers       = 0;
   longint       stall_cycles    = 0;
+  longint       stall_worst     = 0;
   logic [31:0]  oldest_export   = '0;
 
   // The receiver shares the export reset, so it never takes a record in it
@@ -342,6 +352,8 @@ module tcu_tb;
       offer_broken = 0;
       if (valid && ready && exp_rst_n) begin
         model.record_out(data, offer_start);
+        offer_previous = offer_last;
+        offer_last     = offer_start;
         transfers++;
         stall_cycles = 0;
         offer_open   = 0;
@@ -356,6 +368,9 @@ module tcu_tb;
       // merge progress
       if (exp_rst_n && rst_n && ready_mode != READY_LOW && model.pending_count() > 0) begin
         stall_cycles++;
+        if (stall_cycles > stall_worst) begin
+          stall_worst = stall_cycles;
+        end
         if (stall_cycles == 4000) begin
           error($sformatf("no record for %0d export cycles while %0d events are held", stall_cycles,
                           model.pending_count()));
@@ -955,6 +970,7 @@ module tcu_tb;
       progress(600, $sformatf("after the last busy source of partition %0d was disabled", p));
     end
     settle("last source of a partition");
+    rate_through_enables();
 
     // more disable and enable episodes of one partition than its head buffer holds
     others = ~partition_mask(2);
@@ -1006,6 +1022,43 @@ module tcu_tb;
     reg_access(1'b1, REG_ENABLE, 32'h5A5A_A5A5, value, 1'b1);
     cycles(2000);
     settle("ENABLE after a reset");
+  endtask
+
+  // One saturated partition keeps the merge at one record per cycle while
+  // each idle partition is enabled and disabled again
+  task automatic rate_through_enables();
+    logic [31:0] busy = partition_mask(1);
+    logic [31:0] first;
+    logic [31:0] last;
+    longint      start_cycle;
+    longint      held;
+
+    enable(busy);
+    wait_change_closed();
+    steady(busy, 1024, 0, LATENESS_LIMIT);
+    cycles(LATENESS_LIMIT + 60);
+    reg_read(REG_RECORDS, first);
+    start_cycle = req_rise_cycle;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (p != 1) begin
+        enable(busy | partition_mask(p));
+        wait_change_closed();
+        enable(busy);
+        wait_change_closed();
+      end
+    end
+    reg_read(REG_RECORDS, last);
+    held = longint'(last) - longint'(model.exported + model.lost);
+    if (held >= 250) begin
+      error($sformatf("export buffer full in the rate window (%0d records in it)", held));
+    end
+    if (longint'(last - first) != req_rise_cycle - start_cycle) begin
+      error($sformatf("%0d records in %0d trace cycles with partitions enabled and disabled", last - first,
+                      req_rise_cycle - start_cycle));
+    end
+    note($sformatf("merge rate through enable changes: %0d records in %0d trace cycles", last - first,
+                   req_rise_cycle - start_cycle));
+    settle("merge rate through enable changes");
   endtask
 
   task automatic progress(int window, string what);
@@ -1166,6 +1219,7 @@ module tcu_tb;
     logic [31:0] value;
     longint      start;
     longint      stall = length > 0 ? length : AGE_LIMIT + 1200;
+    longint      reset_hold = length > 0 ? length : 2 * AGE_LIMIT + 4000;
 
     power_on();
     model.age_allowed = 1;
@@ -1193,7 +1247,7 @@ module tcu_tb;
     ready_mode = READY_ALWAYS;
     all_quiet();
     for (int p = 0; p < PARTITIONS; p++) begin
-      source[8 * p + 1].bursts(1, 1, 8, 24, 0, 0);
+      source[8 * p + 1].bursts(1, 1, 0, 2, 0, 0);
       cycles(p == 0 ? 4000 : 600);
       source[8 * p + 1].quiet();
     end
@@ -1215,24 +1269,99 @@ module tcu_tb;
     cycles(600);
     settle("after the age state");
 
-    // export reset held
+    // Export reset held until the buffered events are more than 32768
+    // counts old, where the stamp window no longer ranks them first
     model.age_restart();
     steady(ALL_SOURCES, 1024, 0, LATENESS_LIMIT);
     cycles(400);
     exp_rst_n = 1'b0;
-    cycles(stall);
+    all_quiet();
+    cycles(reset_hold);
     reg_expect(REG_STATUS, (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
                (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE), "after an export reset past the age limit");
     exp_cycles(1);
     exp_rst_n = 1'b1;
-    cycles(1000);
+    model.age_expected = 1;
+    stall_worst = 0;
+
+    // drain at the link's rate, every record flagged
+    exp_cycles(100);
+    start = transfers;
+    exp_cycles(2000);
+    if (transfers - start < 1900) begin
+      error($sformatf("%0d records in 2000 export cycles after an export reset held for %0d cycles",
+                      transfers - start, reset_hold));
+    end
     expect_age = 1;
     settle("held export reset");
+    model.age_expected = 0;
     model.age_drained();
     if (model.age_flagged == 0) begin
       error("no record flagged for age after an export reset past the age limit");
     end
-    note($sformatf("%0d records flagged for age after the export reset", model.age_flagged));
+    if (stall_worst > 100) begin
+      error($sformatf("the link waited %0d export cycles for a record in the drain after the export reset",
+                      stall_worst));
+    end
+    note($sformatf("%0d records flagged for age after the export reset, oldest taken %0d counts, longest wait %0d",
+                   model.age_flagged, oldest_export, stall_worst));
+
+    // One aged event at a time, with an export reset placed at each step of
+    // its way to the export buffer. An event stopped just ahead of the
+    // buffer is still held, so the age state must last until its write.
+    model.age_restart();
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int step = 0; step < 24; step++) begin
+        source[9].retire_aged(AGE_LIMIT + 4000);
+        cycles(1 + step);
+        #(period_ns * pass / 4.0);
+        export_reset();
+        cycles(80 + step % 3);
+      end
+    end
+
+    // A young event held in another partition keeps the age state on
+    for (int p = 0; p < PARTITIONS; p++) begin
+      source[8 * p + 1].retire_aged(AGE_LIMIT + 4000);
+      source[8 * ((p + 1) % PARTITIONS) + 2].retire_now(1, 0);
+      cycles(150);
+    end
+
+    // A partition keeps its age state while its output queue holds events,
+    // so a young event that arrives then counts as eligible and must follow
+    // the old ones without a pause. Older events in the next partition keep
+    // the queue filled.
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int young = 8 * p + 7;
+      int waited = 0;
+      for (int round = 0; round < 2; round++) begin
+        for (int k = 0; k < 8; k++) begin
+          source[8 * ((p + 1) % PARTITIONS) + k].retire_aged(AGE_LIMIT + 8000);
+        end
+        for (int k = 0; k < 5; k++) begin
+          source[8 * p + k].retire_aged(AGE_LIMIT + 4000);
+        end
+        cycles(1);
+      end
+      cycles(13);
+      source[young].retire_now(1, 0);
+      cycles(2);
+      while (model.pending[young].size() > 0 && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      if (offer_last - offer_previous > 4.0 * exp_period_ns) begin
+        error($sformatf("young event of source %0d on offer %0.3f ns after the old record before it", young,
+                        offer_last - offer_previous));
+      end
+      cycles(100);
+    end
+    settle("aged events through export resets");
+    model.age_drained();
+    if (model.age_flagged == 0) begin
+      error("no aged event left the unit through the export resets");
+    end
+    note($sformatf("%0d aged events flagged through export resets", model.age_flagged));
   endtask
 
   // Register map, access rules and status flags
