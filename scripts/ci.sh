@@ -52,7 +52,7 @@ step top_synth      make top-synth THREADS="$THREADS"
 
 # Constraints and taps at both levels
 step part_early     signoff_early tcu_part build/tcu_part/place.def
-step top_early      signoff_early tcu build/tcu/synth/tcu.v
+step top_early      signoff_early tcu build/tcu/synth.v
 
 echo
 if ((failed)); then
