@@ -4,15 +4,23 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Options that only the installed layout tool takes come from the tool layer.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 # Any timer warning while the SDC is read means a name matched nothing or a
-# command was dropped, and the stage stops there.
+# command was dropped, and the stage stops there. The fast RVT library's XOR
+# arcs differ from the slow one's (STA-1122), which the first timing after
+# the tree reports here too, and is left aside.
 proc read_constraints {} {
     utl::teeStringBegin
     read_sdc $::sdc_file
     set messages [utl::teeStringEnd]
+    regsub -all -line {^.*STA-1122.*$} $messages {} messages
     if {[regexp {\[(WARNING|ERROR) STA-} $messages]} {
         error "constraints: $::sdc_file has warnings"
     }
@@ -32,9 +40,20 @@ proc check_constraints {} {
 # ----------------------------------------------------------------------------
 # Databases
 # ----------------------------------------------------------------------------
-proc open_stage {name} {
-    foreach lib $::slow_libs {
-        read_liberty $lib
+# With several corners each library is read for its own corner.
+proc open_stage {name {corners SS}} {
+    set ::session_corners $corners
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        foreach lib [dict get $::corner_libs $corner] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
     }
     read_db $::build_dir/$name.odb
     read_constraints
@@ -109,4 +128,77 @@ proc check_supplies {} {
     foreach net {VDD VSS} {
         check_power_grid -net $net
     }
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The router's last violations and the antenna check must both be empty.
+proc check_routing {stage} {
+    set report [open $::build_dir/$stage.drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    if {$violations} {
+        error "$stage: $violations violations after detailed routing"
+    }
+    set antennas [check_antennas -report_file $::build_dir/$stage.antenna.rpt]
+    if {$antennas} {
+        error "$stage: $antennas antenna violations"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+# Area, slack at each corner of the session, and the clock tree's spread, in
+# STAGE.rpt, with the worst paths beside it.
+proc report_figures {stage} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set cells 0
+    set area  0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $size}]
+        } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}
+                  && ![string match FILLER* [$master getName]] && ![string match TAPCELL* [$master getName]]} {
+            incr cells
+            set area [expr {$area + $size}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+
+    set file [open $::build_dir/$stage.rpt w]
+    puts $file [format "%-28s %10s" figure value]
+    puts $file [format "%-28s %10d" cells $cells]
+    puts $file [format "%-28s %10.1f" cell_area_um2 $area]
+    puts $file [format "%-28s %10.1f" utilization_pct [expr {100 * ($area + $macro_area) / $core_area}]]
+    # A session of one corner has a single scene under another name.
+    set several [expr {[llength $::session_corners] > 1}]
+    foreach corner $::session_corners {
+        set scene [expr {$several ? [list -corner $corner] : {}}]
+        puts $file [format "%-28s %10.1f" setup_wns_${corner}_ps [worst_slack -max {*}$scene]]
+        puts $file [format "%-28s %10.1f" setup_tns_${corner}_ps [total_negative_slack -max {*}$scene]]
+        puts $file [format "%-28s %10.1f" hold_wns_${corner}_ps [worst_slack -min {*}$scene]]
+        puts $file [format "%-28s %10.1f" hold_tns_${corner}_ps [total_negative_slack -min {*}$scene]]
+        puts $file [format "%-28s %10.1f" insertion_${corner}_ps [mean_clock_arrival clk $corner]]
+    }
+    close $file
+    file delete $::build_dir/$stage.clock.rpt
+
+    foreach corner $::session_corners {
+        set scene [expr {$several ? [list -corner $corner] : {}}]
+        report_clock_latency {*}$scene >> $::build_dir/$stage.clock.rpt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build_dir/$stage.limits.rpt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+        > $::build_dir/$stage.paths.rpt
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+        >> $::build_dir/$stage.paths.rpt
+    puts [read [open $::build_dir/$stage.rpt]]
+    puts [read [open $::build_dir/$stage.clock.rpt]]
 }

@@ -16,17 +16,24 @@ set cell_lefs    [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                        $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs   [list $platform/lef/fakeregfile_64x64.lef]
 
-# Slow corner, 0.63 V and 100 C
-set slow_libs {}
-foreach vt {LVT RVT SLVT} {
-    lappend slow_libs \
-        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+# Cell libraries by corner: SS (0.63 V, 100 C) for setup and hold, FF for
+# hold, TT for the clock slew limit and the views. The register file has a
+# typical view only, which serves every corner under the SDC's derate.
+set corner_libs [dict create]
+foreach corner {SS TT FF} {
+    set libs {}
+    foreach vt {LVT RVT SLVT} {
+        lappend libs \
+            $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+            $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    lappend libs $platform/lib/NLDM/fakeregfile_64x64.lib
+    dict set corner_libs $corner $libs
 }
-lappend slow_libs $platform/lib/NLDM/fakeregfile_64x64.lib
+set slow_libs [dict get $corner_libs SS]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -70,8 +77,10 @@ set rail_width         0.018
 set rail_pitch         0.54
 set m5_width           0.12
 set m5_spacing         0.072
-set m5_pitch           5.4
+set m5_pitch           2.7
 set m5_offset          0.300
+set macro_m5_pitch     1.08      ;# over the register files, which draw most of the current
+set macro_m5_offset    0.54
 set m6_width           0.288
 set m6_spacing         0.096
 set m6_pitch           5.4
@@ -83,3 +92,33 @@ set m6_offset          0.513
 set placement_density  0.62
 set placement_seed     1
 set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_max_slew     60        ;# ps at register clock pins, slow corner
+set clock_max_skew     30        ;# ps between register clock pins, tree alone
+set macro_clock_levels 2         ;# register file clocks, tree levels above the flops' leaves
+set tree_options       {}        ;# the tool layer adds its own
+set setup_margin       15        ;# ps, for extraction after routing
+set hold_margin        12        ;# ps: 6 for flat timing at the top, the rest for routing
+
+# Delay cells for hold repair, which the placement bars with *xp*
+set hold_cells         {HB*xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set route_adjustment   0.25
+set rc_rules           $platform/rcx_patterns.rules
+
+# Fillers of every threshold, since a gap takes that of its neighbours
+set fill_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# ECO on the routed layout
+# ----------------------------------------------------------------------------
+set eco_setup_margin   5         ;# ps
+set eco_hold_margin    8         ;# ps: 6 for flat timing at the top, 2 for extraction

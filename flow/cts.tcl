@@ -1,0 +1,181 @@
+# ============================================================================
+# cts.tcl : clock tree, scan enable tree and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage place {SS FF}
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Dead placeholders
+# ----------------------------------------------------------------------------
+# Synthesis drove the scan outputs from a tie cell through buffers, which the
+# chains left driving nothing. Cells whose outputs reach no load go, until
+# none is left.
+set removed 0
+while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+        set outputs 0
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            }
+        }
+        if {$outputs && !$loads} {
+            lappend dead $inst
+        }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+        odb::dbInst_destroy $inst
+    }
+    incr removed [llength $dead]
+}
+foreach net [$block getNets] {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && [$net getSigType] eq "SIGNAL"} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "cts: $removed cells without loads removed"
+
+# ----------------------------------------------------------------------------
+# Register file clocks
+# ----------------------------------------------------------------------------
+# The tree builder would put the register files on a macro tree of their own,
+# clocked well before the flops. Their clock pins are taken off the net for
+# the build and hung on the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {wclk rclk} {
+        set iterm [$inst findITerm $pin]
+        lappend macro_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+set gated_net [lindex $macro_clocks 1]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# One tree from clk through the root clock gate. The gate's enable flops and
+# the ingress flops that face the source links stay on the ungated branch,
+# which the builder balances against the gated one.
+set_max_transition -clock_path $clock_max_slew [all_clocks]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
+
+# Leaves are the tree's buffers that drive flop clock pins behind the gate.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set flops 0
+    foreach iterm [$net getITerms] {
+        incr flops [string match SDFH* [[[$iterm getInst] getMaster] getName]]
+    }
+    if {!$flops} continue
+    set root [[$inst findITerm A] getNet]
+    while {$root ne $gated_net} {
+        set driver [$root getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set root [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$root eq $gated_net} {
+        lappend leaves $inst
+    }
+}
+if {![llength $leaves]} {
+    error "cts: no leaf of the gated tree"
+}
+
+# Each register file gets a buffer of its own, since its two clock pins load
+# as much as 30 flops. The buffer stands at the macro's pin edge and hangs
+# macro_clock_levels above the nearest leaf, so that the macro is clocked
+# ahead of the flops. That takes hold buffers off the macro inputs, which
+# have setup slack to spare, crowd the logic columns and need 50 ps of hold.
+set dbu         [$block getDefUnits]
+set leaf_master [[ord::get_db] findMaster $clock_root_buffer]
+set step        [expr {round(($macro_halo + 0.5) * $dbu)}]
+foreach {iterm old_net} $macro_clocks {
+    if {$old_net ne $gated_net} {
+        error "cts: [[$iterm getInst] getName] is clocked apart from the other register files"
+    }
+    set macro [$iterm getInst]
+    set name  [$macro getName]
+    if {[$block findNet ${name}_clock] eq "NULL"} {
+        lassign [$iterm getAvgXY] found x y
+        set nearest ""
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $leaf
+                set nearest_distance $distance
+            }
+        }
+        set box [$macro getBBox]
+        if {$x - [$box xMin] > [$box xMax] - $x} {
+            set x [expr {[$box xMax] + $step}]
+        } else {
+            set x [expr {[$box xMin] - $step - [$leaf_master getWidth]}]
+        }
+        set buffer [odb::dbInst_create $block $leaf_master ${name}_clock_buffer]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        set parent [[$nearest findITerm A] getNet]
+        for {set level 1} {$level < $macro_clock_levels} {incr level} {
+            set parent [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
+        }
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+    }
+    $iterm connect [$block findNet ${name}_clock]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_figures cts_built
+
+# ----------------------------------------------------------------------------
+# Scan enable tree and repair
+# ----------------------------------------------------------------------------
+# The case analysis on scan_en is lifted for repair, so that its net gets a
+# buffer tree and the shift paths into SI get hold repair like the rest.
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+read_constraints
+estimate_parasitics -placement
+global_connect
+check_supplies
+check_macros
+check_constraints
+
+report_figures cts
+save_stage cts
