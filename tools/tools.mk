@@ -28,17 +28,38 @@ build/%/synth.v: build/%/synth.stamp
 # ----------------------------------------------------------------------------
 # Partition layout
 # ----------------------------------------------------------------------------
-# One script of flow/ a stage, each ending in its own database and DEF
-build/tcu_part/%.odb: build/tcu_part/%.stamp
-	@echo "layout: tcu_part $*"
-	@BUILD_DIR=build/tcu_part $(LAYOUT) flow/$*.tcl > build/tcu_part/$*.log 2>&1 \
-	    || { tail -20 build/tcu_part/$*.log; rm -f $@; exit 1; }
+# The partition's layout runs at a fixed thread count, since results differ
+# from one count to another, and takes the tool's own options from its hooks.
+PART_DIR        ?= build/tcu_part
+PART_THREADS    := 4
+PART_LAYOUT     := LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_splash -threads $(PART_THREADS) -exit
+PART_TOOL_STAMP := $(TOOL_STAMP) $(PART_LAYOUT) $(shell sha256sum tools/layout_hooks.tcl)
 
-build/tcu_part/place.rpt: build/tcu_part/report.stamp
+# One script of flow/ a stage, each ending in its own database and DEF
+$(PART_DIR)/%.odb: $(PART_DIR)/%.stamp
+	@echo "layout: tcu_part $*"
+	@BUILD_DIR=$(PART_DIR) $(PART_LAYOUT) flow/$*.tcl > $(PART_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(PART_DIR)/$*.log; rm -f $@; exit 1; }
+
+$(PART_DIR)/place.rpt: $(PART_DIR)/report.stamp
 	@echo "layout: tcu_part report"
-	@BUILD_DIR=build/tcu_part $(LAYOUT) flow/report.tcl > build/tcu_part/report.log 2>&1 \
-	    || { tail -20 build/tcu_part/report.log; rm -f $@; exit 1; }
+	@BUILD_DIR=$(PART_DIR) $(PART_LAYOUT) flow/report.tcl > $(PART_DIR)/report.log 2>&1 \
+	    || { tail -20 $(PART_DIR)/report.log; rm -f $@; exit 1; }
 	@cat $@
+
+# Final database, DEF, abstract, netlist and constraints
+$(PART_DIR)/final/tcu_part.def: $(PART_DIR)/finish.stamp
+	@echo "layout: tcu_part finish"
+	@mkdir -p $(@D)
+	@BUILD_DIR=$(PART_DIR) $(PART_LAYOUT) flow/finish.tcl > $(PART_DIR)/finish.log 2>&1 \
+	    || { tail -20 $(PART_DIR)/finish.log; rm -f $@; exit 1; }
+
+# Timing view and parasitics, one corner a session
+$(PART_DIR)/final/tcu_part.%.lib: $(PART_DIR)/views.stamp
+	@echo "layout: tcu_part views $*"
+	@mkdir -p $(@D)
+	@CORNER=$* BUILD_DIR=$(PART_DIR) $(PART_LAYOUT) flow/views.tcl > $(PART_DIR)/views_$*.log 2>&1 \
+	    || { tail -20 $(PART_DIR)/views_$*.log; rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Partition equivalence
@@ -64,7 +85,7 @@ build/tcu_part/equivalence/ref.v: build/tcu_part/synth.stamp
 
 build/tcu_part/equivalence/place.v: build/tcu_part/netlist.stamp
 	@echo "layout: tcu_part netlist"
-	@BUILD_DIR=build/tcu_part $(LAYOUT) flow/netlist.tcl > build/tcu_part/netlist.log 2>&1 \
+	@BUILD_DIR=build/tcu_part $(PART_LAYOUT) flow/netlist.tcl > build/tcu_part/netlist.log 2>&1 \
 	    || { tail -20 build/tcu_part/netlist.log; rm -f $@; exit 1; }
 
 build/tcu_part/equivalence/report.json: build/tcu_part/equivalence/ref.v build/tcu_part/equivalence/place.v
