@@ -1,0 +1,123 @@
+.. ============================================================================
+.. partition.rst : partition runs from placement to sign-off
+.. ============================================================================
+
+=======================
+Partition layout runs
+=======================
+
+The partition ``tcu_part`` is taken from placement to GDS by ``make
+part-layout``: clock tree and repair (``flow/cts.tcl``), routing and fill
+(``flow/route.tcl``), repair on the extracted layout (``flow/eco.tcl``), the
+final layout (``flow/finish.tcl``, ``flow/gds.py``) and a timing view for
+each corner (``flow/views.tcl``). The runs below each decided something in
+that flow. All ran at 4 threads on the netlist with the age state, 20,944
+cells after the tree, unless a section says otherwise.
+
+1. Clock tree and hold buffers
+==============================
+
+The first trees were built on the netlist before the age state, 17,960
+cells. The register files had their clock pins taken off for the build and
+were then hung on the nearest leaf net. Four clock pins of 25 fF on one leaf
+gave it a slew of 103 ps at FF and clocked the macros about 90 ps after the
+flops at SS. Hold repair then needed 3,924 buffers and stopped at its buffer
+limit (RSZ-0508) with 1,236 ends still failing. Most of them were the macro
+inputs, which need 50 ps of hold, and the source inputs, whose minimum delay
+is 0 against the mean clock arrival::
+
+    [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 3924 buffers
+    SS: D<-port 385 SI 16 macro 119 SI<-port 2 D 2
+    FF: D<-port 510 macro 573 SI 19 SI<-port 2 D 2
+
+Each register file now has a BUFx12 of its own at its pin edge, hung two
+levels above the nearest leaf, so that it is clocked about 50 ps ahead of
+the flops. Its inputs had over 250 ps of setup slack, and its read paths
+gain the same time. Hold repair may also use the HB delay cells, which the
+placement bars. The figures below compare the three trees on the older
+netlist.
+
+=============================  ===========  ============  ===========
+Tree                           Hold cells   Cells after   Hold at FF
+=============================  ===========  ============  ===========
+Macros on the nearest leaf     3,924        21,936        -11.8 ps
+Own buffer, HB cells free      1,101        19,152        +12.0 ps
+Own buffer two levels up       465          18,440        +12.0 ps
+=============================  ===========  ============  ===========
+
+The hold buffers had also crowded the logic columns between facing macros.
+Global routing of the first tree left 3 edges there over their derated
+capacity, and of the later trees none to 2.
+
+2. IR drop at the register files and in the columns
+===================================================
+
+The first whole sign-off passed every check but ``ir`` and ``record``::
+
+    fail drop/VDD: 1.7664 % (at most 0.4), 12.4 mV at g_source[1].u_srcbuf.u_ram.u_macro
+    fail drop/VSS: 1.5207 % (at most 0.4), 10.6 mV at g_source[2].u_srcbuf.u_ram.u_macro
+
+The register files draw 7.5 mW each at full load (their Liberty's internal
+power and the specification's 1.5 mW), 60 mW of the partition's 69 mW. Each
+had one core M5 strap pair over it, and its current left M6 through five
+vias of 2 mA each. The macro grid now has its own M5 straps at 1.08 um,
+joined to M4 and M6, which brought the macros to 2.7 mV.
+
+The worst drop then moved to the rails in the columns between facing
+macros, 7.9 mV at the macro clock buffer of source 2. The macro halo cuts
+the core straps that fall within 1 um of a pin edge, so a rail segment of
+up to 7.8 um had a single via stack. The rest of the core stayed under
+2.6 mV. The core M5 pitch is now 2.7 um, which gives every column segment
+at least two feeds. A denser M6 pitch of 2.7 um was also tried, gained
+0.01 points and was dropped.
+
+=====================================  ==========  ===========  ============
+Grid                                   Drop (%)    Worst place  GR edges over
+=====================================  ==========  ===========  ============
+M5 at 5.4 um, no macro straps          1.77        macros       0
+Macro straps at 1.08 um                1.13        columns      0
+Core M5 at 2.7 um as well              0.397       macros       24
+Core M6 at 2.7 um as well (dropped)    0.396       macros       14
+=====================================  ==========  ===========  ============
+
+The denser straps cost vertical tracks in the columns. Global routing now
+ends with 24 edges over the capacity that its 25% reserve leaves, none over
+the real capacity (GRT-9010, "all have free tracks"), and detailed routing
+ends clean in its sixth iteration. The demand comes mostly from read data,
+which leaves each macro at the south end of its pin edge and travels north
+through the column to staging logic that the placement put above the macro
+row. Placing that logic in the south band would relieve the columns.
+
+3. Final run
+============
+
+The final layout passed the whole sign-off (``SIGNOFF PASS``, 27 checks)
+and its figures were recorded in ``runs/signoff.csv``. They are listed
+below, from that run and from the flow's own reports at the slow and fast
+corners.
+
+============================  ================  ================================
+Figure                        Value             Source
+============================  ================  ================================
+Setup slack, SS               45.8 ps           Sign-off
+Hold slack, FF / TT / SS      10.8 / 20.0 /     Sign-off
+                              33.0 ps
+Clock latency SS / TT / FF    262 / 192 /       Sign-off
+                              153 ps
+Clock skew, port skew         8.2 ps, 4.4 ps    Sign-off
+Clock pin slew at TT          34 ps             Sign-off
+IR drop                       0.397 %           Sign-off, limit 0.4 %
+Power at full load            68.8 mW           Sign-off, 60.4 mW in macros
+Placed cells                  21,171            Sign-off
+Cell area, utilization        2,974 um2, 52.6%  Sign-off
+Die                           116.3 x 83.7 um   Sign-off
+Router violations, DRC        0, 0              Sign-off
+Global route overflow         24 edges over     ``route.log``
+                              derated capacity
+Hold buffers, tree and route  415 + 279         ``cts.log``, ``route.log``
+============================  ================  ================================
+
+Figures that involve the register files rest on their typical-only views
+and are estimates. The IR drop is within 0.003 points of its limit, and a
+layout change can break it. The shift mode was timed, but its chains were
+not flushed in this run. The timing views were not read back at the top.
