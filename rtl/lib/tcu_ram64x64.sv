@@ -4,6 +4,7 @@
 
 module tcu_ram64x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
   input  logic [63:0] write_data,
@@ -12,9 +13,29 @@ module tcu_ram64x64 (
   output logic [63:0] read_data
 );
 
+  // Clocks gated by access
+  // Each port's clock runs only in a cycle with a real access, since the
+  // register file's clock pins draw their full energy on every edge.
+  logic write_clk;
+  logic read_clk;
+
+  tcu_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  tcu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .wen_in    (write_enable),
     .raddr_in  (read_address),

@@ -138,6 +138,7 @@ module tcu_part #(
     tcu_srcbuf u_srcbuf (
       .clk           (gated_clk),
       .rst_n         (rst_n),
+      .test_enable   (scan_en),
       .in_valid      (event_valid[i]),
       .in_data       (event_data),
       .staged_two    (occupancy[1]),

@@ -5,6 +5,7 @@
 module tcu_srcbuf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // Accepted events from the ingress
   input  logic        in_valid,
@@ -63,6 +64,7 @@ module tcu_srcbuf (
 
   tcu_ram64x64 u_ram (
     .clk           (clk),
+    .test_enable   (test_enable),
     .write_enable  (write),
     .write_address (write_pointer[5:0]),
     .write_data    (in_data),

@@ -163,6 +163,7 @@ module tcu_expbuf (
     assign read_enable  = read_issue & (read_pointer[7] == 1'(pair));
 
     tcu_ram128x64 u_ram_low (
+      .test_enable   (scan_en),
       .write_clk     (merge_clk),
       .write_enable  (write_enable),
       .write_address (write_pointer[6:0]),
@@ -174,6 +175,7 @@ module tcu_expbuf (
     );
 
     tcu_ram128x64 u_ram_high (
+      .test_enable   (scan_en),
       .write_clk     (merge_clk),
       .write_enable  (write_enable),
       .write_address (write_pointer[6:0]),

@@ -96,7 +96,7 @@ module tcu_format (
   // 2^32 raises no flag
   assign record_key   = {format_stamp, format_source};
   assign key_step     = record_key - previous_key;
-  assign order_flag   = previous_valid & key_step[36];
+  assign order_flag   = previous_valid & (key_step >= 37'h10_0000_0000);
   assign record_write = format_valid & !hold;
   assign order_event  = record_write & order_flag;
 
