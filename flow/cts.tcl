@@ -50,19 +50,26 @@ puts "cts: $removed cells without loads removed"
 # ----------------------------------------------------------------------------
 # Register file clocks
 # ----------------------------------------------------------------------------
-# The tree builder would put the register files on a macro tree of their own,
-# clocked well before the flops. Their clock pins are taken off the net for
-# the build and hung on the register tree afterwards.
-set macro_clocks {}
+# Each register file clock pin is driven by a clock gate of its own. The
+# gates' clock pins are taken off the net for the tree build and hung on the
+# register tree afterwards, so that the macros can be clocked ahead of the
+# flops rather than where the builder would balance them.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin {wclk rclk} {
-        set iterm [$inst findITerm $pin]
-        lappend macro_clocks $iterm [$iterm getNet]
+        set macro_pin [$inst findITerm $pin]
+        set driver    [[$macro_pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "cts: [$inst getName]/$pin is not driven by a clock gate"
+        }
+        set gate  [$driver getInst]
+        set iterm [$gate findITerm CLK]
+        lappend macro_gates $macro_pin $gate [$iterm getNet]
         $iterm disconnect
     }
 }
-set gated_net [lindex $macro_clocks 1]
+set gated_net [lindex $macro_gates 2]
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -98,22 +105,42 @@ if {![llength $leaves]} {
     error "cts: no leaf of the gated tree"
 }
 
-# Each register file gets a buffer of its own, since its two clock pins load
-# as much as 30 flops. The buffer stands at the macro's pin edge and hangs
-# macro_clock_levels above the nearest leaf, so that the macro is clocked
-# ahead of the flops. That takes hold buffers off the macro inputs, which
-# have setup slack to spare, crowd the logic columns and need 50 ps of hold.
-set dbu         [$block getDefUnits]
-set leaf_master [[ord::get_db] findMaster $clock_root_buffer]
-set step        [expr {round(($macro_halo + 0.5) * $dbu)}]
-foreach {iterm old_net} $macro_clocks {
+# Each register file gets a buffer of its own at its pin edge, which drives
+# both of its gates there. The buffer hangs macro_clock_levels above the
+# nearest leaf, so that the macro is clocked ahead of the flops. That takes
+# hold buffers off the macro inputs, which have setup slack to spare, crowd
+# the logic columns and need 50 ps of hold. The gates are sized for the 25 fF
+# of a macro clock pin, and would load the tree too much if hung on it alone.
+set dbu           [$block getDefUnits]
+set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+set gate_master   [[ord::get_db] findMaster $macro_clock_gate]
+set step          [expr {round(($macro_halo + 0.5) * $dbu)}]
+set row           [expr {round($row_height * $dbu)}]
+foreach {pin gate old_net} $macro_gates {
     if {$old_net ne $gated_net} {
-        error "cts: [[$iterm getInst] getName] is clocked apart from the other register files"
+        error "cts: [$gate getName] is clocked apart from the other register file gates"
     }
-    set macro [$iterm getInst]
+    set macro [$pin getInst]
     set name  [$macro getName]
-    if {[$block findNet ${name}_clock] eq "NULL"} {
-        lassign [$iterm getAvgXY] found x y
+    $gate swapMaster $gate_master
+
+    # Buffer, gates and macro pins stand in a column, one row apart.
+    lassign [$pin getAvgXY] found x y
+    set box [$macro getBBox]
+    if {$x - [$box xMin] > [$box xMax] - $x} {
+        set x [expr {[$box xMax] + $step}]
+    } else {
+        set x [expr {[$box xMin] - $step - [$gate_master getWidth]}]
+    }
+    if {[[$pin getMTerm] getName] eq "wclk"} {
+        $gate setLocation $x [expr {$y - $row}]
+    } else {
+        $gate setLocation $x $y
+    }
+    $gate setPlacementStatus PLACED
+
+    set net [$block findNet ${name}_clock]
+    if {$net eq "NULL"} {
         set nearest ""
         foreach leaf $leaves {
             lassign [$leaf getLocation] leaf_x leaf_y
@@ -123,14 +150,8 @@ foreach {iterm old_net} $macro_clocks {
                 set nearest_distance $distance
             }
         }
-        set box [$macro getBBox]
-        if {$x - [$box xMin] > [$box xMax] - $x} {
-            set x [expr {[$box xMax] + $step}]
-        } else {
-            set x [expr {[$box xMin] - $step - [$leaf_master getWidth]}]
-        }
-        set buffer [odb::dbInst_create $block $leaf_master ${name}_clock_buffer]
-        $buffer setLocation $x $y
+        set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+        $buffer setLocation $x [expr {$y - 2 * $row}]
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block ${name}_clock]
         $net setSigType CLOCK
@@ -141,7 +162,7 @@ foreach {iterm old_net} $macro_clocks {
         [$buffer findITerm A] connect $parent
         [$buffer findITerm Y] connect $net
     }
-    $iterm connect [$block findNet ${name}_clock]
+    [$gate findITerm CLK] connect $net
 }
 detailed_placement
 

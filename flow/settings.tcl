@@ -100,7 +100,8 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_max_slew     60        ;# ps at register clock pins, slow corner
 set clock_max_skew     30        ;# ps between register clock pins, tree alone
-set macro_clock_levels 2         ;# register file clocks, tree levels above the flops' leaves
+set macro_clock_levels 3         ;# register file clocks, tree levels above the flops' leaves
+set macro_clock_gate   ICGx8DC_ASAP7_75t_L ;# register file clock gates, for their 25 fF pins
 set tree_options       {}        ;# the tool layer adds its own
 set setup_margin       15        ;# ps, for extraction after routing
 set hold_margin        12        ;# ps: 6 for flat timing at the top, the rest for routing

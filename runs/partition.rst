@@ -121,3 +121,83 @@ Figures that involve the register files rest on their typical-only views
 and are estimates. The IR drop is within 0.003 points of its limit, and a
 layout change can break it. The shift mode was timed, but its chains were
 not flushed in this run. The timing views were not read back at the top.
+
+4. Register file clock gates
+============================
+
+The register files' Liberty charges the full energy of a clock pin on every
+edge, whether the port is used or not. With free-running clocks the eight
+files drew 60.4 mW of the partition's 68.8 mW in section 3, and that power
+also set its static drop of 0.397%, within 0.003 points of the limit. The
+RTL now passes each file's write and read clocks through a clock gate of
+their own (``tcu_ram64x64``), enabled by that port's access and opened by
+``scan_en`` on the test pin. The figures in this section come from that
+netlist, 16,796 cells after synthesis, and supersede those of section 3.
+
+Each macro clock pin is now driven by its own ICG, so ``flow/cts.tcl`` takes
+the sixteen gates' clock pins off the net for the tree build, in place of
+the macro pins. Afterwards every gate is sized up, placed beside its macro
+pin, and clocked from a BUFx12 of the macro's own, at the pin edge, which
+now hangs three levels above the nearest leaf. The gates stay in every
+macro clock path.
+The three trees below were tried, with figures from the clock tree stage on
+placement estimates.
+
+=====================================  ==========  ===========  ===========
+Macro clock structure                  Macro pin   Hold cells   Hold at FF
+                                       slew, SS    at the tree  after tree
+=====================================  ==========  ===========  ===========
+ICGx4 (RVT) on the tree, two levels    77 ps       608          +0.7 ps
+ICGx8DC (LVT) on the tree, two levels  35 ps       610          -5.6 ps
+BUFx12 and two ICGx8DC, three levels   33 ps       406          +12.0 ps
+=====================================  ==========  ===========  ===========
+
+An ICGx4 was too weak for the 25 fF of a macro pin, and its 85 ps of delay
+at SS made the macros late, so that 245 of the hold cells went to macro
+inputs. An ICGx8DC drives the pin well, but its 5.7 fF of clock pin, twice
+for each macro, loaded the upper tree nets and raised the mean clock
+arrival at SS by 15 ps. The macro's own buffer keeps the tree's load as it
+was, and the extra level makes up for the gate's delay. After the tree the
+macros are clocked about 55 ps ahead of the flops at TT, as before.
+
+The sign-off passed (``SIGNOFF PASS tcu_part: 27 passed``) and rewrote the
+partition's rows in ``runs/signoff.csv``::
+
+    PASS  total    22.45 mW on the run test=workload, mode func, corner TT
+    PASS  drop/VDD 0.18929 % (at most 0.4), 1.32 mV at g_source[2].u_srcbuf.u_ram.u_macro_clock_buffer
+    PASS  slew/func/TT 33.404 ps (at most 60), g_source[4].u_stage.stamp[31]$_DFFE_PP_/CLK
+
+The table compares the final layouts before and after the change.
+
+=============================  ==================  ==================  ==========================
+Figure                         Free clocks         Gated clocks        Source
+=============================  ==================  ==================  ==========================
+Power at full load             68.8 mW             22.4 mW             Sign-off
+Power in the register files    60.4 mW             14.3 mW             Sign-off
+IR drop                        0.397 %             0.189 %             Sign-off
+Setup slack, SS                45.8 ps             18.8 ps             Sign-off
+Hold slack, FF / TT / SS       10.8 / 20.0 /       10.1 / 19.2 /       Sign-off
+                               33.0 ps             30.7 ps
+Clock latency SS / TT / FF     262 / 192 /         258 / 189 /         Sign-off
+                               153 ps              150 ps
+Clock skew, port skew          8.2 ps, 4.4 ps      18.6 ps, 14.0 ps    Sign-off
+Hold buffers, tree and route   415 + 279           406 + 310           ``cts.log``, ``route.log``
+Placed cells                   21,171              20,750              Sign-off
+Cell area, utilization         2,974 um2, 52.6%    2,941 um2, 52.6%    Sign-off
+Die                            116.3 x 83.7 um     115.8 x 83.4 um     Sign-off
+Global route overflow          24 edges            9 edges             ``route.log``
+=============================  ==================  ==================  ==========================
+
+The worst setup path now runs from ``src_valid[2]`` through four hold
+buffers into the ingress, where the 480 ps input budget and the 0 ps
+minimum delay leave little room, and no register file path is among the
+five worst. The smaller netlist gave a smaller core and die, so the top
+must read the new abstract.
+
+Of the 14.3 mW in the register files, 12 mW are the specification's 1.5 mW
+for each, and only 2.3 mW come from their Liberty, so the power and the
+drop are estimates. The placed and the final layouts passed the floorplan
+rules (``make part-check-floorplan``, and with ``FINAL_LAYOUT=1``, 52.6%),
+and the placed netlist is equivalent to the RTL with ``scan_en`` at 0. The
+scan chains were not flushed in this run, and the timing views were not
+read back at the top.
