@@ -24,6 +24,38 @@ include tb/bench.mk
 include model/model.mk
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/power_checks.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# Each level is rebuilt to GDS from the committed files, then judged whole,
+# one run at a time, partition first. The own checks follow. Every step runs
+# even after a failure, and the target fails if any step did.
+SIGNOFF_RUN = signoff run -j $(THREADS)
+
+signoff:
+	@status=0; \
+	$(MAKE) part-layout          || status=1; \
+	$(MAKE) top-layout           || status=1; \
+	$(SIGNOFF_RUN) signoff/tcu_part.toml --out $(BUILD)/signoff/tcu_part || status=1; \
+	$(SIGNOFF_RUN) signoff/tcu.toml      --out $(BUILD)/signoff/tcu      || status=1; \
+	$(MAKE) own-checks           || status=1; \
+	$(MAKE) power-checks         || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+HANDOFF = $(BUILD)/handoff
+
+views: part-layout top-layout
+	mkdir -p $(HANDOFF)/tcu_part $(HANDOFF)/tcu
+	cp $(BUILD)/tcu_part/final/tcu_part.{gds,lef,v,sdc} $(HANDOFF)/tcu_part/
+	cp $(BUILD)/tcu_part/final/tcu_part.{SS,TT,FF}.lib $(HANDOFF)/tcu_part/
+	cp $(BUILD)/tcu_part/final/tcu_part.{SS,TT,FF}.spef $(HANDOFF)/tcu_part/
+	cp $(BUILD)/tcu/final/tcu.{gds,v,spef} $(HANDOFF)/tcu/
+	cp constraints/tcu.func.sdc constraints/tcu.shift.sdc $(HANDOFF)/tcu/
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -38,8 +38,8 @@ signoff_early() {
     signoff run "signoff/$level.toml" -j "$THREADS" --early "$database" --out "build/ci/signoff_${level}_early"
 }
 
-# Function: design, bench and mutants
-step top_function   signoff_only tcu lock,design,bench,mutants
+# Function: design, bench, coverage and mutants
+step top_function   signoff_only tcu lock,design,bench,coverage,mutants
 step part_function  signoff_only tcu_part lock,design,bench
 
 # Partition flow through global placement

@@ -1,0 +1,47 @@
+# ============================================================================
+# flat_design.tcl : both levels linked with their parasitics
+# ============================================================================
+
+proc read_flat_design {corner top_netlist part_netlist top_spef part_spef instances} {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform/lef/fakeregfile_64x64.lef
+    read_lef $platform/lef/fakeregfile_128x64.lef
+
+    suppress_message STA 1212
+    foreach vt {LVT RVT SLVT} {
+        foreach {part date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+            read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${part}_${vt}_${corner}_nldm_${date}.lib*]
+        }
+    }
+    # Typical views only: the SDC derates them
+    read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+    read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+    # The partition's module must be read ahead of the top that instantiates it.
+    read_verilog $part_netlist
+    read_verilog $top_netlist
+    link_design -hier tcu
+
+    read_parasitics $top_spef
+    foreach instance $instances {
+        read_parasitics $part_spef -path $instance
+    }
+}
+
+proc read_parasitics {file args} {
+    set stream [open $file]
+    set divider ""
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    }
+    close $stream
+    if {$divider ne "/"} {
+        error "$file has the divider '$divider', where / is expected"
+    }
+    read_spef {*}$args $file
+}

@@ -1,0 +1,40 @@
+# ============================================================================
+# power_checks.mk : flat timing, skew, power ratio and IR drop checks
+# ============================================================================
+
+CHECK_THREADS     ?= 4
+CHECK_PYTHON      ?= python3 -u
+POWER_FULL_RUN    ?= workload
+POWER_IDLE_RUN    ?= idle
+POWER_QUARTER_RUN ?= quarter_rate
+
+.PHONY: check-flat-timing check-skew check-power-ratios check-ir-maps power-checks
+
+# Flat timing of both levels' final netlists and parasitics, func and shift
+# at SS and FF
+check-flat-timing:
+	$(CHECK_PYTHON) scripts/flat_timing.py timing --threads $(CHECK_THREADS)
+
+# Skew of clk over every register of both levels, from the same flat runs
+check-skew:
+	$(CHECK_PYTHON) scripts/flat_timing.py skew --threads $(CHECK_THREADS)
+
+# Idle and quarter-rate standard-cell power against full load, from the
+# bench on the final netlists
+check-power-ratios:
+	$(CHECK_PYTHON) scripts/power_ratios.py --threads $(CHECK_THREADS) \
+	    --full $(POWER_FULL_RUN) --idle $(POWER_IDLE_RUN) --quarter $(POWER_QUARTER_RUN)
+
+# Drop maps of both rails at both levels at 1.25 times full load
+check-ir-maps:
+	$(CHECK_PYTHON) scripts/ir_maps.py --threads $(CHECK_THREADS)
+
+# All four, each run to its verdict. The IR maps come last, since without a
+# sign-off run they take the power check's full-load figures.
+power-checks:
+	@failed=""; \
+	for check in check-flat-timing check-skew check-power-ratios check-ir-maps; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "power checks failed:$$failed"; exit 1; fi; \
+	echo "power checks passed"
