@@ -734,6 +734,12 @@ One partition tracing at a quarter of the merge rate          40%        ``+test
 Full load, all sources bursting, export draining              100%       ``+test=workload``
 ============================================================  =========  ======================
 
+Each register file port has a clock gate of its own, enabled by that port's
+access, because the files' timing views charge the full clock-pin energy on
+every edge. With free-running clocks a partition drew 68.8 mW at full load,
+60.4 mW of it in its eight files, and with the gates 22.4 mW (sign-off runs
+of the partition, estimates on the typical-only views).
+
 With tracing off, only the clock tree up to the root gates, the count
 register and its copies, the ungated ingress flip-flops and the register
 block toggle. With one partition at a quarter rate, three partitions and
@@ -750,7 +756,8 @@ outputs. From the register estimates of section 3, a partition chain holds
 about 1,000 flip-flops, a top trace chain about 1,100 and the export chain
 about 300. The lengths are measured after scan insertion.
 
-Clock gates take ``scan_en`` on their test enable. No chain crosses a clock
+Clock gates take ``scan_en`` on their test enable, so every register file
+is clocked on every shift edge. No chain crosses a clock
 domain or ends on a synchronizer's first stage. Shift runs at 100 MHz on
 both clocks.
 
@@ -793,3 +800,11 @@ Size                        22,000 cells per partition, 14,000 top, 36        Si
 
 Figures that rest on the typical-only views of the two register files (SRAM
 path slack, macro power) are estimates.
+
+14. RTL freeze
+==============
+
+The RTL is frozen at the commit that gates the register files' clocks by
+their access enables. A later change to the RTL needs a reason from a
+report, a review or a failing test, named in its commit, and the layouts
+of every level are then rebuilt from it.
