@@ -81,3 +81,10 @@ reason = "Gray-coded export buffer pointers, each through a two-stage tcu_sync i
 scheme = "synchroniser"
 from   = ["u_reset.trace_rst_n", "u_reset.u_exp_sync.stage[1]"]
 reason = "synchronized reset of each domain crossed into the other through a two-stage tcu_sync"
+
+# Register port: cfg_addr is the byte address of a 32-bit register, and its
+# bits 1:0 are ignored (TCU interface specification, section 5.1).
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "byte address of 32-bit registers, whose two low bits the register block ignores"

@@ -84,9 +84,11 @@ set quadrants [dict create \
     u_part2 [list $west_x $south_y MX] \
     u_part3 [list $east_x $south_y R180]]
 
+# place_macro moves each a few nanometres where needed, so that the pins of
+# the mirrored copies also land on the top's tracks.
 foreach inst $partitions {
     lassign [dict get $quadrants [$inst getName]] x y orient
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
@@ -103,13 +105,28 @@ set ram_west   [expr {$column_x + 8.640}]
 set ram_east   [snap_up [expr {$ram_west + $ram_width + $ram_gap}] $site_width]
 set ram_south  [snap_up [expr {$die_height / 2 - $ram_height}] $row_height]
 
+# The M4 pins sit 24 nm from the files' own M4 supply stripes. Where a pin
+# lies under an M5 track, the router drops its via onto the pin and the via's
+# M4 end breaks the spacing to the stripe, so each column is moved east until
+# its pins lie midway between two M5 tracks.
+set m5_pitch  0.048
+set m5_offset 0.012
+proc between_tracks {x pin_x} {
+    global m5_pitch m5_offset
+    set centre [expr {$x + $pin_x - $m5_offset - $m5_pitch / 2}]
+    set shift  [expr {fmod(fmod(-$centre, $m5_pitch) + $m5_pitch, $m5_pitch)}]
+    expr {round(($x + $shift) * 1000) / 1000.0}
+}
+set ram_west [between_tracks $ram_west [expr {$ram_width - 0.012}]]
+set ram_east [between_tracks $ram_east 0.012]
+
 set index 0
 foreach inst [instances_of fakeregfile_128x64] {
     set row    [expr {$index / 2}]
     set x      [expr {$index % 2 ? $ram_east : $ram_west}]
     set orient [expr {$index % 2 ? "R0" : "MY"}]
     set y      [expr {$ram_south + $row * $ram_height}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     incr index
 }

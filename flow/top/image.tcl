@@ -13,7 +13,7 @@ read_lef $::env(TOP_PART_LEF)
 read_def $::env(TOP_DEF)
 
 # Supply nets hidden, since the grid covers the cells
-save_image -width 1600 \
+save_image -width 1200 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(TOP_IMAGE)

@@ -1,22 +1,28 @@
 # ============================================================================
-# libraries.tcl : timing views of the top at the slow corner
+# libraries.tcl : timing views of the top at the slow and fast corners
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-foreach vt {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-}
+# SS (0.63 V, 100 C) for setup and hold, FF for hold
+define_corners SS FF
 
-# Typical view only: the SDC derates it
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+foreach corner {SS FF} {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
 
-# The partition has no Liberty until its layout writes one, and stays a black
-# box for timing until then.
-if {[info exists ::env(TOP_PART_LIB)] && [file exists $::env(TOP_PART_LIB)]} {
-    read_liberty $::env(TOP_PART_LIB)
+    # Typical view only, at both corners: the SDC derates it
+    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+
+    # The partition stays a black box for timing until its layout hands over
+    # a view of this corner.
+    set part_lib [file join $::env(TOP_PART_VIEWS) tcu_part.$corner.lib]
+    if {[file exists $part_lib]} {
+        read_liberty -corner $corner $part_lib
+    }
 }

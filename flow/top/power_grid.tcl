@@ -2,7 +2,7 @@
 # power_grid.tcl : supply grid and bump feed points of the top
 # ============================================================================
 
-read_db $::env(TOP_IN)/floorplan.odb
+read_db $::env(TOP_IN)/scan.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -19,15 +19,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # ============================================================================
 # Rails and M5/M6 straps feed the top's own cells in the channels, strips and
-# east column. M7 runs over everything and drops onto the partitions' M6. The
-# wide M8 and M9 straps carry the bump current across the die.
+# east column. M7 runs over everything and drops onto the partitions' M6, at
+# twice the pitch of their straps, since the partitions draw nearly all of
+# the current. The wide M8 and M9 straps carry the bump current across the
+# die.
 define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.540 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.540 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch  5.400 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch  5.400 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch  5.400 -offset 1.000
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch  2.700 -offset 1.000
 add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 2.400 -pitch  8.000 -offset 2.000
 add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 2.400 -pitch  8.000 -offset 2.000
 
@@ -42,14 +44,22 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ============================================================================
 # Block grids
 # ============================================================================
-# Partitions: the top's M7 straps onto their M6 supply pins
-define_pdn_grid -name partition -macro -cells tcu_part -voltage_domains CORE
+# Partitions: the top's M7 straps onto their M6 supply pins. The halo keeps
+# the channels' M6 straps clear of the partitions' edge obstructions.
+define_pdn_grid -name partition -macro -cells tcu_part -voltage_domains CORE \
+    -halo {0.540 0.540 0.540 0.540}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# Register files: the top's M5 straps onto their M4 supply pins
+# Register files: dense M5 and M6 straps over each file take its current up
+# from its M4 supply stripes to the top's M7. At the top's 5.4 um pitch alone
+# only one M5 strap of each net crossed a file, and the drop there was 2.7%.
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE \
     -halo {0.540 0.540 0.540 0.540}
+add_pdn_stripe  -grid regfile -layer M5 -width 0.120 -spacing 0.420 -pitch 1.080 -offset 0.300
+add_pdn_stripe  -grid regfile -layer M6 -width 0.288 -spacing 0.792 -pitch 2.160 -offset 0.300
 add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
@@ -127,8 +137,14 @@ for {set row 0} {$row < $rows} {incr row} {
 
 set out $::env(TOP_OUT)
 file mkdir $out
-set file [open $out/tcu.sources.toml w]
-puts $file "# Bump feed points of the top on M9, written by flow/top/power_grid.tcl"
+# The sign-off includes a committed copy of this file, and holds it equal to
+# the one written here.
+set rule [string repeat = 76]
+set file [open $out/tcu.bumps.toml w]
+puts $file "# $rule"
+puts $file "# tcu.bumps.toml : bump feed points of the top on M9"
+puts $file "# $rule"
+puts $file "# Written by flow/top/power_grid.tcl, copied by make top-bumps."
 puts $file "\[power\]"
 foreach net {VDD VSS} {
     puts $file "sources.$net = \["

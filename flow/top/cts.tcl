@@ -1,0 +1,281 @@
+# ============================================================================
+# cts.tcl : clock trees and timing repair of the top
+# ============================================================================
+
+read_db $::env(TOP_IN)/place.odb
+source [file dirname [info script]]/libraries.tcl
+
+# Settings that only the installed layout tool takes come from the tool layer.
+set tree_options {}
+if {[info exists ::env(TOP_HOOKS)]} {
+    source $::env(TOP_HOOKS)
+}
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+
+# Clock wires are priced as on M5, where the tree runs, since the platform's
+# clock figure is nearly three times M5's resistance.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ============================================================================
+# Register file clocks
+# ============================================================================
+# The tree builder would put the register files on a macro tree of their own,
+# clocked well before the flops that write and read them. A clock pin that
+# shares its net with flops leaves it here and joins the register tree once
+# it stands. A pin behind a clock gate of its own stays, since the gate is a
+# sink of the register tree.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    foreach pin {wclk rclk} {
+        set iterm [$inst findITerm $pin]
+        if {[llength [[$iterm getNet] getITerms]] <= 2} continue
+        lappend sram_pins $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+puts "clock: [expr {[llength $sram_pins] / 2}] register file clock pins share a net with flops"
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+# The partitions' clock pins are sinks at the crossing. Where their timing
+# views are read, the tree allows for the insertion delay that they give.
+# The sign-off holds clock pins to 60 ps at the typical corner. Leaves of 25
+# to 30 flops spread along the pick's narrow column reached 99 ps there, so
+# the leaves are kept small and short.
+set_max_transition -clock_path 70 [all_clocks]
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -buf_list                     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+    -root_buf                     BUFx12_ASAP7_75t_R \
+    -sink_clustering_size         12 \
+    -sink_clustering_max_diameter 15 \
+    -apply_ndr                    none \
+    {*}$tree_options
+
+# New tree buffers belong to no placement group, so legalizing would push
+# those that drive the pick's flops out of its region, one of them 50 um from
+# its flops. Each joins the group of the flops that it drives, at their
+# centre, for the legalizer to place.
+set joined 0
+foreach inst [$block getInsts] {
+    set output [$inst getFirstOutput]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || $output eq "NULL"
+        || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set groups {}
+    set sum_x  0
+    set sum_y  0
+    set sinks  0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend groups [[$iterm getInst] getGroup]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && $groups ne "NULL" && [$inst getGroup] eq "NULL"} {
+        $groups addInst $inst
+        $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+        $inst setPlacementStatus PLACED
+        incr joined
+    }
+}
+
+puts "clock: $joined tree buffers join their flops' placement group"
+
+# Each register file pin gets a leaf buffer of its own beside the pin, a copy
+# of the nearest leaf buffer of its clock, driven from the same net. Hung on
+# a leaf net itself, 30 to 40 um away, a pin slowed that leaf's edges to
+# twice the clock slew limit. The leaves are the nets of the tree below the
+# gated clock that reach flops.
+proc tree_leaves {net} {
+    set leaves {}
+    set flops  0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            incr flops
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set output [[$inst getFirstOutput] getNet]
+            if {$output ne "NULL"} {
+                lappend leaves {*}[tree_leaves $output]
+            }
+        }
+    }
+    if {$flops} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+set gap [expr {round(1.0 * $dbu)}]
+foreach {iterm root} $sram_pins {
+    set macro [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set nearest  ""
+    set distance 0
+    foreach leaf [tree_leaves $root] {
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $length < $distance} {
+            set nearest  [[$leaf getFirstOutput] getInst]
+            set distance $length
+        }
+    }
+    if {$nearest eq ""} {
+        error "no register tree under [$root getName] for [$macro getName]"
+    }
+
+    # A clock small enough to have no tree below its gate takes the pin on
+    # the gate's own net.
+    if {![regexp {^(BUF|INV)} [[$nearest getMaster] getName]]} {
+        $iterm connect [[$nearest getFirstOutput] getNet]
+        puts "clock: [$macro getName] on the net of [$nearest getName]"
+        continue
+    }
+
+    # Outside the pin edge, which faces the logic gap
+    set master [$nearest getMaster]
+    set box    [$macro getBBox]
+    if {$x - [$box xMin] > [$box xMax] - $x} {
+        set x [expr {[$box xMax] + $gap}]
+    } else {
+        set x [expr {[$box xMin] - $gap - [$master getWidth]}]
+    }
+    set name   "[$macro getName]_[[$iterm getMTerm] getName]"
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer getFirstOutput] connect $net
+    $iterm connect $net
+    puts [format "clock: %s on a copy of %s, %.1f um away" $name [$nearest getName] [expr {$distance / double($dbu)}]]
+}
+detailed_placement
+
+# The builder balances the partitions' clock pins to the latency that their
+# views give, which left their registers about 40 ps ahead of the top's and
+# the source inputs 24 ps short of setup. One buffer on each net into the
+# partitions' clock pins, ahead of timing repair, takes most of that back.
+set partition_clocks [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tcu_part"} continue
+    set iterm [$inst findITerm clk]
+    dict lappend partition_clocks [[$iterm getNet] getName] "[$inst getName]/clk"
+}
+dict for {net pins} $partition_clocks {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pins] \
+        -buffer_name partition_clock -net_name partition_clock
+    puts "clock: one stage added ahead of $pins"
+}
+detailed_placement
+
+# ============================================================================
+# Constraints on the built tree
+# ============================================================================
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+
+# Shift paths are timed beside the mission paths, so that the chains get
+# their hold repair. The enable itself is constant in every mode of the
+# sign-off, so its own paths are left untimed here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# ============================================================================
+# Repair
+# ============================================================================
+estimate_parasitics -placement
+
+# A source input whose ingress register is short of hold, and has setup to
+# spare, takes a hold buffer as its port buffer, and a slower one where the
+# data already has one and more than 120 ps of setup. Extraction later took
+# up to 8 ps of hold from these ends, more than the repair on estimates saw.
+set hold_buffer   [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
+set slower_buffer [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R]
+set swapped 0
+foreach bterm [$block getBTerms] {
+    if {![string match src_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set buffer [$iterm getInst]
+        foreach load [[[$buffer getFirstOutput] getNet] getITerms] {
+            if {![[[$load getInst] getMaster] isBlock]} continue
+            set pin   [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            set hold  [get_property [find_timing_paths -to $pin -path_delay min] slack]
+            set setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
+            set master ""
+            if {[$buffer getMaster] eq $hold_buffer} {
+                if {$hold < 8 && $setup > 120} {
+                    set master $slower_buffer
+                }
+            } elseif {[$buffer getMaster] ne $slower_buffer && $hold < 15 && $setup > 60} {
+                set master $hold_buffer
+            }
+            if {$master ne ""} {
+                $buffer setDoNotTouch 0
+                $buffer swapMaster $master
+                $buffer setDoNotTouch 1
+                incr swapped
+            }
+        }
+    }
+}
+puts "repair: $swapped source input buffers swapped for hold buffers"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 15
+# The source inputs are kept as placed, but may take hold buffers between
+# their port buffer and the partition pin.
+set links {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match src_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set net [[[$iterm getInst] getFirstOutput] getNet]
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend links $net
+        }
+    }
+}
+repair_timing -hold -hold_margin 10
+foreach net $links {
+    $net setDoNotTouch 1
+}
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+set out $::env(TOP_OUT)
+estimate_parasitics -placement
+set report $out/cts.timing.rpt
+tee -file $report {report_worst_slack -max -digits 1}
+tee -append -file $report {report_tns -max -digits 1}
+tee -append -file $report {report_worst_slack -min -digits 1}
+tee -append -file $report {report_tns -min -digits 1}
+foreach corner {SS FF} {
+    tee -append -file $report [list report_clock_skew -corner $corner -digits 1]
+}
+tee -append -file $report {report_checks -path_delay max -group_path_count 5 -digits 1}
+tee -append -file $report {report_checks -path_delay min -group_path_count 5 -digits 1}
+
+# ============================================================================
+# Checkpoint
+# ============================================================================
+write_db  $out/cts.odb
+write_def $out/cts.def
