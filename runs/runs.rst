@@ -39,4 +39,22 @@ P5 had drawn 68.8 mW and dropped 0.397%.
 
 The top's runs are listed below.
 
-TOP_TABLE
+====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+Run   Change                         Stage reached   WNS     TNS    Hold    Overflow  DRC   Cell area
+====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+T0    First floorplan, black boxes   placement       +114.6  0      --      1         --    --
+T1    Scan flops lost their group    placement       -103    -1120  -23     22% die   --    --
+T2    Macros placed off the tracks   detailed route  --      --     --      0         stop  --
+T3    Macro pins between tracks      final           +69     0      +5      0         0     --
+T4    Partition views read           sign-off        -60     -64    0       0         0     2,019 um2
+T6    Tree skew limit 20 ps          sign-off        -32     -78    -1      0         0     2,019 um2
+T7    Tree buffers in pick region    sign-off        +19     0      +8      0         0     1,993 um2
+T9    Register file clocks gated     sign-off        +11.3   0      -0.5    0         0     --
+====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+
+Run T9 is the top's current layout, at commit 7eaf8a4 with the partition of
+run P6. Its whole sign-off fails only on two source-link hold ends at FF,
+0.5 ps short, and on the missing record of a passing run. Its full-load
+power is 115 mW and its static drop 1.56% (limit 2.0%), after run T7 had
+drawn 312 mW and dropped 4.83% with free-running register file clocks.
+Run numbers follow the sections of ``top.rst``; run T5 was taken back.
