@@ -136,34 +136,42 @@ than 60 ps of setup.
 ==========
 
 The table gives each run that decided something, with the layout tool's
-final figures and those of the sign-off.
+final figures (runs 1 to 3) and those of the sign-off (runs 4 to 8). Run 7
+is the first whole sign-off run, run 8 the last.
 
-===  ===========  ========  ========  =========  =============  ======  ==========
-Run  Stage        WNS (ps)  TNS (ps)  Hold (ps)  GR overflow    DRC     Cell um2
-===  ===========  ========  ========  =========  =============  ======  ==========
-1    placement    -103      -1120     -23        22% of die     --      --
-2    detail rte   --        --        --         0              stop    --
-3    final        +69       0         +5         0              0       --
-4    sign-off     -60       -64       +0         0              0       2019
-6    sign-off     -32       -78       -1         0              0       2019
-7    sign-off     +19       0         +8         0              0       1993
-8    sign-off     +11       0         -0.5       0              0       see 8.1
-===  ===========  ========  ========  =========  =============  ======  ==========
+===  ===========  ========  ========  =========  ===========  ===  ==========  ==========
+Run  Stage        WNS (ps)  TNS (ps)  Hold (ps)  GR overflow  DRC  Cell um2    Drop (%)
+===  ===========  ========  ========  =========  ===========  ===  ==========  ==========
+1    placement    -103      -1120     -23        22% of die   --   --          --
+2    detail rte   --        --        --         0            stop --          --
+3    final        +69       0         +5         0            0    --          --
+4    sign-off     -60       -64       +0         0            0    2,019       2.74
+6    sign-off     -32       -78       -1         0            0    2,019       1.90
+7    sign-off     +19       0         +8         0            0    1,993       4.83
+8    sign-off     +11       0         -0.5       0            0    1,925       1.56
+===  ===========  ========  ========  =========  ===========  ===  ==========  ==========
 
 Run 3 was timed without the partition's views. Overflow is against the
-routing capacity less the 25% layer adjustment: the last runs end global
-routing with 110 to 146 tracks over that on about 100 gcell edges, each with
-free tracks left, and detailed routing closes with no violation.
+physical tracks: the last runs end global routing 110 to 146 tracks over the
+capacity less the 25% layer adjustment, on about 100 gcell edges, each with
+free tracks left, and detailed routing closes with no violation. DRC is the
+router's count and the sign-off deck's, which judged 111 of 551 windows and
+left aside 242,529 markers of rules that stock blocks break too.
 
-The supply drop rests on the partition's own power, 68.8 mW a copy from its
-latest whole run (60.4 mW of it in its eight register files). Run 4 took a
-smaller figure from an earlier partition run and read 2.74%. The M7 straps
-at twice the pitch of the partitions' M6 brought the last figures from 4.84%
-to 3.86% on VDD and from 5.91% to 4.83% on VSS, against a limit of 2.0%.
+The drop follows the partition's own power from its latest whole run. Run 7
+took 68.8 mW a copy and read 4.83% (VSS), with the M7 straps already at
+twice the pitch of the partitions' M6 (5.91% before). Once the partition
+gated its register files' clocks it took 22.4 mW, and run 8 read 1.17% on
+VDD and 1.56% on VSS.
+
+Run 8 missed hold at FF by 0.5 ps at two ingress bits (``src_data[1343]`` to
+``u_part2/src_data[319]``), which kept it from a pass together with the
+missing row of ``runs/signoff.csv``. A slower hold buffer at every port with
+setup to spare, tried after it, cost 365 ps of setup and was taken back.
 
 9. Not checked
 ==============
 
 Hold inside the partitions under flat timing and the skew through the
 hierarchy were not measured here: the sign-off times the partitions by their
-views.
+views. Its skew figure (37 ps) counts only the top's own registers.

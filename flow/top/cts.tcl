@@ -203,11 +203,9 @@ set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # A source input whose ingress register is short of hold, and has setup to
-# spare, takes a hold buffer as its port buffer, and a slower one where the
-# data already has one and more than 120 ps of setup. Extraction later took
-# up to 8 ps of hold from these ends, more than the repair on estimates saw.
-set hold_buffer   [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
-set slower_buffer [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R]
+# spare, takes a hold buffer as its port buffer. Extraction later took up to
+# 8 ps of hold from these ends, more than the repair on estimates saw.
+set hold_buffer [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
 set swapped 0
 foreach bterm [$block getBTerms] {
     if {![string match src_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
@@ -218,17 +216,9 @@ foreach bterm [$block getBTerms] {
             set pin   [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
             set hold  [get_property [find_timing_paths -to $pin -path_delay min] slack]
             set setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
-            set master ""
-            if {[$buffer getMaster] eq $hold_buffer} {
-                if {$hold < 8 && $setup > 120} {
-                    set master $slower_buffer
-                }
-            } elseif {[$buffer getMaster] ne $slower_buffer && $hold < 15 && $setup > 60} {
-                set master $hold_buffer
-            }
-            if {$master ne ""} {
+            if {$hold < 15 && $setup > 60 && [$buffer getMaster] ne $hold_buffer} {
                 $buffer setDoNotTouch 0
-                $buffer swapMaster $master
+                $buffer swapMaster $hold_buffer
                 $buffer setDoNotTouch 1
                 incr swapped
             }
