@@ -52,7 +52,7 @@ T7    Tree buffers in pick region    sign-off        +19     0      +8      0   
 T9    Register file clocks gated     sign-off        +11.3   0      -0.5    0         0     --
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 
-Run T9 is the top's current layout, at commit 7eaf8a4 with the partition of
+Run T9 is the top's current layout, at commit fb5e4b1 with the partition of
 run P6. Its whole sign-off fails only on two source-link hold ends at FF,
 0.5 ps short, and on the missing record of a passing run. Its full-load
 power is 115 mW and its static drop 1.56% (limit 2.0%), after run T7 had
