@@ -88,3 +88,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_min_merge_rate_pct" # records written per 100 trace cycles under saturated traffic, lowest over the runs that measure it
 min = 100
+
+# Outline at RTL freeze: four partition outlines in a 2 x 2 array with 12 um
+# channels, the east column and the port strips, about 290 x 190 um.
+[[goal]]
+figure = "die_area_um2"
+max = 55100

@@ -35,3 +35,18 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: a 1.4:1 rectangle at 53% utilization of the core.
+# Cells, taps and macros of the frozen netlist cover 4,860 um2, so 53% gives a
+# core of 9,170 um2 and, with the core margin, a die of about 9,590 um2. The
+# bounds hold utilization between 52.5% and 53.5%.
+[[goal]]
+figure = "die_area_um2"
+min = 9500
+max = 9690
+
+[[goal]]
+figure = "aspect_ratio"            # long edge over short edge of the die
+value = "width_um / height_um"
+min = 1.37
+max = 1.43
