@@ -38,45 +38,32 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Source links
-# The top's budget of 455 ps ends at its port. The top's port buffer and its
-# few microns of wire to the outer edge add 25 ps, in and out.
 set src_inputs  [get_ports {src_valid src_data}]
 set src_outputs [get_ports src_credit]
-set_input_delay  {*}$outside -max 480 $src_inputs
+set_input_delay  {*}$outside -max 525 $src_inputs
 set_input_delay  {*}$outside -min 0   $src_inputs
-set_output_delay {*}$outside -max 480 $src_outputs
+set_output_delay {*}$outside -max 525 $src_outputs
 set_output_delay {*}$outside -min 0   $src_outputs
 
-# Merged stream to the head buffers
-# Both ends are registers. The top's head buffers sit within about 30 um of
-# the inner corner and need about 200 ps for wire, write select and setup.
-set mrg_inputs  [get_ports mrg_credit]
+# Merged stream and status to the top
 set mrg_outputs [get_ports {mrg_valid mrg_event mrg_key_valid mrg_key mrg_held mrg_idle}]
-set_input_delay  {*}$outside -max 300 $mrg_inputs
-set_input_delay  {*}$outside -min 0   $mrg_inputs
-set_output_delay {*}$outside -max 400 $mrg_outputs
-set_output_delay {*}$outside -min 0   $mrg_outputs
-
-# Aligned count and reset
-# Registers at the crossing of the channels, about 60 um from the inner corner.
-set count_inputs [get_ports {cnt_count rst_n}]
-set_input_delay  {*}$outside -max 300 $count_inputs
-set_input_delay  {*}$outside -min 0   $count_inputs
-
-# Register block
-# Registers in the top's east column, up to 150 um of channel away.
-set ctl_inputs  [get_ports {ctl_enable ctl_enable_prev ctl_change_count ctl_change_open}]
 set sts_outputs [get_ports {sts_ready sts_late sts_discard}]
-set_input_delay  {*}$outside -max 450 $ctl_inputs
-set_input_delay  {*}$outside -min 0   $ctl_inputs
+set_output_delay {*}$outside -max 450 $mrg_outputs
+set_output_delay {*}$outside -min 0   $mrg_outputs
 set_output_delay {*}$outside -max 450 $sts_outputs
 set_output_delay {*}$outside -min 0   $sts_outputs
 
+# Credit, count, controls and reset from the top
+set top_inputs [get_ports {mrg_credit cnt_count ctl_enable ctl_enable_prev ctl_change_count ctl_change_open rst_n}]
+set_input_delay  {*}$outside -max 350 $top_inputs
+set_input_delay  {*}$outside -min 0   $top_inputs
+
 # Scan
-# Idle in this mode. Half the period keeps the ports timed.
+# Idle in this mode, but timed as the top's scan ports, whose wires to the
+# partition's inner corner take up to 100 ps beyond their budget.
 set scan_inputs  [get_ports {scan_en scan_in}]
 set scan_outputs [get_ports scan_out]
-set_input_delay  {*}$outside -max 450 $scan_inputs
+set_input_delay  {*}$outside -max 550 $scan_inputs
 set_input_delay  {*}$outside -min 0   $scan_inputs
-set_output_delay {*}$outside -max 450 $scan_outputs
+set_output_delay {*}$outside -max 550 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs

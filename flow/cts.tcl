@@ -184,6 +184,33 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+
+# Source data delay cells
+# A source data bit reaches its ingress register through one gate, short of
+# hold at FF by about 40 ps. Repair alone put that delay at the registers' D
+# pins, where the data meets the valid and enable logic, so the valid path
+# carried up to four delay cells. Each data pin that has setup to spare gets
+# a delay cell of its own beside the pin instead, sized by that slack.
+set delayed 0
+foreach port [get_ports src_data*] {
+    set hold  [get_property [find_timing_paths -from $port -path_delay min] slack]
+    set setup [get_property [find_timing_paths -from $port -path_delay max] slack]
+    if {$hold >= $hold_margin} continue
+    set cell ""
+    foreach {cell_name least_setup} $source_delay_cells {
+        if {$setup > $least_setup} {
+            set cell $cell_name
+            break
+        }
+    }
+    if {$cell eq ""} continue
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $port] \
+        -buffer_name source_delay -net_name source_delay
+    incr delayed
+}
+puts "cts: $delayed source data pins take a delay cell"
+estimate_parasitics -placement
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -20,10 +20,10 @@ read_constraints
 check_constraints
 
 # ----------------------------------------------------------------------------
-# Core size
+# Expected utilization
 # ----------------------------------------------------------------------------
-# The core is sized for the final layout: the scan flops replace the plain
-# ones, and tree, repair and hold buffers add a share on top.
+# The scan flops replace the plain ones, and tree, repair and hold buffers
+# add a share on top.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set cell_area   0.0
@@ -46,10 +46,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-set final_area  [expr {($cell_area + $scan_growth) * (1 + $layout_growth) + $macro_area}]
-set core_area   [expr {$final_area / $target_utilization}]
-set core_width  [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_width / $aspect_ratio}]
+set final_area [expr {($cell_area + $scan_growth) * (1 + $layout_growth) + $macro_area}]
 
 # Source buffers in source order, found by the index in their names
 if {[llength $macros] != 8} {
@@ -66,18 +63,13 @@ set macro_master [[lindex $macros 0] getMaster]
 set macro_width  [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 
-# The macro row sets the least width.
+# The outline was fixed at RTL freeze. The macro row must fit in it.
 set row_width [expr {8 * $macro_width + 4 * ($min_column_width + $macro_back_gap)}]
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 if {$core_width < $row_width} {
-    puts "floorplan: core widened from [format %.1f $core_width] to [format %.1f $row_width] um for the macro row"
-    set core_width  $row_width
-    set core_height [expr {$core_width / $aspect_ratio}]
+    error "floorplan: core of [format %.2f $core_width] um is narrower than the macro row"
 }
-
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows  [expr {int(ceil($core_height / $row_height))}]
-set core_width  [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

@@ -40,6 +40,8 @@ set slow_libs [dict get $corner_libs SS]
 # ----------------------------------------------------------------------------
 set target_utilization 0.53      ;# cells and macros over the core, final layout
 set aspect_ratio       1.4       ;# width over height
+set core_sites         2105      ;# outline at RTL freeze: die 115.83 x 83.43 um
+set core_rows          301
 set layout_growth      0.15      ;# clock tree, repair and hold buffers on the scan netlist
 set core_margin        1.08      ;# four rows
 set row_height         0.270
@@ -108,6 +110,9 @@ set hold_margin        12        ;# ps: 6 for flat timing at the top, the rest f
 
 # Delay cells for hold repair, which the placement bars with *xp*
 set hold_cells         {HB*xp67_ASAP7_75t_R}
+
+# Delay cell at a source data pin, by the pin's setup slack in ps
+set source_delay_cells {HB3xp67_ASAP7_75t_R 200 HB2xp67_ASAP7_75t_R 120 HB1xp67_ASAP7_75t_R 60}
 
 # ----------------------------------------------------------------------------
 # Routing and fill

@@ -43,4 +43,9 @@ write_timing_model -library_name ${design}_$corner $final_dir/$design.$corner.li
 
 read_constraints
 report_figures views_$corner
+
+# Mean clock arrival at the flops, which the top's tree balances against its own
+set file [open $final_dir/$design.$corner.insertion w]
+puts $file [format %.2f [mean_clock_arrival clk $corner]]
+close $file
 report_check_types -max_slew -max_count 5 > $build_dir/views_$corner.slew.rpt

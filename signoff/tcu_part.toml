@@ -26,35 +26,28 @@ sdc  = ["constraints/tcu_part.func.sdc"]
 name = "shift"
 sdc  = ["constraints/tcu_part.shift.sdc"]
 
-# Port budgets, mission mode, derived from the top floorplan
+# Port budgets, mission mode (TCU specification, section 8.4)
 [[timing.port]]
 name = ["src_valid", "src_data", "src_credit"]
 modes = ["func"]
-input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.48]
+input_ns = [0.0, 0.525]
+output_ns = [0.0, 0.525]
 
 [[timing.port]]
-name = ["mrg_credit", "mrg_valid", "mrg_event", "mrg_key_valid", "mrg_key", "mrg_held", "mrg_idle"]
+name = ["mrg_valid", "mrg_event", "mrg_key_valid", "mrg_key", "mrg_held", "mrg_idle", "sts_ready", "sts_late", "sts_discard"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = ["cnt_count", "rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.3]
-
-[[timing.port]]
-name = ["ctl_enable", "ctl_enable_prev", "ctl_change_count", "ctl_change_open", "sts_ready", "sts_late", "sts_discard"]
-modes = ["func"]
-input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["mrg_credit", "cnt_count", "ctl_enable", "ctl_enable_prev", "ctl_change_count", "ctl_change_open", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = ["scan_en", "scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
 
 # Port budgets, scan shift
 [[timing.port]]
