@@ -21,7 +21,8 @@ TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 # planned size instead.
 TOP_PART_VIEWS    := $(BUILD)/tcu_part/final
 TOP_PART_ABSTRACT ?= $(wildcard $(TOP_PART_VIEWS)/tcu_part.lef)
-TOP_PART_LIBS     := $(wildcard $(TOP_PART_VIEWS)/tcu_part.SS.lib $(TOP_PART_VIEWS)/tcu_part.FF.lib)
+TOP_PART_LIBS     := $(wildcard $(TOP_PART_VIEWS)/tcu_part.SS.lib $(TOP_PART_VIEWS)/tcu_part.FF.lib \
+                                $(TOP_PART_VIEWS)/tcu_part.SS.insertion $(TOP_PART_VIEWS)/tcu_part.FF.insertion)
 TOP_PART_GDS      := $(TOP_PART_VIEWS)/tcu_part.gds
 TOP_PART_VIEW     ?= layout
 TOP_PART_STAGE    := $(BUILD)/tcu_part/pdn.def
@@ -80,7 +81,7 @@ endif
 # Stages
 # ----------------------------------------------------------------------------
 .PHONY: top-synth top-part-view top-floorplan top-scan top-power-grid top-place top-report top-image \
-        top-cts top-route top-final top-layout top-bumps top-force
+        top-cts top-route top-eco top-final top-layout top-bumps top-force
 
 top-synth:      $(TOP_NETLIST)
 top-part-view:  $(TOP_PART_LEF)
@@ -92,6 +93,7 @@ top-report:     $(TOP_DIR)/place.areas.rpt
 top-image:      $(TOP_DIR)/tcu_place.png
 top-cts:        $(TOP_DIR)/cts.odb
 top-route:      $(TOP_DIR)/route.odb
+top-eco:        $(TOP_DIR)/eco.odb
 top-final:      $(TOP_DIR)/final/tcu.def
 top-layout:     $(TOP_DIR)/final/tcu.gds $(TOP_DIR)/tcu_final.png
 
@@ -157,7 +159,14 @@ $(TOP_DIR)/route.odb: $(TOP_SUMS)/route.sum
 	$(call top_stage,route,$(TOP_ENV) $(TOP_LAYOUT) $(TOP_SCRIPTS)/route.tcl)
 	@head -4 $(TOP_DIR)/route.timing.rpt
 
-$(TOP_SUMS)/final.sum: $(TOP_SCRIPTS)/final.tcl $(TOP_DIR)/route.odb $(TOP_TIMING) top-force
+$(TOP_SUMS)/eco.sum: $(TOP_SCRIPTS)/eco.tcl $(TOP_DIR)/route.odb $(TOP_TIMING) top-force
+	$(call top_sum,$(TOP_STAMP))
+
+$(TOP_DIR)/eco.odb: $(TOP_SUMS)/eco.sum
+	$(call top_stage,eco,$(TOP_ENV) $(TOP_LAYOUT) $(TOP_SCRIPTS)/eco.tcl)
+	@grep -h "^eco:" $(TOP_DIR)/eco.log
+
+$(TOP_SUMS)/final.sum: $(TOP_SCRIPTS)/final.tcl $(TOP_DIR)/eco.odb $(TOP_TIMING) top-force
 	$(call top_sum,$(TOP_STAMP))
 
 $(TOP_DIR)/final/tcu.def: $(TOP_SUMS)/final.sum

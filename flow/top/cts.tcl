@@ -167,22 +167,111 @@ foreach {iterm root} $sram_pins {
 }
 detailed_placement
 
-# The builder balances the partitions' clock pins to the latency that their
-# views give, which left their registers about 40 ps ahead of the top's and
-# the source inputs 24 ps short of setup. One buffer on each net into the
-# partitions' clock pins, ahead of timing repair, takes most of that back.
+# ============================================================================
+# Partition clock balance
+# ============================================================================
+# The builder balances a partition's clock pin to the latency of its latest
+# register in the view, which leaves the partition's flops off the top's.
+# Source links and the merged stream are timed from the top's mean arrival
+# at both levels, so the partitions' mean must lie on it. One buffer stage
+# ahead of the clock pins is kept, of the size that brings them closest at
+# both corners, or none. The partition's mean arrival at each corner comes
+# with its views.
+set partition_stage_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+proc pin_latency {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at $pin at $corner"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc partition_offsets {pins} {
+    set offsets {}
+    foreach corner {SS FF} {
+        set file [file join $::env(TOP_PART_VIEWS) tcu_part.$corner.insertion]
+        set stream [open $file]
+        set inside [string trim [read $stream]]
+        close $stream
+        set top [mean_clock_arrival clk $corner]
+        set worst 0.0
+        foreach pin $pins {
+            set offset [expr {[pin_latency $pin $corner] + $inside - $top}]
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+            }
+        }
+        lappend offsets $worst
+    }
+    return $offsets
+}
+
 set partition_clocks [dict create]
+set partition_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "tcu_part"} continue
     set iterm [$inst findITerm clk]
     dict lappend partition_clocks [[$iterm getNet] getName] "[$inst getName]/clk"
+    lappend partition_pins "[$inst getName]/clk"
 }
-dict for {net pins} $partition_clocks {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pins] \
-        -buffer_name partition_clock -net_name partition_clock
-    puts "clock: one stage added ahead of $pins"
+set views_ready [expr {[file exists [file join $::env(TOP_PART_VIEWS) tcu_part.SS.insertion]]
+                       && [file exists [file join $::env(TOP_PART_VIEWS) tcu_part.FF.insertion]]}]
+proc add_partition_stage {cell clocks} {
+    dict for {net pins} $clocks {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+            -buffer_name partition_clock -net_name partition_clock
+    }
+    estimate_parasitics -placement
 }
-detailed_placement
+
+proc remove_partition_stage {} {
+    set block [ord::get_db_block]
+    foreach stage [$block getInsts] {
+        if {![string match partition_clock* [$stage getName]]} continue
+        set input  [[$stage findITerm A] getNet]
+        set output [[$stage getFirstOutput] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $stage} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $output
+    }
+    estimate_parasitics -placement
+}
+
+if {$views_ready} {
+    set best_cell  ""
+    set best_worst 1e9
+    foreach cell [concat {""} $partition_stage_cells] {
+        if {$cell ne ""} {
+            add_partition_stage $cell $partition_clocks
+        }
+        lassign [partition_offsets $partition_pins] slow fast
+        set worst [expr {max(abs($slow), abs($fast))}]
+        puts [format "clock: partitions against the top's mean with %s, %+.1f ps SS, %+.1f ps FF" \
+            [expr {$cell eq "" ? "no stage" : $cell}] $slow $fast]
+        if {$worst < $best_worst} {
+            set best_worst $worst
+            set best_cell  $cell
+        }
+        if {$cell ne ""} {
+            remove_partition_stage
+        }
+    }
+    if {$best_cell ne ""} {
+        add_partition_stage $best_cell $partition_clocks
+    }
+    puts "clock: partition stage [expr {$best_cell eq "" ? "none" : $best_cell}] kept"
+    detailed_placement
+} else {
+    puts "clock: no partition views with their insertion, so the partitions stay as balanced"
+}
 
 # ============================================================================
 # Constraints on the built tree
@@ -201,35 +290,11 @@ set_false_path -from [get_ports scan_en]
 # Repair
 # ============================================================================
 estimate_parasitics -placement
-
-# A source input whose ingress register is short of hold, and has setup to
-# spare, takes a hold buffer as its port buffer. Extraction later took up to
-# 8 ps of hold from these ends, more than the repair on estimates saw.
-set hold_buffer [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
-set swapped 0
-foreach bterm [$block getBTerms] {
-    if {![string match src_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-        set buffer [$iterm getInst]
-        foreach load [[[$buffer getFirstOutput] getNet] getITerms] {
-            if {![[[$load getInst] getMaster] isBlock]} continue
-            set pin   [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-            set hold  [get_property [find_timing_paths -to $pin -path_delay min] slack]
-            set setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
-            if {$hold < 15 && $setup > 60 && [$buffer getMaster] ne $hold_buffer} {
-                $buffer setDoNotTouch 0
-                $buffer swapMaster $hold_buffer
-                $buffer setDoNotTouch 1
-                incr swapped
-            }
-        }
-    }
-}
-puts "repair: $swapped source input buffers swapped for hold buffers"
-estimate_parasitics -placement
 repair_timing -setup -setup_margin 15
+
 # The source inputs are kept as placed, but may take hold buffers between
-# their port buffer and the partition pin.
+# their port buffer and the partition pin. Their hold is repaired inside the
+# partition, so none is expected here.
 set links {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {![string match src_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
@@ -242,9 +307,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 repair_timing -hold -hold_margin 10
+set link_cells 0
 foreach net $links {
     $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        incr link_cells [string match HB* [[[$iterm getInst] getMaster] getName]]
+    }
 }
+puts "repair: $link_cells hold cells on source links"
 detailed_placement
 check_placement -verbose
 

@@ -2,7 +2,7 @@
 # final.tcl : final DEF, netlist, parasitics and timing of the top
 # ============================================================================
 
-read_db $::env(TOP_IN)/route.odb
+read_db $::env(TOP_IN)/eco.odb
 source [file dirname [info script]]/libraries.tcl
 
 # Settings that only the installed layout tool takes come from the tool layer.

@@ -206,15 +206,11 @@ set group [odb::dbGroup_create $strips strips]
 
 # The source links need nothing but their buffer and a few microns of wire.
 # Kept as they are, the repairs can't lead them along detours of the first
-# routes, as they did over a partition to the channel and back. The inputs
-# take slower buffers, as the partitions' ingress registers need about 14 ps
-# from the port at the fast corner, where a low-threshold buffer gave 10. The
-# data, with 80 ps of setup slack, takes a hold buffer, the valid bits, with
-# 33, a regular-threshold one. The smallest hold buffer gave 13 ps, 5 short
-# where the tree brings a partition's clock late.
-set slow_buffers [dict create \
-    src_data  [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R] \
-    src_valid [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]]
+# routes, as they did over a partition to the channel and back. Every link
+# takes the same regular-threshold buffer, whose delay counts toward the
+# 45 ps between the top's port budget and the partition's. Hold on these
+# paths is repaired inside the partition.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set buffers 0
 foreach bterm [$block getBTerms] {
     if {![string match src_* [$bterm getName]]} continue
@@ -222,10 +218,7 @@ foreach bterm [$block getBTerms] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] getType] ne "CORE"} continue
         $group addInst $inst
-        regsub {\[.*} [$bterm getName] {} bus
-        if {[dict exists $slow_buffers $bus]} {
-            $inst swapMaster [dict get $slow_buffers $bus]
-        }
+        $inst swapMaster $port_buffer
         $inst setDoNotTouch 1
         foreach pin [$inst getITerms] {
             if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
