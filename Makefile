@@ -9,7 +9,7 @@ THREADS     ?= 8
 
 export BUILD THREADS
 
-.PHONY: all lint bench model ci signoff views clean
+.PHONY: all lint bench model ci signoff views views-check clean
 
 all: ci
 
@@ -20,6 +20,7 @@ include tools/tools.mk
 include tools/top.mk
 include flow/flow.mk
 include flow/top.mk
+include tools/views.mk
 include tb/bench.mk
 include model/model.mk
 include tools/checks.mk
@@ -49,13 +50,22 @@ signoff:
 # ----------------------------------------------------------------------------
 HANDOFF = $(BUILD)/handoff
 
-views: part-layout top-layout
+# Each level is made in a make of its own, since the top's stages take the
+# partition's views by their content as it stands when make starts.
+views:
+	$(MAKE) part-layout
+	$(MAKE) top-layout top-views
 	mkdir -p $(HANDOFF)/tcu_part $(HANDOFF)/tcu
-	cp $(BUILD)/tcu_part/final/tcu_part.{gds,lef,v,sdc} $(HANDOFF)/tcu_part/
-	cp $(BUILD)/tcu_part/final/tcu_part.{SS,TT,FF}.lib $(HANDOFF)/tcu_part/
-	cp $(BUILD)/tcu_part/final/tcu_part.{SS,TT,FF}.spef $(HANDOFF)/tcu_part/
-	cp $(BUILD)/tcu/final/tcu.{gds,v,spef} $(HANDOFF)/tcu/
+	cp $(PART_DIR)/final/tcu_part.{gds,lef,v} $(HANDOFF)/tcu_part/
+	cp $(PART_DIR)/final/tcu_part.{SS,TT,FF}.{lib,spef} $(HANDOFF)/tcu_part/
+	cp constraints/tcu_part.func.sdc constraints/tcu_part.shift.sdc $(HANDOFF)/tcu_part/
+	cp $(TOP_DIR)/final/tcu.{gds,v} $(TOP_VIEW_DIR)/tcu.lef $(HANDOFF)/tcu/
+	cp $(TOP_VIEW_DIR)/tcu.{SS,TT,FF}.{lib,spef} $(HANDOFF)/tcu/
 	cp constraints/tcu.func.sdc constraints/tcu.shift.sdc $(HANDOFF)/tcu/
+
+# The top's timing view read back against its own layout, at SS and FF
+views-check: views
+	python3 scripts/view_check.py --views $(HANDOFF)/tcu --part-views $(HANDOFF)/tcu_part --out $(BUILD)/views_check
 
 # ----------------------------------------------------------------------------
 # Continuous integration
