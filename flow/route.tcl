@@ -28,7 +28,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
 

@@ -107,6 +107,7 @@ set macro_clock_gate   ICGx8DC_ASAP7_75t_L ;# register file clock gates, for the
 set tree_options       {}        ;# the tool layer adds its own
 set setup_margin       15        ;# ps, for extraction after routing
 set hold_margin        12        ;# ps: 6 for flat timing at the top, the rest for routing
+set route_hold_margin  0         ;# ps, on global routes, which read hold about 10 ps short
 
 # Delay cells for hold repair, which the placement bars with *xp*
 set hold_cells         {HB*xp67_ASAP7_75t_R}
