@@ -57,10 +57,10 @@ views:
 	$(MAKE) top-layout top-views
 	mkdir -p $(HANDOFF)/tcu_part $(HANDOFF)/tcu
 	cp $(PART_DIR)/final/tcu_part.{gds,lef,v} $(HANDOFF)/tcu_part/
-	cp $(PART_DIR)/final/tcu_part.{SS,TT,FF}.{lib,spef} $(HANDOFF)/tcu_part/
+	cp $(PART_DIR)/final/tcu_part.{SS,TT,FF}.{lib,spef,insertion} $(HANDOFF)/tcu_part/
 	cp constraints/tcu_part.func.sdc constraints/tcu_part.shift.sdc $(HANDOFF)/tcu_part/
 	cp $(TOP_DIR)/final/tcu.{gds,v} $(TOP_VIEW_DIR)/tcu.lef $(HANDOFF)/tcu/
-	cp $(TOP_VIEW_DIR)/tcu.{SS,TT,FF}.{lib,spef} $(HANDOFF)/tcu/
+	cp $(TOP_VIEW_DIR)/tcu.{SS,TT,FF}.{lib,spef,insertion} $(HANDOFF)/tcu/
 	cp constraints/tcu.func.sdc constraints/tcu.shift.sdc $(HANDOFF)/tcu/
 
 # The top's timing view read back against its own layout, at SS and FF

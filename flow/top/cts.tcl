@@ -50,12 +50,15 @@ puts "clock: [expr {[llength $sram_pins] / 2}] register file clock pins share a 
 # views are read, the tree allows for the insertion delay that they give.
 # The sign-off holds clock pins to 60 ps at the typical corner. Leaves of 25
 # to 30 flops spread along the pick's narrow column reached 99 ps there, so
-# the leaves are kept small and short.
+# the leaves are kept small and short. The buffers are low-threshold, as in
+# the partitions, so that both trees slow alike from FF to SS; with regular
+# ones the partitions' flops sat 16 ps ahead of the top's at SS and 16 ps
+# behind at FF.
 set_max_transition -clock_path 70 [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis \
-    -buf_list                     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -root_buf                     BUFx12_ASAP7_75t_R \
+    -buf_list                     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf                     BUFx12_ASAP7_75t_L \
     -sink_clustering_size         12 \
     -sink_clustering_max_diameter 15 \
     -apply_ndr                    none \
@@ -177,7 +180,7 @@ detailed_placement
 # ahead of the clock pins is kept, of the size that brings them closest at
 # both corners, or none. The partition's mean arrival at each corner comes
 # with its views.
-set partition_stage_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set partition_stage_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement

@@ -68,4 +68,12 @@ if {$view eq "abstract"} {
     set_case_analysis 0 [get_ports scan_en]
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
+
+    # Mean clock arrival at the flops of each clock, from which the port
+    # budgets count, for the chip's own timing of the view
+    set file [open $out/tcu.$corner.insertion w]
+    foreach clock {clk exp_clk} {
+        puts $file [format "%s %.2f" $clock [mean_clock_arrival $clock $corner]]
+    }
+    close $file
 }
