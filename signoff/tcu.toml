@@ -88,3 +88,35 @@ reason = "synchronized reset of each domain crossed into the other through a two
 what   = "unread_input"
 names  = ["cfg_addr[0]", "cfg_addr[1]"]
 reason = "byte address of 32-bit registers, whose two low bits the register block ignores"
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+# The scan and floorplan faults damage final views of the copy, so a checkout
+# without both layouts fails those entries rather than passing them.
+
+# Four-state reset simulation, exp_valid left out of the export reset
+[[fault]]
+name    = "exp_valid_without_reset"
+patch   = "tests/faults/exp_valid_reset.patch"
+command = "make check-reset-x-rtl"
+says    = "reset_x: exp_valid is"
+release = true
+
+# Scan shift simulation, one scan input of the top's own flops tied low
+[[fault]]
+name    = "open_top_scan_input"
+build   = "python3 tests/faults/open_scan_input.py build/tcu/final/tcu.v --flop 100"
+needs   = ["build/tcu/final/tcu.v", "build/tcu_part/final/tcu_part.v"]
+command = "make check-scan-top CHECK_STAGE=final"
+says    = "broken, no shifted bit reached scan_out"
+release = true
+
+# Floorplan rules, the clock port moved to the east edge
+[[fault]]
+name    = "clock_on_wrong_edge"
+build   = "python3 tests/faults/move_pin.py build/tcu/final/tcu.def clk east"
+needs   = ["build/tcu/final/tcu.def"]
+command = "make check-top-floorplan CHECK_STAGE=final"
+says    = "ports off their side: {clk (east)}"
+release = true

@@ -74,3 +74,36 @@ reason = "scan chains are stitched in the layout; scan_out is tied low in the RT
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+# Each damages a final view of the copy, so a checkout without the partition's
+# layout fails these entries rather than passing them.
+
+# Scan shift simulation, one scan input tied low
+[[fault]]
+name    = "open_scan_input"
+build   = "python3 tests/faults/open_scan_input.py build/tcu_part/final/tcu_part.v --flop 1000"
+needs   = ["build/tcu_part/final/tcu_part.v"]
+command = "make check-scan-part CHECK_STAGE=final"
+says    = "broken, no shifted bit reached scan_out"
+release = true
+
+# Floorplan rules, a merge output moved to the source edge
+[[fault]]
+name    = "pin_on_wrong_edge"
+build   = "python3 tests/faults/move_pin.py build/tcu_part/final/tcu_part.def mrg_idle north"
+needs   = ["build/tcu_part/final/tcu_part.def"]
+command = "make check-part-utilization"
+says    = "FAIL pins off their side: mrg_idle"
+release = true
+
+# SLVT share, every RVT cell of the partition swapped for its SLVT twin
+[[fault]]
+name    = "slvt_swap"
+build   = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/tcu_part/final/tcu_part.v"
+needs   = ["build/tcu_part/final/tcu_part.v", "build/tcu/final/tcu.v"]
+command = "make check-slvt CHECK_STAGE=final"
+says    = "SLVT share over 35% at tcu_part"
+release = true
