@@ -26,6 +26,7 @@ include model/model.mk
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/power_checks.mk
+include scripts/pictures.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

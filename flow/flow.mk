@@ -61,7 +61,7 @@ part-route:     $(PART_DIR)/route.odb
 part-eco:       $(PART_DIR)/eco.odb
 part-final:     $(PART_DIR)/final/tcu_part.def $(PART_DIR)/final/tcu_part.gds
 part-views:     $(foreach corner,SS TT FF,$(PART_DIR)/final/tcu_part.$(corner).lib)
-part-layout:    part-final part-views
+part-layout:    part-final part-views part-picture
 
 # GDS from the final DEF and the kit's cell layouts. The register files have
 # no layout in the kit and stay as empty cells.
@@ -76,10 +76,14 @@ $(PART_DIR)/final/tcu_part.gds: $(PART_DIR)/final/tcu_part.def flow/gds.py
 	    -rd empty='fakeregfile_.*' > $(PART_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(PART_DIR)/gds.log; rm -f $@; exit 1; }
 
-# Layout picture, drawn by OpenROAD from the placed DEF
-part-picture: $(PART_DIR)/place.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PART_DIR)/picture.log 2>&1
-	cp $(PART_DIR)/tcu_part_place.png build/tcu_part_place.png
+# Layout picture of the final DEF: OpenROAD draws the density map and the
+# layout, KLayout lays one over the other
+part-picture: $(PART_DIR)/tcu_part_final.png
+
+$(PART_DIR)/tcu_part_final.png: $(PART_DIR)/final/tcu_part.def flow/picture.tcl flow/overlay.py flow/settings.tcl
+	@echo "layout: tcu_part picture"
+	@BUILD_DIR=$(PART_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	    > $(PART_DIR)/picture.log 2>&1 || { tail -20 $(PART_DIR)/picture.log; rm -f $@; exit 1; }
 
 # Floorplan and scan rules on the placed design
 part-check-floorplan: $(PART_DIR)/place.odb

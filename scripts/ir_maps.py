@@ -220,8 +220,42 @@ def write_png(path, width, height, pixels):
                      + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
+# Scale labels, 5 x 7 dots per character
+GLYPHS = {
+    "0": [".###.", "#...#", "#..##", "#.#.#", "##..#", "#...#", ".###."],
+    "1": ["..#..", ".##..", "..#..", "..#..", "..#..", "..#..", ".###."],
+    "2": [".###.", "#...#", "....#", "...#.", "..#..", ".#...", "#####"],
+    "3": ["#####", "...#.", "..#..", "...#.", "....#", "#...#", ".###."],
+    "4": ["...#.", "..##.", ".#.#.", "#..#.", "#####", "...#.", "...#."],
+    "5": ["#####", "#....", "####.", "....#", "....#", "#...#", ".###."],
+    "6": ["..##.", ".#...", "#....", "####.", "#...#", "#...#", ".###."],
+    "7": ["#####", "....#", "...#.", "..#..", ".#...", ".#...", ".#..."],
+    "8": [".###.", "#...#", "#...#", ".###.", "#...#", "#...#", ".###."],
+    "9": [".###.", "#...#", "#...#", ".####", "....#", "...#.", ".##.."],
+    ".": [".....", ".....", ".....", ".....", ".....", ".##..", ".##.."],
+    "m": [".....", ".....", "##.#.", "#.#.#", "#.#.#", "#...#", "#...#"],
+    "V": ["#...#", "#...#", "#...#", "#...#", "#...#", ".#.#.", "..#.."],
+    " ": ["....."] * 7,
+}
+ZOOM = 2
+DOT = 2
+INK = (0, 0, 0)
+PAPER = (255, 255, 255)
+NO_PINS = (40, 40, 40)
+
+
+def draw_text(pixels, left, top, text):
+    for number, character in enumerate(text):
+        for row, dots in enumerate(GLYPHS[character]):
+            for column, dot in enumerate(dots):
+                if dot == "#":
+                    for y in range(DOT):
+                        for x in range(DOT):
+                            pixels[top + row * DOT + y][left + (number * 6 + column) * DOT + x] = INK
+
+
 def drop_map(path, rail):
-    """Worst drop in each pixel, full scale at the map's worst, with a scale bar on the right."""
+    """Worst drop in each bin, full scale at the map's worst, with a scale in mV on the right."""
     xs, ys = [x for x, _, _ in rail], [y for _, y, _ in rail]
     left, bottom = min(xs), min(ys)
     step = max(max(xs) - left, max(ys) - bottom) / 320
@@ -234,7 +268,7 @@ def drop_map(path, rail):
         row = height - 1 - int((y - bottom) / step)
         if grid[row][column] is None or drop > grid[row][column]:
             grid[row][column] = drop
-    # Rows of pins are finer than the pixels: fill each gap from its neighbours.
+    # Rows of pins are finer than the bins: fill each gap from its neighbours.
     for _ in range(2):
         filled = [row[:] for row in grid]
         for row in range(height):
@@ -246,13 +280,29 @@ def drop_map(path, rail):
                 if near:
                     filled[row][column] = max(near)
         grid = filled
-    bar = 24
-    pixels = []
-    for row in range(height):
-        line = [(40, 40, 40) if value is None else colour(value / worst) for value in grid[row]]
-        line += [(255, 255, 255)] * 6 + [colour(1 - row / max(height - 1, 1))] * (bar - 6)
-        pixels.append(line)
-    write_png(path, width + bar, height, pixels)
+
+    # Map, then a bar from 0 to the worst drop with three labels
+    labels = [f"{1e3 * worst:.2f} mV", f"{0.5e3 * worst:.2f} mV", "0 mV"]
+    text_height = 7 * DOT
+    margin = text_height // 2 + 2
+    map_width, map_height = ZOOM * width, ZOOM * height
+    bar_left, bar_width, tick = map_width + 10, 18, 5
+    text_left = bar_left + bar_width + tick + 3
+    total_width = text_left + max(len(label) for label in labels) * 6 * DOT + 4
+    total_height = map_height + 2 * margin
+    pixels = [[PAPER] * total_width for _ in range(total_height)]
+    for row in range(map_height):
+        line = pixels[margin + row]
+        for column in range(map_width):
+            value = grid[row // ZOOM][column // ZOOM]
+            line[column] = NO_PINS if value is None else colour(value / worst)
+        share = 1 - row / max(map_height - 1, 1)
+        line[bar_left:bar_left + bar_width] = [colour(share)] * bar_width
+    for number, label in enumerate(labels):
+        centre = margin + round(number * (map_height - 1) / 2)
+        pixels[centre][bar_left + bar_width:bar_left + bar_width + tick] = [INK] * tick
+        draw_text(pixels, text_left, centre - text_height // 2, label)
+    write_png(path, total_width, total_height, pixels)
 
 
 def main():
