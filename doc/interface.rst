@@ -29,30 +29,30 @@ The ports of ``tcu`` are listed below. Source ``i`` uses bit ``i`` of
 ``src_valid`` and ``src_credit`` and bits ``64*i+63`` to ``64*i`` of
 ``src_data``.
 
-=================  =====  =========  ==========  ============================================
-Port               Dir    Width      Clock       Description
-=================  =====  =========  ==========  ============================================
-``clk``            in     1                      Trace clock
-``rst_n``          in     1          async       Trace domain reset, asserted low
-``exp_clk``        in     1                      Export link clock
-``exp_rst_n``      in     1          async       Export domain reset, asserted low
-``src_valid``      in     32         ``clk``     One event on the source's data this cycle
-``src_data``       in     2048       ``clk``     Event: stamp in bits 63:48, payload in 47:0
-``src_credit``     out    32         ``clk``     One credit returned to the source
-``sync_count``     in     32         ``clk``     Global sync count
-``cfg_req``        in     1          ``clk``     Register request
-``cfg_write``      in     1          ``clk``     1 for a write, 0 for a read
-``cfg_addr``       in     12         ``clk``     Byte address of a 32-bit register
-``cfg_wdata``      in     32         ``clk``     Write data
-``cfg_ack``        out    1          ``clk``     Register acknowledge
-``cfg_rdata``      out    32         ``clk``     Read data, valid while ``cfg_ack`` is high
-``exp_valid``      out    1          ``exp_clk`` A record is on offer
-``exp_data``       out    128        ``exp_clk`` The record
-``exp_ready``      in     1          ``exp_clk`` The receiver takes the record
-``scan_en``        in     1                      Scan shift enable
-``scan_in``        in     19                     Scan chain inputs
-``scan_out``       out    19                     Scan chain outputs
-=================  =====  =========  ==========  ============================================
+==============  ===  =====  =======  ===========================================
+Port            Dir  Width  Clock    Description
+==============  ===  =====  =======  ===========================================
+``clk``         in   1               Trace clock
+``rst_n``       in   1      async    Trace domain reset, asserted low
+``exp_clk``     in   1               Export link clock
+``exp_rst_n``   in   1      async    Export domain reset, asserted low
+``src_valid``   in   32     ``clk``  One event on the source's data this cycle
+``src_data``    in   2048   ``clk``  Event: stamp in bits 63:48, payload in 47:0
+``src_credit``  out  32     ``clk``  One credit returned to the source
+``sync_count``  in   32     ``clk``  Global sync count
+``cfg_req``     in   1      ``clk``  Register request
+``cfg_write``   in   1      ``clk``  1 for a write, 0 for a read
+``cfg_addr``    in   12     ``clk``  Byte address of a 32-bit register
+``cfg_wdata``   in   32     ``clk``  Write data
+``cfg_ack``     out  1      ``clk``  Register acknowledge
+``cfg_rdata``   out  32     ``clk``  Read data, valid while ``cfg_ack`` is high
+``exp_valid``   out  1               ``exp_clk`` A record is on offer
+``exp_data``    out  128             ``exp_clk`` The record
+``exp_ready``   in   1               ``exp_clk`` The receiver takes the record
+``scan_en``     in   1               Scan shift enable
+``scan_in``     in   19              Scan chain inputs
+``scan_out``    out  19              Scan chain outputs
+==============  ===  =====  =======  ===========================================
 
 Scan chains 0 to 15 run through the partitions (chains 4N to 4N+3 through
 ``u_partN``). Chains 16 and 17 are the top's trace clock registers and chain

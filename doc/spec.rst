@@ -25,16 +25,20 @@ registers is specified in the TCU interface specification.
 ----------
 
 The unit is built as two levels, listed below. Partition ``u_partN``
-serves sources 8N to 8N+7.
+serves sources 8N to 8N+7. The cell counts are those of the final layouts
+(runs P10 and T15), against the plan's estimates.
 
-===========  ============  ============================  ================  ==========================================
-Level        Module        Instances                     Cells (estimate)  Macros
-===========  ============  ============================  ================  ==========================================
-Partition    ``tcu_part``  ``u_part0`` to ``u_part3``    22,000 each       8 ``fakeregfile_64x64``
-Top          ``tcu``       1                             14,000 own        4 ``fakeregfile_128x64``, 4 ``tcu_part``
-===========  ============  ============================  ================  ==========================================
+=========  ============  ==========================  ========  ===========  ======  ========================================
+Level      Module        Instances                   Estimate  Synthesized  Placed  Macros
+=========  ============  ==========================  ========  ===========  ======  ========================================
+Partition  ``tcu_part``  ``u_part0`` to ``u_part3``  22,000    17,333       22,220  8 ``fakeregfile_64x64``
+Top        ``tcu``       1                           14,000    8,817        14,729  4 ``fakeregfile_128x64``, 4 ``tcu_part``
+=========  ============  ==========================  ========  ===========  ======  ========================================
 
-The unit has about 102,000 placed cells (36,000 unique) and 36 SRAM macros.
+The unit has 103,609 placed cells (36,949 unique), against the plan's
+102,000, and 36 SRAM macros. The top's own logic synthesizes to 8,817
+cells, and port buffers, the clock tree and timing repair add 5,912 in
+layout, so its placed count lies 5% over the estimate, and the unit's 2%.
 The specification's cell ceilings are twice the estimates, 44,000 for the
 partition and 28,000 for the top's own logic.
 
@@ -500,13 +504,13 @@ records carry the ``AGE`` flag.
 7.1 Outline
 -----------
 
-The partition is a 1.4:1 rectangle at 53% utilization, counting standard
-cells without fill and decap, plus macros, over the core on the final
-layout. The first estimate is 3,400 um2 of cells and
-8 x 8.36 x 28 = 1,873 um2 of macros, 5,273 um2 in all. At 53% the core is
-9,948 um2, which gives a height of (9,948 / 1.4)^0.5 = 84 um and a width of
-118 um. The outline is corrected at the same ratio once the first routed
-cell area is known. Routing uses M1 to M6.
+The partition's outline was fixed at RTL freeze at 115.83 x 83.43 um
+(9,663.7 um2, 1.39:1). The core is 113.67 x 81.27 um inside a margin of
+four rows (1.08 um). Utilization counts standard cells without fill and
+decap, plus macros, over the core. The first estimate was 3,400 um2 of
+cells and 8 x 8.36 x 28 = 1,873 um2 of macros, which at 53% gave a core of
+about 118 x 84 um. The routed cell area of the frozen RTL set the outline,
+and the final layout lies at 53.3%. Routing uses M1 to M6.
 
 7.2 Placement
 -------------
@@ -541,10 +545,10 @@ The partition's signal pins are on M5 and are listed below.
 ===============================================  =====  ===========================================
 Pins                                             Count  Place
 ===============================================  =====  ===========================================
-``src_valid``, ``src_data``, ``src_credit``      528    Outer north edge, each source's 66 pins in
-                                                        a 14.75 um slot at about 0.19 um pitch,
-                                                        above its macro
-``mrg_``, ``cnt_``, ``ctl_``, ``sts_``, scan,    168    Inner south edge, the east 30 um
+``src_valid``, ``src_data``, ``src_credit``      528    Outer north edge, each source's 66 pins
+                                                        within its macro's 8.36 um width, two M5
+                                                        tracks (0.096 um) apart
+``mrg_``, ``cnt_``, ``ctl_``, ``sts_``, scan,    168    Inner south edge, the east 40 um
 ``clk``, ``rst_n``
 ===============================================  =====  ===========================================
 
@@ -587,14 +591,31 @@ channel height and runs along the west arm to the crossing.
 The east column holds the formatter, the export buffer, the export stage and
 the register block. The four ``fakeregfile_128x64`` (8.36 x 33.6 um each)
 stand as two facing pairs, one above the other, with their pin edges toward
-a shared logic column, in a block of about 25 x 67 um under one bump row.
+a shared logic gap of 10.8 um, in a block of 27.5 x 67.2 um centred on the
+horizontal channel. The column's width is the sum of the parts listed
+below, which the files and the logic on their pins set, and not its area. Its north and south thirds hold no
+logic, since the records and the register port meet the files at channel
+height. A narrower column would need the four files in one stack of
+134 um, which would lengthen the write and read paths from the channel.
 
-A strip about 5 um deep along the north and south edges holds the top's
-port buffers, each top port outward of the partition pin that it feeds. The
-width is 2 x 118 + 12 = 248 um for the array, plus about 36 um for the east
-column and 6 um for a west strip, about 290 um in all. The height is
-2 x 84 + 12 + 2 x 5 = 190 um. Top routing uses M1 to M7, and M8 and M9
-carry the supply grid.
+=====================================  ========  ==============================================
+Part, west to east                     Width     Contents
+=====================================  ========  ==============================================
+West strip                             8.64 um   Logic between the channel's record wires and
+                                                 the files
+West register files                    8.36 um   Two files, mirrored, pins east
+Shared logic gap                       10.80 um  Logic on the files' pins
+East register files                    8.36 um   Two files, pins west
+East strip                             5.96 um   Logic and port buffers between the files and
+                                                 the east ports
+Column                                 42.12 um
+=====================================  ========  ==============================================
+
+A strip of 4.32 um along the north and south edges holds the top's port
+buffers, each top port outward of the partition pin that it feeds. The die
+is 2 x 115.83 + 11.88 + 42.12 + 2 x 0.54 = 286.74 um wide and
+2 x 83.43 + 11.88 + 2 x 4.32 + 2 x 0.54 = 188.46 um high (54,039 um2). Top
+routing uses M1 to M7, and M8 and M9 carry the supply grid.
 
 8.3 Top ports
 -------------
@@ -618,20 +639,26 @@ Scan                                      2.5 ns in and out,       East
 8.4 Partition port budgets
 --------------------------
 
-The partition's port budgets follow from the top floorplan. A source link
-crosses the top only through a port buffer and about 5 um of wire, which are
-given 45 ps. The other partition ports face top registers near the
-crossing, within 40 um of wire. On the top's side, a register's
-clock-to-output or setup, one buffer, the wire and up to 100 ps of clock
-skew between the levels take about 250 to 270 ps. The budgets are listed
-below, with the time left inside the partition from a 909 ps cycle less
-27 ps of uncertainty.
+The partition's port budgets follow from the top floorplan and count, as
+the top's do, from the mean clock arrival at the flops. A source link
+crosses the top only through one port buffer and about 5 um of wire. Its
+budget at the partition is the top's 455 ps plus 70 ps, which holds the
+port buffer and wire (32 ps at SS), the late against early derate on the
+top's own tree up to the partition's clock pin (about 17 ps of its 170 ps
+at SS), and up to 20 ps between the partitions' mean arrival and the top's.
+The other partition ports face top registers near the crossing, within
+40 um of wire. On the top's side a register's clock-to-output or setup, one
+buffer, the wire and the derate on the top's tree take about 250 to 270 ps.
+The scan ports are timed in mission mode as the top's, whose wires from the
+top's scan ports to the partition's inner corner take up to 100 ps. The
+budgets are listed below, with the time left inside the partition from a
+909 ps cycle less 27 ps of uncertainty.
 
 ======================================  ======  ==============  ===========  ====================================
 Ports                                   Dir     Delay (max)     Left inside  Derivation
 ======================================  ======  ==============  ===========  ====================================
-``src_valid``, ``src_data``             in      500 ps          382 ps       455 ps at the top port plus 45 ps
-``src_credit``                          out     500 ps          382 ps       455 ps at the top port plus 45 ps
+``src_valid``, ``src_data``             in      525 ps          357 ps       455 ps at the top port plus 70 ps
+``src_credit``                          out     525 ps          357 ps       455 ps at the top port plus 70 ps
 ``mrg_valid``, ``mrg_event``,           out     450 ps          432 ps       The top side needs about 270 ps,
 ``mrg_key_valid``, ``mrg_key``,                                              which leaves 180 ps
 ``mrg_held``, ``mrg_idle``
@@ -639,16 +666,21 @@ Ports                                   Dir     Delay (max)     Left inside  Der
 ``sts_discard``
 ``mrg_credit``                          in      350 ps          532 ps       The top side needs about 250 ps,
                                                                              which leaves 100 ps
-``cnt_count``                           in      350 ps          532 ps       As ``mrg_credit``, with time left
-                                                                             for the window compare
+``cnt_count``                           in      350 ps          532 ps       As ``mrg_credit``
 ``ctl_enable``, ``ctl_enable_prev``,    in      350 ps          532 ps       As ``mrg_credit``
 ``ctl_change_count``,
 ``ctl_change_open``, ``rst_n``
-``scan_in``, ``scan_out``, ``scan_en``  both    2.5 ns, shift                As the top's scan ports
+``scan_in``, ``scan_en``, ``scan_out``  both    550 ps          332 ps       The top's 450 ps plus 100 ps of wire
+``scan_in``, ``scan_en``, ``scan_out``  both    2.5 ns, shift                As the top's scan ports
 ======================================  ======  ==============  ===========  ====================================
 
-The minimum delays are 0. Hold across the boundary is checked by flat timing
-of the routed levels, with a margin of 6 ps kept inside the partition.
+The minimum delays are 0. Hold on the source links is repaired inside the
+partition only, and the top's port buffer adds its delay to the margin.
+Each source data pin has a delay cell of its own beside the pin, so that the
+data bits carry their hold delay ahead of the ingress logic, where the
+valid and enable paths would take it too. Hold across the boundary is
+checked by flat timing of the routed levels, with a margin of 6 ps kept
+inside the partition.
 
 9. Power grid and IR drop
 =========================

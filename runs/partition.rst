@@ -201,3 +201,58 @@ rules (``make part-check-floorplan``, and with ``FINAL_LAYOUT=1``, 52.6%),
 and the placed netlist is equivalent to the RTL with ``scan_en`` at 0. The
 scan chains were not flushed in this run, and the timing views were not
 read back at the top.
+
+5. Source-link budgets and delay cells
+======================================
+
+Runs P7 to P10 followed the source-link analysis in ``source_links.rst``.
+All four start from a netlist synthesized against the new budgets (17,333
+cells), in the outline of the RTL freeze, 115.83 x 83.43 um.
+
+====  =================================================  ==========  ==========  ============
+Run   Change                                             Setup SS    Hold FF     Delay cells
+====  =================================================  ==========  ==========  ============
+P7    Budgets of section 8.4 of the TCU specification,   +19.3 ps    +9.7 ps     --
+      a delay cell at each source data pin
+P8    Scan ports 550 ps in mission mode                  --          --          --
+P9    Source links 525 ps                                +7.2 ps     +11.5 ps    1,222
+P10   No hold margin on global routes                    +13.3 ps    +11.5 ps    1,137
+====  =================================================  ==========  ==========  ============
+
+Slack is the layout flow's on its extracted layout, and the delay cells are
+those on the source links (``scripts/source_links.py``), counted from P9
+on. The layout of P8 was not kept past P9; its worst source-link setup was
++5.2 ps against the 500 ps budget of the time. In P7 the top's
+func-mode scan outputs missed setup by 30 ps: the partition drove its
+``scan_out`` pins against the same 450 ps as the top's ports, which left
+nothing for the 100 ps of wire from the inner corner to the top's ports. In
+P9 the route stage's hold repair on global routes added 396 delay cells,
+which the ECO stage's extraction then read as 20 to 50 ps over the margin.
+Without a margin there, P10 added 177 at routing and 147 in the ECO stage.
+
+The whole sign-off of run P10 gave SIGNOFF OPEN, with every check passed
+but the aspect ratio goal of the locked limits, whose formula names
+``width_um`` and ``height_um`` where the run measures ``die_width_um`` and
+``die_height_um`` (115.83 / 83.43 = 1.388)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  goals        2 of 3 items passed
+    SIGNOFF OPEN tcu_part (not signed off): 27 passed; open: goals
+
+=============================  ==================  ==================
+Figure                         P6                  P10
+=============================  ==================  ==================
+Setup slack, SS                +18.8 ps            +17.0 ps
+Hold slack, FF                 +10.1 ps            +11.4 ps
+Power at full load             22.4 mW             22.5 mW
+IR drop                        0.189 %             0.215 %
+Synthesized cells              16,788              17,333
+Placed cells                   20,750              22,220
+Cell area                      2,941 um2           3,051 um2
+Clock skew, port skew          18.6, 14.0 ps       24.6, 17.7 ps
+=============================  ==================  ==================
+
+Power and drop rest on the register files' typical-only views and are
+estimates. The source input budget of P6 was 480 ps, that of P10 525 ps.
+

@@ -139,17 +139,17 @@ The table gives each run that decided something, with the layout tool's
 final figures (runs 1 to 3) and those of the sign-off (runs 4 to 8). Run 7
 is the first whole sign-off run, run 8 the last.
 
-===  ===========  ========  ========  =========  ===========  ===  ==========  ==========
-Run  Stage        WNS (ps)  TNS (ps)  Hold (ps)  GR overflow  DRC  Cell um2    Drop (%)
-===  ===========  ========  ========  =========  ===========  ===  ==========  ==========
-1    placement    -103      -1120     -23        22% of die   --   --          --
-2    detail rte   --        --        --         0            stop --          --
-3    final        +69       0         +5         0            0    --          --
-4    sign-off     -60       -64       +0         0            0    2,019       2.74
-6    sign-off     -32       -78       -1         0            0    2,019       1.90
-7    sign-off     +19       0         +8         0            0    1,993       4.83
-8    sign-off     +11       0         -0.5       0            0    1,925       1.56
-===  ===========  ========  ========  =========  ===========  ===  ==========  ==========
+===  ==========  ========  ========  =========  ===========  ====  ========  ========
+Run  Stage       WNS (ps)  TNS (ps)  Hold (ps)  GR overflow  DRC   Cell um2  Drop (%)
+===  ==========  ========  ========  =========  ===========  ====  ========  ========
+1    placement   -103      -1120     -23        22% of die   --    --        --
+2    detail rte  --        --        --         0            stop  --        --
+3    final       +69       0         +5         0            0     --        --
+4    sign-off    -60       -64       +0         0            0     2,019     2.74
+6    sign-off    -32       -78       -1         0            0     2,019     1.90
+7    sign-off    +19       0         +8         0            0     1,993     4.83
+8    sign-off    +11       0         -0.5       0            0     1,925     1.56
+===  ==========  ========  ========  =========  ===========  ====  ========  ========
 
 Run 3 was timed without the partition's views. Overflow is against the
 physical tracks: the last runs end global routing 110 to 146 tracks over the
@@ -169,8 +169,47 @@ Run 8 missed hold at FF by 0.5 ps at two ingress bits (``src_data[1343]`` to
 missing row of ``runs/signoff.csv``. A slower hold buffer at every port with
 setup to spare, tried after it, cost 365 ps of setup and was taken back.
 
-9. Not checked
-==============
+9. Plain port buffers, matched trees and the ECO stage
+======================================================
+
+Runs T10 to T15 followed the source-link analysis in ``source_links.rst``
+and took the partitions of runs P7 to P10. Slack is the layout flow's on
+its final extraction.
+
+====  ======================================================  ==========  ==========
+Run   Change                                                  Setup SS    Hold FF
+====  ======================================================  ==========  ==========
+T10   No hold buffer swaps in the tree stage, stage chosen    -16.9 ps    +9.3 ps
+      by the partitions' mean arrival (partition P7)
+T11   One plain port buffer on every source link              -30.4 ps    +9.6 ps
+T12   ECO stage, partition P8                                 -28.5 ps    +9.7 ps
+T13   Partition P9                                            +11.4 ps    +9.7 ps
+T14   Partition P10                                           -7.5 ps     +10.2 ps
+T15   Low-threshold clock tree                                +34.2 ps    +8.8 ps
+====  ======================================================  ==========  ==========
+
+T10 still gave the data ports the hold buffers of the placement stage, and
+their 57 ps at SS missed the partition's setup arc. In T11 the worst ends
+were the partitions' scan outputs in mission mode, which P8's budget of
+550 ps mended. From T12 on the worst ends were the source valid inputs.
+With regular-threshold tree buffers the partitions' flops lay 9 to 18 ps
+ahead of the top's at SS and 8 to 16 ps behind at FF, as the top's tree
+slowed more from FF to SS than the partitions' low-threshold trees did, and
+each of the three buffer sizes tried ahead of the partitions' clock pins
+put them 18 to 32 ps behind at both corners::
+
+    clock: partitions against the top's mean with no stage, -15.7 ps SS, +15.6 ps FF
+    clock: partitions against the top's mean with BUFx3_ASAP7_75t_R, +19.8 ps SS, +27.5 ps FF
+
+With low-threshold buffers in T15 the partitions lie at -6.4 ps at SS and
++3.2 ps at FF without a stage. The ECO stage ran in T12 and T14, where the
+extracted layout missed the 5 ps setup margin, and its detailed routing
+left no violation. On T13 the sign-off's timing alone passed setup
+(+22.0 ps) and hold (+6.7 ps at FF), and only the two pending rows of the
+earlier hold miss failed.
+
+10. Not checked
+===============
 
 Hold inside the partitions under flat timing and the skew through the
 hierarchy were not measured here: the sign-off times the partitions by their
