@@ -2,7 +2,7 @@
 # flat_design.tcl : both levels linked with their parasitics
 # ============================================================================
 
-proc read_flat_design {corner top_netlist part_netlist top_spef part_spef instances} {
+proc read_cell_views {corner} {
     set platform $::env(FLOW_HOME)/platforms/asap7
 
     read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -21,6 +21,15 @@ proc read_flat_design {corner top_netlist part_netlist top_spef part_spef instan
     # Typical views only: the SDC derates them
     read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
     read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+}
+
+# ----------------------------------------------------------------------------
+# Hierarchy kept, each level's own parasitics
+# ----------------------------------------------------------------------------
+# The timer joins no parasitics across a partition pin here, so the nets
+# that cross one are only partly annotated.
+proc read_flat_design {corner top_netlist part_netlist top_spef part_spef instances} {
+    read_cell_views $corner
 
     # The partition's module must be read ahead of the top that instantiates it.
     read_verilog $part_netlist
@@ -44,4 +53,27 @@ proc read_parasitics {file args} {
         error "$file has the divider '$divider', where / is expected"
     }
     read_spef {*}$args $file
+}
+
+# ----------------------------------------------------------------------------
+# Flattened, parasitics joined at the partition pins
+# ----------------------------------------------------------------------------
+# Linked flat, every net that crosses a partition pin is one net, and it
+# takes the one D_NET that spef_stitch.py joins for it in the flat file.
+# Where a segment was bounded from the layout, early paths read a file of
+# their own. The timer replaces all parasitics of an early or late view at
+# each read, so each view takes one whole file.
+proc read_joined_design {corner top_netlist part_netlist spef {early_spef ""}} {
+    read_cell_views $corner
+
+    read_verilog $part_netlist
+    read_verilog $top_netlist
+    link_design tcu
+
+    if {$early_spef eq ""} {
+        read_parasitics $spef
+    } else {
+        read_parasitics $spef -max
+        read_parasitics $early_spef -min
+    }
 }

@@ -9,11 +9,17 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from level_views import CHECKS, PARTITIONS, CannotRun, fail, run, signature, views
+from level_views import CHECKS, PARTITIONS, PLATFORM, CannotRun, fail, run, signature, views
 
 SKEW_LIMIT_PS = 100.0
 SESSION_TIMEOUT_S = 3600
+STITCH_TIMEOUT_S = 1800
+CLASSES = ["top", "crossing", "partition"]
 OUT = CHECKS / "flat"
+
+
+class Missing(Exception):
+    pass
 
 
 def read_figures(path):
@@ -27,64 +33,120 @@ def read_figures(path):
 
 
 # ----------------------------------------------------------------------------
+# Joined parasitics
+# ----------------------------------------------------------------------------
+# One set of files for each corner, shared by both modes. A fault can drop a
+# crossing net, or bound one from the layout, named by a partition pin.
+def stitch(corner, top, part, faults):
+    folder = OUT / "spef" / corner
+    script = Path("scripts/spef_stitch.py")
+    setrc = PLATFORM / "setRC.tcl"
+    inputs = [script, top["spef"][corner], part["spef"][corner], top["def"], part["def"], setrc]
+    key = signature(inputs, corner, *faults)
+    stamp = folder / "stamp"
+    figures = folder / "stitch.figures"
+
+    def result():
+        count = read_figures(figures)
+        files = [folder / "flat.spef", *([folder / "flat.early.spef"] if count["crossing_bounded"] else [])]
+        if not all(path.exists() for path in files):
+            raise CannotRun(f"the joined parasitics in {folder} are incomplete")
+        return key, files, count
+
+    if stamp.exists() and stamp.read_text() == key and figures.exists():
+        return result()
+    stamp.unlink(missing_ok=True)
+    command = [sys.executable, str(script), "--top", str(top["spef"][corner]), "--part", str(part["spef"][corner]),
+               "--top-def", str(top["def"]), "--part-def", str(part["def"]), "--setrc", str(setrc),
+               "--instances", " ".join(PARTITIONS), "--out", str(folder), *faults]
+    text = run(command, folder / "stitch.log", STITCH_TIMEOUT_S)
+    if "STITCH done" not in text:
+        raise CannotRun(f"the parasitics of {corner} were not joined; see {folder / 'stitch.log'}")
+    stamp.write_text(key)
+    return result()
+
+
+# ----------------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------------
 # One OpenROAD session for each mode and corner, as the sign-off times them.
 # A session is run again only when one of its inputs has changed.
-def session(mode, corner, top, part):
+def session(mode, corner, top, part, joined):
     sdc = Path(f"constraints/tcu.{mode}.sdc")
     if not sdc.exists():
         raise CannotRun(f"no constraints {sdc}")
     stem = OUT / f"{mode}.{corner}"
     script = Path("scripts/flat_timing.tcl")
-    inputs = [script, Path("scripts/flat_design.tcl"), sdc,
-              top["netlist"], top["spef"][corner], part["netlist"], part["spef"][corner]]
-    key = signature(inputs, mode, corner)
+    stitch_key, files, _ = joined[corner]
+    inputs = [script, Path("scripts/flat_design.tcl"), sdc, top["netlist"], part["netlist"]]
+    key = signature(inputs, mode, corner, stitch_key)
     stamp = Path(f"{stem}.stamp")
     figures = Path(f"{stem}.figures")
     if stamp.exists() and figures.exists() and stamp.read_text() == key:
         return read_figures(figures)
     stamp.unlink(missing_ok=True)
     figures.unlink(missing_ok=True)
-    text = run(["openroad", "-no_splash", "-threads", "1", "-exit", str(script)], f"{stem}.log", SESSION_TIMEOUT_S,
-               env={"FLAT_CORNER": corner, "FLAT_SDC": str(sdc), "FLAT_OUT": str(stem),
-                    "FLAT_TOP_NETLIST": str(top["netlist"]), "FLAT_TOP_SPEF": str(top["spef"][corner]),
-                    "FLAT_PART_NETLIST": str(part["netlist"]), "FLAT_PART_SPEF": str(part["spef"][corner]),
-                    "FLAT_INSTANCES": " ".join(PARTITIONS)})
+    log = Path(f"{stem}.log")
+    try:
+        text = run(["openroad", "-no_splash", "-threads", "1", "-exit", str(script)], log, SESSION_TIMEOUT_S,
+                   env={"FLAT_CORNER": corner, "FLAT_SDC": str(sdc), "FLAT_OUT": str(stem),
+                        "FLAT_TOP_NETLIST": str(top["netlist"]), "FLAT_PART_NETLIST": str(part["netlist"]),
+                        "FLAT_SPEF": " ".join(map(str, files)), "FLAT_INSTANCES": " ".join(PARTITIONS)})
+    except CannotRun:
+        found = [line for line in log.read_text(errors="replace").splitlines()
+                 if line.startswith("FLAT missing parasitics")] if log.exists() else []
+        if found:
+            raise Missing(f"{mode} {corner}: {found[0][5:]}; listed in {stem}.unannotated.txt")
+        raise
     if "FLAT done" not in text:
         raise CannotRun(f"the session {mode} {corner} did not finish; see {stem}.log")
     stamp.write_text(key)
     return read_figures(figures)
 
 
-def sessions(pairs, threads):
+def sessions(pairs, threads, faults):
     corners = sorted({corner for _, corner in pairs})
     top, part = views("tcu", corners), views("tcu_part", corners)
     OUT.mkdir(parents=True, exist_ok=True)
-    with ThreadPoolExecutor(max_workers=threads) as pool:
-        jobs = {pair: pool.submit(session, *pair, top, part) for pair in pairs}
-        results = {pair: job.result() for pair, job in jobs.items()}
     print(f"  top:       {top['origin']}")
     print(f"  partition: {part['origin']} x {len(PARTITIONS)}")
     if top["estimate"] or part["estimate"]:
         print("  note: placement-estimated parasitics, not a routed layout")
+    with ThreadPoolExecutor(max_workers=min(threads, len(corners))) as pool:
+        jobs = {corner: pool.submit(stitch, corner, top, part, faults) for corner in corners}
+        joined = {corner: job.result() for corner, job in jobs.items()}
+    for corner in corners:
+        count = joined[corner][2]
+        print(f"  {corner}: {count['crossing_nets']:.0f} nets cross a partition pin ({count['crossing_pins']:.0f} pins):"
+              f" {count['crossing_joined']:.0f} joined, {count['crossing_bounded']:.0f} bounded from the layout,"
+              f" {count['crossing_left']:.0f} left; {count['crossing_no_top_wire']:.0f} have no top wire")
+        if count["crossing_bounded"]:
+            print(f"  {corner}: bounds take the layer RC of setRC.tcl times {count['bound_r_factor_top']:.2f} (R) and"
+                  f" {count['bound_c_factor_top']:.2f} (C) at the top, {count['bound_r_factor_partition']:.2f} and"
+                  f" {count['bound_c_factor_partition']:.2f} in the partition, the most any joined net needs")
+        if count["crossing_left"]:
+            notes = OUT / "spef" / corner / "stitch.notes"
+            print(f"  {corner}: " + "; ".join(notes.read_text().splitlines()[:5]))
+    with ThreadPoolExecutor(max_workers=threads) as pool:
+        jobs = {pair: pool.submit(session, *pair, top, part, joined) for pair in pairs}
+        results = {pair: job.result() for pair, job in jobs.items()}
     figures = next(iter(results.values()))
-    print(f"  note: the timer joins no parasitics across a partition pin: {figures['unannotated_partition_outputs']:.0f}"
-          f" partition outputs have none and {figures['partly_annotated_drivers']:.0f} drivers only part,"
-          f" and {figures['unannotated_unloaded']:.0f} unloaded drivers none")
-    if figures["unannotated_other"] > 0:
-        print(f"  note: {figures['unannotated_other']:.0f} other drivers without parasitics,"
-              f" listed in {OUT}/MODE.CORNER.unannotated.txt")
+    print(f"  every loaded driver annotated; {figures['unannotated_unloaded']:.0f} drivers without load have none")
+    for (mode, corner), figures in results.items():
+        for kind in ("setup", "hold"):
+            by_class = [figures[f"{kind}_wns_{name}_ps"] for name in CLASSES if f"{kind}_wns_{name}_ps" in figures]
+            if not by_class or abs(min(by_class) - figures[f"{kind}_wns_ps"]) > 0.05:
+                raise CannotRun(f"{mode} {corner}: the {kind} slack by ends misses the worst path")
     return results
 
 
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
-def check_timing(threads):
+def check_timing(threads, faults):
     pairs = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "FF")]
     print("flat timing: tcu with the tcu_part netlist linked at " + ", ".join(PARTITIONS))
-    results = sessions(pairs, threads)
+    results = sessions(pairs, threads, faults)
     print(f"  {'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}  (ps)")
     misses = []
     for (mode, corner), figures in results.items():
@@ -93,7 +155,24 @@ def check_timing(threads):
         for kind in ("setup", "hold"):
             if figures[f"{kind}_wns_ps"] < 0:
                 misses.append(f"{kind} {mode} {corner} {figures[f'{kind}_wns_ps']:.1f} ps")
-    print(f"  paths: {OUT}/MODE.CORNER.setup.rpt and .hold.rpt")
+    print("  worst slack by the ends of the path, and failing ends (ps)")
+    print(f"  {'mode':6} {'corner':6} {'kind':5} " + " ".join(f"{name:>16}" for name in CLASSES))
+    for (mode, corner), figures in results.items():
+        for kind in ("setup", "hold"):
+            cells = []
+            for name in CLASSES:
+                wns = figures.get(f"{kind}_wns_{name}_ps")
+                ends = f"{figures[f'{kind}_failing_ends_{name}']:.0f}/{figures[f'{kind}_ends_{name}']:.0f}"
+                cells.append(f"{'-' if wns is None else f'{wns:.1f}':>7} {ends:>8}")
+            print(f"  {mode:6} {corner:6} {kind:5} " + " ".join(cells))
+    print("  top: both ends at the top; partition: both in one instance; crossing: the rest")
+    for (mode, corner), figures in results.items():
+        if figures["clk_registers_without_arrival"] > 0:
+            registers = figures["clk_registers"] + figures["clk_registers_without_arrival"]
+            print(f"  note: {mode} {corner}: {figures['clk_registers_without_arrival']:.0f} of {registers:.0f} registers"
+                  " of clk have no clock arrival and their ends are not timed; the timer stops clk at the clock"
+                  " gates whose SE pin the mode holds at 1")
+    print(f"  paths: {OUT}/MODE.CORNER.setup.rpt and .hold.rpt, by ends in .setup.classes.rpt and .hold.classes.rpt")
     if misses:
         fail("negative slack: " + ", ".join(misses))
     print("PASS flat timing: no negative slack in func and shift at SS and FF")
@@ -115,10 +194,10 @@ def latencies(path):
     return found
 
 
-def check_skew(threads):
+def check_skew(threads, faults):
     pairs = [("func", "SS"), ("func", "FF")]
     print("clock skew of clk through the hierarchy, flat run in mode func")
-    results = sessions(pairs, threads)
+    results = sessions(pairs, threads, faults)
     print(f"  {'corner':6} {'registers':>9} {'insertion min':>14} {'mean':>8} {'max':>8} {'skew':>8}"
           f" {'top skew':>9} {'partitions':>11}  (ps)")
     misses = []
@@ -143,12 +222,21 @@ def check_skew(threads):
 
 
 def main():
+    global OUT
     parser = argparse.ArgumentParser()
     parser.add_argument("check", choices=["timing", "skew"])
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--out", type=Path, default=OUT)
+    parser.add_argument("--drop-pin", action="append", default=[], metavar="INSTANCE/PIN")
+    parser.add_argument("--bound-pin", action="append", default=[], metavar="INSTANCE/PIN")
     arguments = parser.parse_args()
+    OUT = arguments.out
+    faults = [word for pin in arguments.drop_pin for word in ("--drop-pin", pin)]
+    faults += [word for pin in arguments.bound_pin for word in ("--bound-pin", pin)]
     try:
-        {"timing": check_timing, "skew": check_skew}[arguments.check](min(arguments.threads, 4))
+        {"timing": check_timing, "skew": check_skew}[arguments.check](max(1, min(arguments.threads, 4)), faults)
+    except Missing as error:
+        fail(f"nets without parasitics or bound: {error}")
     except CannotRun as error:
         fail(f"can't run: {error}")
 

@@ -16,82 +16,66 @@ set figures [open $out.figures w]
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] flat_design.tcl]
-read_flat_design $corner $::env(FLAT_TOP_NETLIST) $::env(FLAT_PART_NETLIST) \
-    $::env(FLAT_TOP_SPEF) $::env(FLAT_PART_SPEF) $instances
+read_joined_design $corner $::env(FLAT_TOP_NETLIST) $::env(FLAT_PART_NETLIST) {*}$::env(FLAT_SPEF)
 
-# The timer does not join a partition's port net to the top's net beyond the
-# pin, so the drivers of partition outputs stay unannotated and the top's
-# drivers into a partition partly so. A few other drivers are allowed and
-# listed, but more than ten fail the run.
+# Every driver with a load must have its whole net annotated. A driver that
+# reaches nothing is counted and let pass, as it ends no path.
 utl::teeStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "report_parasitic_annotation gave no count of unannotated drivers"
+set section     ""
+set unannotated {}
+set partial     {}
+foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> unannotated_count]} {
+        set section unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial_count]} {
+        set section partial
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+        lappend $section $name
+    }
+}
+if {![info exists unannotated_count] || ![info exists partial_count]
+    || $unannotated_count != [llength $unannotated] || $partial_count != [llength $partial]} {
+    error "report_parasitic_annotation gave counts that do not match its lists"
 }
 
-# A partition driver's net: outside when it reaches the top, unloaded when
-# it reaches nothing, else inside.
-proc driver_reach {name instance} {
-    set inst [[ord::get_db_block] findInst [file dirname $name]]
-    if {$inst eq "NULL"} {
-        return inside
-    }
-    set net [[$inst findITerm [file tail $name]] getNet]
-    if {$net eq "NULL"} {
-        return unloaded
-    }
-    if {[llength [$net getBTerms]]} {
-        return outside
-    }
-    foreach term [$net getITerms] {
-        if {![string match $instance/* [[$term getInst] getName]]} {
-            return outside
+proc load_count {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set term [[ord::get_db_block] findBTerm $name]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            return 0
         }
+        set net [get_nets -quiet [[$term getNet] getName]]
     }
-    if {[llength [$net getITerms]] == 1} {
-        return unloaded
+    if {$net eq ""} {
+        return 0
     }
-    return inside
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    return [expr {[llength $loads] + [llength $ports]}]
 }
-set boundary 0
-set unused   0
-set inner    {}
-foreach line [lrange [split [lindex [split [string map {partially \x01} $annotation] \x01] 0] \n] 1 end] {
-    if {![regexp {^\s+(\S+)$} $line -> name]} continue
-    if {[get_pins -quiet $name] eq ""} {
-        set port [get_ports -quiet $name]
-        set net [get_nets -quiet $name]
-        if {$port ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0)} {
-            incr unused
-            continue
-        }
-        lappend inner $name
-        continue
-    }
-    set reach inside
-    regexp {^(u_part\d+)/} $name -> instance
-    if {[info exists instance]} {
-        set reach [driver_reach $name $instance]
-        unset instance
-    }
-    switch $reach {
-        outside  { incr boundary }
-        unloaded { incr unused }
-        default  { lappend inner $name }
+set loaded {}
+foreach name $unannotated {
+    if {[load_count $name] > 0} {
+        lappend loaded $name
     }
 }
-figure unannotated_drivers $unannotated
-figure unannotated_partition_outputs $boundary
-figure unannotated_unloaded $unused
-figure partly_annotated_drivers $partial
-figure unannotated_other [llength $inner]
+figure unannotated_drivers $unannotated_count
+figure unannotated_unloaded [expr {$unannotated_count - [llength $loaded]}]
+figure unannotated_loaded [llength $loaded]
+figure partly_annotated_drivers $partial_count
 set listing [open $out.unannotated.txt w]
-puts $listing [join $inner \n]
+puts $listing [join [concat $loaded $partial] \n]
 close $listing
-if {[llength $inner] > 10} {
-    error "[llength $inner] drivers have no parasitics, such as [lrange $inner 0 4]"
+if {[llength $loaded] || $partial_count} {
+    set missing [concat $loaded $partial]
+    puts "FLAT missing parasitics: [llength $loaded] drivers with loads have none and $partial_count\
+          have only part of their net, with no bound from the layout, such as [lrange $missing 0 4]"
+    error "drivers without parasitics"
 }
 
 # ----------------------------------------------------------------------------
@@ -115,6 +99,64 @@ report_checks -path_delay max -group_path_count 10 -digits 1 -fields {slew cap f
 report_checks -path_delay min -group_path_count 10 -digits 1 -fields {slew cap fanout} > $out.hold.rpt
 
 # ----------------------------------------------------------------------------
+# Slack by where the path starts and ends
+# ----------------------------------------------------------------------------
+# Each endpoint counts with its worst path: a partition end when that path
+# starts and ends in one partition instance, a top end when both are at the
+# top, and a crossing end otherwise. The partition has no path from an input
+# to an output, so no top path runs through it.
+proc level {pin} {
+    set name [get_full_name $pin]
+    foreach instance $::instances {
+        if {[string match $instance/* $name]} {
+            return $instance
+        }
+    }
+    return top
+}
+foreach {kind delay} {setup max hold min} {
+    set worst {}
+    foreach class {top crossing partition} {
+        dict set ends  $class 0
+        dict set fails $class 0
+    }
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set start [get_property $path startpoint]
+        set end   [get_property $path endpoint]
+        set from  [level $start]
+        set to    [level $end]
+        if {$from ne $to} {
+            set class crossing
+        } elseif {$from eq "top"} {
+            set class top
+        } else {
+            set class partition
+        }
+        dict incr ends $class
+        if {$slack < 0} {
+            dict incr fails $class
+        }
+        if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+            dict set worst $class [list $slack $start $end]
+        }
+    }
+    set report $out.$kind.classes.rpt
+    close [open $report w]
+    foreach class {top crossing partition} {
+        figure ${kind}_ends_$class [dict get $ends $class]
+        figure ${kind}_failing_ends_$class [dict get $fails $class]
+        if {![dict exists $worst $class]} continue
+        lassign [dict get $worst $class] slack start end
+        figure ${kind}_wns_${class}_ps [format %.1f $slack]
+        set stream [open $report a]
+        puts $stream "Worst $class end: [get_full_name $start] to [get_full_name $end]"
+        close $stream
+        report_checks -path_delay $delay -from $start -to $end -digits 1 -fields {slew cap fanout} >> $report
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrival at the registers of clk
 # ----------------------------------------------------------------------------
 # Each register's latency is taken midway between its early and late
@@ -124,6 +166,7 @@ set arrivals [open $out.arrivals.tsv w]
 puts $arrivals "pin\tlevel\tearly_ps\tlate_ps\tlatency_ps"
 set missing 0
 set count   0
+set sum     0.0
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set master [get_property [$pin instance] ref_name]
     if {[string match fakeregfile* $master] || [string match ICG* $master]} continue
@@ -134,14 +177,24 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
         incr missing
         continue
     }
-    set level top
-    regexp {^(u_part\d+)/} $name -> level
-    puts $arrivals [format "%s\t%s\t%.2f\t%.2f\t%.2f" $name $level $early $late [expr {($early + $late) / 2}]]
+    set latency [expr {($early + $late) / 2}]
+    puts $arrivals [format "%s\t%s\t%.2f\t%.2f\t%.2f" $name [level $pin] $early $late $latency]
     incr count
+    set sum [expr {$sum + $latency}]
+    if {$count == 1 || $latency < $lowest} {
+        set lowest $latency
+    }
+    if {$count == 1 || $latency > $highest} {
+        set highest $latency
+    }
 }
 close $arrivals
 figure clk_registers $count
 figure clk_registers_without_arrival $missing
+if {$count} {
+    figure clk_insertion_mean_ps [format %.1f [expr {$sum / $count}]]
+    figure clk_skew_ps [format %.1f [expr {$highest - $lowest}]]
+}
 
 puts "FLAT done"
 close $figures

@@ -7,23 +7,28 @@ CHECK_PYTHON      ?= python3 -u
 POWER_FULL_RUN    ?= workload
 POWER_IDLE_RUN    ?= idle
 POWER_QUARTER_RUN ?= quarter_rate
+FLAT_OUT          ?= $(or $(BUILD),build)/checks/flat
+FLAT_DROP_PIN     ?=
+FLAT_OPTIONS       = --out $(FLAT_OUT) $(addprefix --drop-pin ,$(FLAT_DROP_PIN))
 
 .PHONY: check-flat-timing check-skew check-power-ratios check-ir-maps power-checks
 
-# Flat timing of both levels' final netlists and parasitics, func and shift
-# at SS and FF
+# Flat timing of both levels' final netlists and parasitics, joined at the
+# partition pins, func and shift at SS and FF. FLAT_DROP_PIN names partition
+# pins (u_part0/mrg_valid) whose nets are left out, which must fail.
 check-flat-timing:
-	$(CHECK_PYTHON) scripts/flat_timing.py timing --threads $(CHECK_THREADS)
+	$(CHECK_PYTHON) scripts/flat_timing.py timing --threads $(CHECK_THREADS) $(FLAT_OPTIONS)
 
 # Skew of clk over every register of both levels, from the same flat runs
 check-skew:
-	$(CHECK_PYTHON) scripts/flat_timing.py skew --threads $(CHECK_THREADS)
+	$(CHECK_PYTHON) scripts/flat_timing.py skew --threads $(CHECK_THREADS) $(FLAT_OPTIONS)
 
 # Idle and quarter-rate standard-cell power against full load, from the
 # bench on the final netlists
 check-power-ratios:
 	$(CHECK_PYTHON) scripts/power_ratios.py --threads $(CHECK_THREADS) \
 	    --full $(POWER_FULL_RUN) --idle $(POWER_IDLE_RUN) --quarter $(POWER_QUARTER_RUN)
+	$(CHECK_PYTHON) scripts/power_breakdown.py $(POWER_IDLE_RUN)
 
 # Drop maps of both rails at both levels at 1.25 times full load
 check-ir-maps:

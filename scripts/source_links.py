@@ -29,7 +29,7 @@ class CannotRun(Exception):
     pass
 
 
-def inputs(level, corner, part_dir, top_dir):
+def inputs(level, corner, part_dir, top_dir, flat_dir=BUILD / "checks/flat/spef"):
     part = part_dir / "final"
     top = top_dir / "final"
     files = {
@@ -42,19 +42,22 @@ def inputs(level, corner, part_dir, top_dir):
                 "LINKS_TOP_SPEF": top / "tcu.spef"},
         "flat": {"LINKS_TOP_NETLIST": top / "tcu.v",
                  "LINKS_PART_NETLIST": part / "tcu_part.v",
-                 "LINKS_TOP_SPEF": top / "tcu.spef",
-                 "LINKS_PART_SPEF": part / f"tcu_part.{corner}.spef"},
+                 "LINKS_FLAT_SPEF": flat_dir / corner / "flat.spef"},
     }[level]
     missing = [str(path) for path in files.values() if not path.exists()]
     if missing:
-        raise CannotRun("missing " + ", ".join(missing))
+        hint = ", which make check-flat-timing joins" if level == "flat" else ""
+        raise CannotRun("missing " + ", ".join(missing) + hint)
     return {key: str(path) for key, path in files.items()}
+
+
+FLAT_SPEF = BUILD / "checks/flat/spef"
 
 
 def session(level, corner, out, count, part_dir, top_dir, chosen=None):
     env = dict(os.environ, FLOW_HOME=FLOW_HOME, LINKS_LEVEL=level, LINKS_CORNER=corner,
                LINKS_OUT=str(out), LINKS_COUNT=str(count),
-               **inputs(level, corner, part_dir, top_dir))
+               **inputs(level, corner, part_dir, top_dir, FLAT_SPEF))
     if chosen:
         env["LINKS_PATHS"] = str(chosen)
     log = out.with_suffix(".log")
@@ -173,9 +176,12 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--part", type=Path, default=BUILD / "tcu_part")
     parser.add_argument("--top", type=Path, default=BUILD / "tcu")
+    parser.add_argument("--flat-spef", type=Path, default=FLAT_SPEF,
+                        help="folder of the flat check's joined parasitics, one folder a corner")
     parser.add_argument("--part-sdc", type=Path,
                         help="partition constraints of an earlier layout, in place of the committed ones")
     args = parser.parse_args()
+    globals()["FLAT_SPEF"] = args.flat_spef
     if args.part_sdc:
         os.environ["LINKS_PART_SDC"] = str(args.part_sdc.resolve())
     try:

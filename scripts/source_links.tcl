@@ -30,7 +30,9 @@ proc read_cells {corner} {
     read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 
-read_cells $corner
+if {$level ne "flat"} {
+    read_cells $corner
+}
 switch $level {
     part {
         read_def $::env(LINKS_PART_DEF)
@@ -45,9 +47,11 @@ switch $level {
         set sdc constraints/tcu.func.sdc
     }
     flat {
+        # The flat check's joined parasitics, one net across each partition pin
         source [file join [file dirname [info script]] flat_design.tcl]
-        read_flat_design $corner $::env(LINKS_TOP_NETLIST) $::env(LINKS_PART_NETLIST) \
-            $::env(LINKS_TOP_SPEF) $::env(LINKS_PART_SPEF) {u_part0 u_part1 u_part2 u_part3}
+        set early [file join [file dirname $::env(LINKS_FLAT_SPEF)] flat.early.spef]
+        read_joined_design $corner $::env(LINKS_TOP_NETLIST) $::env(LINKS_PART_NETLIST) \
+            $::env(LINKS_FLAT_SPEF) [expr {[file exists $early] ? $early : ""}]
         set sdc constraints/tcu.func.sdc
     }
     default {
