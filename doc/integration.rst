@@ -11,11 +11,14 @@ Integration notes
 1. Block
 ========
 
-The TCU is delivered as one hard block ``tcu`` of about 290 x 190 um, with
+The TCU is delivered as one hard block ``tcu`` of 286.74 x 188.46 um, with
 its four partitions ``tcu_part`` placed inside it. It takes 32 trace source
 links and the chip's sync count, and drives one 128-bit export link. Port
 behaviour is specified in the TCU interface specification, and the sizes,
-floorplan and clocking in the TCU specification.
+floorplan and clocking in the TCU specification. Every figure below names
+the run that made it; the runs are listed in the project's run table.
+Figures of power and IR drop rest on the register files' typical-only
+views and are estimates.
 
 2. Clocks and resets
 ====================
@@ -28,6 +31,28 @@ Clock          Port         Frequency   Notes
 Trace clock    ``clk``      1.1 GHz     Shared with the sources and the sync count
 Export clock   ``exp_clk``  800 MHz     Asynchronous to ``clk``
 =============  ===========  ==========  ===========================================
+
+The insertion delays from each clock port to the mean arrival at the flops
+are listed below, from the sign-off of run T15, for the trace clock counting
+the partitions' own trees as their views give them. The port budgets of
+section 4 count from these arrivals.
+
+=============  ==========  ==========  ==========
+Clock          SS          TT          FF
+=============  ==========  ==========  ==========
+``clk``        403 ps      296 ps      234 ps
+``exp_clk``    185 ps      135 ps      106 ps
+=============  ==========  ==========  ==========
+
+The insertion files of the hand-off views give 387, 284 and 225 ps for
+``clk`` and 179, 131 and 103 ps for ``exp_clk``, from the layout flow's own
+extraction of the same layout. Flat over both levels (own check ``make
+check-skew`` on runs P10 and T15), the trace clock reaches its 19,293 flops
+with a mean insertion of 389 ps at SS and 232 ps at FF, and within 44.9 ps
+at SS and 25.8 ps at FF, against a limit of 100 ps. The top's own flops lie
+within 23.6 and 24.9 ps, and each partition's within 24.6 and 18.9 ps. The
+partitions' mean arrival lies 6.4 ps ahead of the top's at SS and 3.2 ps
+behind it at FF.
 
 Both clocks must run whenever either reset is asserted, and in scan shift
 both run at 100 MHz. The resets are listed below. Each is asserted low and
@@ -47,15 +72,14 @@ about 85 cycles after the release.
 
 The sync count ``sync_count`` must increase by exactly one in each trace
 cycle while the unit is in use. It must be the same count from which the
-sources take their stamps. Its input budget is 500 ps.
+sources take their stamps.
 
 3. Source links
 ===============
 
 Source i uses bit i of ``src_valid`` and ``src_credit`` and bits 64i+63 to
 64i of ``src_data``. Sources 0 to 15 enter on the north edge and 16 to 31 on
-the south edge. The input and output budgets are 455 ps. A source must keep
-the rules listed below.
+the south edge. A source must keep the rules listed below.
 
 ================  ===============================================================
 Rule              Requirement
@@ -76,12 +100,48 @@ therefore send in each cycle. A source that breaks the lateness rule sets
 ``STATUS.LATE`` and its bit of ``LATE_SOURCES``, and its events may then
 leave out of order.
 
-4. Register port
+Inside the block a source link passes one port buffer and about 5 um of
+wire to its partition, where hold on the link is repaired. The chip's own
+minimum delay of 0 ps at the port is enough.
+
+4. Port budgets
+===============
+
+The port budgets are listed below by mode. Each counts from the mean clock
+arrival of section 2, and the minimum delays are 0. The budget is the time
+that the chip takes outside the block, so the block meets the rest of the
+cycle less the clock's uncertainty.
+
+=============================  ==============  ===========  ===========  ==================
+Ports                          Clock           ``func``     ``shift``    Worst setup, T15
+=============================  ==============  ===========  ===========  ==================
+Source links, in and out       ``clk``         455 ps       2.5 ns       +22.2 ps
+``sync_count``                 ``clk``         500 ps       2.5 ns
+Register port, in and out      ``clk``         410 ps       2.5 ns
+Export link, in and out        ``exp_clk``     500 ps       2.5 ns
+Scan ports                     ``clk``,        450 ps,      2.5 ns
+                               ``exp_clk``     chain 18
+                                               625 ps
+=============================  ==============  ===========  ===========  ==================
+
+The resets ``rst_n`` and ``exp_rst_n`` are bounded at 500 ps from their
+clock's edge to the first synchronizer stage, with no hold check.
+
+The top's worst setup slack of run T15 (+22.2 ps at SS) lies on the
+source links, and its worst hold slack is +8.1 ps at FF. The block's
+timing view, read back at SS and FF (``make views-check`` on run T15),
+times every port group within 2.0 ps of the block's own timing on its
+layout, but for hold on the export link input at SS, where the view reads
+73.1 ps against the layout's 80.5 ps. The view is the more pessimistic
+there, the check's limit of 5 ps is missed, and the cause is not
+established. The view's delay arcs carry no derate, so the chip's own 5%
+derate must be applied to it as to any cell.
+
+5. Register port
 ================
 
 The register port is a four-phase request and acknowledge transfer on
-``clk``, with a 410 ps budget in and out. No transfer is acknowledged while
-the trace domain is in reset.
+``clk``. No transfer is acknowledged while the trace domain is in reset.
 
 A trace starts with a write to ``ENABLE``. The write waits for
 ``STATUS.READY`` after a reset and for the close of an earlier change. Its
@@ -96,83 +156,172 @@ All accepted events have then left the export buffer.
 A tester should read them at the end of each trace. ``RECORDS`` and
 ``DISCARDS`` count modulo 2^32.
 
-5. Export link
+6. Export link
 ==============
 
-The export link is a valid and ready link on ``exp_clk`` with 500 ps
-budgets, on the east edge. Record stamps are exact and the order is
-guaranteed only while the receiver accepts on average at least one record in
-four export cycles, over any interval of 16,384 trace cycles. A slower or
-stalled receiver makes records carry the ``AGE`` flag and sets
-``STATUS.AGE``. The merge itself runs at one record per trace cycle, and a
-full-rate burst fills the 256-record export buffer in about 940 trace
-cycles before the sources are held back.
+The export link is a valid and ready link on ``exp_clk``, on the east edge.
+Record stamps are exact and the order is guaranteed only while the receiver
+accepts on average at least one record in four export cycles, over any
+interval of 16,384 trace cycles. A slower or stalled receiver makes records
+carry the ``AGE`` flag and sets ``STATUS.AGE``. The merge itself runs at one
+record per trace cycle, and a full-rate burst fills the 256-record export
+buffer in about 940 trace cycles before the sources are held back.
 
-6. Floorplan and pins
+7. Floorplan and pins
 =====================
 
-The block's outline is about 290 x 190 um, taken from the first estimate,
-and the delivered LEF is the reference. The pin sides are listed below.
+The block is a rectangle of 286.74 x 188.46 um (54,039 um2). The delivered
+LEF is the reference. The pin sides are listed below. Every signal pin is on
+M4 or M5 at the die edge.
 
 =======  ==============================================================================
 Side     Pins
 =======  ==============================================================================
-North    Source links 0 to 15
-South    Source links 16 to 31
+North    Source links 0 to 15, on M5
+South    Source links 16 to 31, on M5
 East     ``exp_clk``, ``exp_rst_n``, export link, register port, scan
 West     ``clk``, ``rst_n``, ``sync_count`` (at mid height)
 =======  ==============================================================================
 
 Each source's 66 pins lie together, outward of the partition that serves
 it. The block routes signals on M1 to M7 and its supply grid on M8 and M9,
-so no chip signal can cross it. Each port has a buffer inside a strip of
-about 5 um along the block's edge, and the block needs no keep-out beyond
-its outline.
+and its abstract blocks every layer over the whole block, so no chip wire
+can cross it. Each port has a buffer inside a strip of 4.32 um along the
+block's north and south edges, or near its pin on the east and west edges.
+The block needs no keep-out beyond its outline.
 
-7. Supplies
-===========
+8. Supplies and bumps
+=====================
 
-The block has one supply, ``VDD`` and ``VSS``. It is fed from bumps on a
-50 um pitch, in rows of alternating rail, with one row over the export
-buffer in the east column. The block's IR analysis takes each bump as points
-on the M9 straps under its pad. The block keeps its static drop within 3% per
-rail at 1.25 times full load, of which 2.5% is in the top's grid and 0.5% in
-a partition's. Full load has all sources bursting and the export link
-draining. Its macros count 58 mW (1.5 mW for each of 32 ``fakeregfile_64x64``
-and 2.5 mW for each of 4 ``fakeregfile_128x64``). The full-load power is
-measured on the routed design and delivered with the views.
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its grid
+ends in M9 straps of 1.6 um on an 8 um pitch, and it is fed from 24 bumps
+on a 50 um grid centred on the block, 6 columns by 4 rows, the rows
+alternating ``VDD`` and ``VSS`` from the south. Two rows pass over the
+export buffer in the east column. The IR analysis takes each bump as points
+every 2 um along the M9 straps of its net under a 16 um pad.
 
-The unit is on each part but used only by testers. With tracing off and the
-count running, its standard-cell power is at most 15% of full load.
+The static drop is listed below. The figures at full load are the
+sign-off's (runs T15 and P10), and those at 1.25 times full load come from
+the own check ``make check-ir-maps`` on the same layouts, which scales the
+sign-off's drop maps and adds the two levels. The worst drop of the top lies
+over the partitions next to the vertical channel, at (186, 140) um on
+``VDD`` and (186, 49) um on ``VSS``.
 
-8. Scan
-=======
+=====================  ===================  ==============  ==============
+Level                  Limit                VDD             VSS
+=====================  ===================  ==============  ==============
+Top, full load         2.0%                 --              1.56%
+Partition, full load   0.4%                 --              0.22%
+Top, 1.25 x            2.5%                 1.47%           1.95%
+Partition, 1.25 x      0.5%                 0.27%           0.23%
+Both, 1.25 x           3.0%                 1.74%           2.19%
+=====================  ===================  ==============  ==============
+
+The sign-off reports the worse rail of each level at full load. Maps of
+both rails at both levels are in ``doc/ir/``.
+
+9. Power
+========
+
+Full load has all sources bursting and the export link draining
+(``+test=workload``). The sign-off's power at full load is 115.5 mW for the
+block (run T15), of which each partition takes 22.5 mW (run P10). The
+register files count as the specification states them, 1.5 mW for each
+``fakeregfile_64x64`` and 2.5 mW for each ``fakeregfile_128x64``, 58 mW in
+all, on top of what their Liberty gives.
+
+The unit is on each part but used only by testers, so its standard-cell
+power with tracing off matters most. The standard-cell power of the routed
+block at TT is listed below for the three bench runs, from ``make
+check-power-ratios`` on runs P10 and T15 with seed 1.
+
+=================  ========================  ============  =======  =======
+Case               Run                       Cells         Ratio    Limit
+=================  ========================  ============  =======  =======
+Full load          ``+test=workload``        39.13 mW      100%
+Tracing off        ``+test=idle``            3.51 mW       9.0%     15%
+Quarter rate       ``+test=quarter_rate``    15.13 mW      38.7%    40%
+=================  ========================  ============  =======  =======
+
+With tracing off, 39% of the standard-cell power is in the clock tree up to
+the root gates, 14% in the register block, 12% in the ungated ingress
+flip-flops and logic, 12% in the export side, 9% in the count register and
+its copies, and the rest in other logic. The windows, the share of pins
+annotated and the method are given in the TCU specification, section 11.
+
+10. Scan
+========
 
 Scan is mux-D with 19 chains on ``scan_in`` and ``scan_out`` and one
-``scan_en``. Chains 0 to 15 run through the partitions, chains 16 and 17 on
-``clk`` and chain 18 on ``exp_clk``. Shift runs at 100 MHz with a 2.5 ns
-budget on the scan ports. ``scan_en`` must be 0 in functional mode. The
-chain lengths and order are delivered with the netlists.
+``scan_en``. The chains are listed below, from the own scan shift check on
+the final netlists of runs P10 and T15, which shifted all 19,724 scan flops.
+The scan flops have only an inverted output, so a chain with an odd number
+of stages inverts.
 
-9. Hand-off views
-=================
+===========  ===========  =====================  ==========  ==========
+Chains       Clock        Registers              Length      Inverting
+===========  ===========  =====================  ==========  ==========
+0 to 15      ``clk``      Partitions, 4 each     1,075 or    3 of 4
+                                                 1,076
+16           ``clk``      Top                    1,044       no
+17           ``clk``      Top                    1,045       yes
+18           ``exp_clk``  Top, export side       431         yes
+===========  ===========  =====================  ==========  ==========
 
-The Makefile builds the views listed below from a clean checkout, for
-``tcu_part`` and for ``tcu``.
+Shift runs at 100 MHz on both clocks with a 2.5 ns budget on the scan
+ports. ``scan_en`` must be 0 in functional mode and is held at 1 during
+shift. It is buffered inside the block. The clock gates take ``scan_en`` on
+their test enable, so every register file is clocked on every shift edge.
 
-=================  ====================================================================
-View               Contents
-=================  ====================================================================
-GDS                Final layout
-LEF                Abstract with pins and blockages
-Liberty            Timing views at SS, TT and FF
-Netlist            Final Verilog netlist with scan
-SPEF               Parasitics for each corner
-SDC                Constraints for ``func`` and ``shift``
-IR maps            Static drop at 1.25 times full load
-Power ratios       Idle and quarter-rate ratios, with the bench runs that gave the
-                   activity
-=================  ====================================================================
+11. Hand-off views
+==================
 
-The two register files have typical-only views, so timing and power that
-rest on them are estimates.
+``make views`` builds the views listed below under ``build/handoff/`` from
+a clean checkout, for ``tcu_part`` and for ``tcu``. Each timing view is
+written in a session of its own corner, from constraints without drivers.
+
+=====================================  ====================  ==================================================
+View                                   Corner or mode        Use
+=====================================  ====================  ==================================================
+``tcu.gds``, ``tcu_part.gds``          --                    Layout for the chip's GDS merge; the register
+                                                             files are empty cells
+``tcu.lef``, ``tcu_part.lef``          --                    Abstract with signal pins, supply pins and every
+                                                             layer in use blocked over the block
+``tcu.v``, ``tcu_part.v``              --                    Final netlist without fill, for timing,
+                                                             equivalence and simulation
+``tcu.CORNER.lib``,                    SS, TT, FF            One-cell timing model with ``scan_en`` free;
+``tcu_part.CORNER.lib``                                      arcs count from the clock pin
+``tcu.CORNER.insertion``,              SS, TT, FF            Mean clock arrival at the flops, from which the
+``tcu_part.CORNER.insertion``                                port budgets count
+``tcu.CORNER.spef``,                   SS, TT, FF            Parasitics of the level's own nets; a partition's
+``tcu_part.CORNER.spef``                                     file is read with ``read_spef -path``
+``tcu.func.sdc``, ``tcu.shift.sdc``,   ``func``, ``shift``   Constraints by mode
+``tcu_part.func.sdc``,
+``tcu_part.shift.sdc``
+=====================================  ====================  ==================================================
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction. The SDC files source the sign-off's helper for
+the mean clock arrival from ``/opt/signoff/sdc.tcl``, which the chip's flow
+must provide or replace with the arrivals of the insertion files.
+
+12. Known limits
+================
+
+The items listed below are estimates or are not checked.
+
+=====================================  ===========================================================
+Item                                   Status
+=====================================  ===========================================================
+Register file views                    Typical only, derated by 10% at SS and FF. Timing through
+                                       them, power and IR drop are estimates.
+Partition's aspect ratio goal          Not judged by the sign-off, whose locked formula names
+                                       figures that no run measures. The die is 1.388:1.
+DRC                                    The kit's deck judged 111 of 551 windows of the block, and
+                                       leaves aside rules that stock blocks break too.
+LVS                                    Metal and vias traced to the cells' pins; no device level
+                                       deck exists for the kit.
+Same-cycle register cases              Not reachable from the ports and not checked by the bench
+                                       (TCU interface specification, section 5.3).
+Glitch power                           Left out: the activity comes from a run without cell delays.
+=====================================  ===========================================================

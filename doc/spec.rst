@@ -770,13 +770,46 @@ Each register file port has a clock gate of its own, enabled by that port's
 access, because the files' timing views charge the full clock-pin energy on
 every edge. With free-running clocks a partition drew 68.8 mW at full load,
 60.4 mW of it in its eight files, and with the gates 22.4 mW (sign-off runs
-of the partition, estimates on the typical-only views).
+P5 and P6 of the partition, estimates on the typical-only views).
 
 With tracing off, only the clock tree up to the root gates, the count
 register and its copies, the ungated ingress flip-flops and the register
 block toggle. With one partition at a quarter rate, three partitions and
 their macros are gated. Both ratios are measured on the routed design with
 the activity of the named runs.
+
+The measured ratios are listed below, from the final layouts of runs P10
+and T15 (``make check-power-ratios``). Each run of the bench is simulated on
+the final netlists of both levels in Verilator with seed 1, and its
+activity over the window that the run prints is annotated onto the netlists
+with their extracted parasitics. Power is that of the standard cells alone
+at TT (0.7 V, 25 C), with the register files left out, and 98.9% of the
+pins are annotated in each run.
+
+=================  ========================  ================  ============  =======  =======
+Case               Run                       Window            Cells         Ratio    Limit
+=================  ========================  ================  ============  =======  =======
+Full load          ``+test=workload``        114 to 11,695 ns  39.13 mW      100%
+Tracing off        ``+test=idle``            38 to 7,310 ns    3.51 mW       9.0%     15%
+Quarter rate       ``+test=quarter_rate``    114 to 7,386 ns   15.13 mW      38.7%    40%
+=================  ========================  ================  ============  =======  =======
+
+The quarter-rate ratio has a margin of 1.3 points, or 0.5 mW. With tracing
+off the standard-cell power divides as listed below (``make
+check-power-ratios``, ``scripts/power_breakdown.py``).
+
+====================================  ========  ========
+Group                                 Power     Share
+====================================  ========  ========
+Clock tree and clock gates            1.37 mW   39.0%
+Register block                        0.49 mW   14.1%
+Ingress flip-flops and logic          0.44 mW   12.4%
+Export buffer and stage               0.42 mW   11.9%
+Count register and its copies         0.32 mW   9.0%
+Partition control                     0.05 mW   1.5%
+Other logic                           0.43 mW   12.1%
+====================================  ========  ========
+
 
 12. Test
 ========

@@ -28,11 +28,19 @@ P3    First routed layout            sign-off, ir    +42.7   0      +10.3   0   
 P4    M5 straps over the files       route, ir       +45.5   0      +12.9   0         0     2,975 um2
 P5    Core M5 at 2.7 um              sign-off PASS   +45.8   0      +10.8   24        0     2,974 um2
 P6    Register file clocks gated     sign-off PASS   +18.8   0      +10.1   9         0     2,941 um2
+P7    Budgets of section 8.4, data   final           +19.3   0      +9.7    --        0     --
+      pins' delay cells
+P8    Scan ports 550 ps in func      final           --      --     --      --        0     --
+P9    Source links 525 ps            timing only     +9.5    0      +11.4   --        0     3,049 um2
+P10   No hold margin on global       sign-off OPEN   +17.0   0      +11.4   0         0     3,051 um2
+      routes
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 
-Run P6 is the partition's current layout. Its whole sign-off passed with a
-full-load power of 22.4 mW and a static drop of 0.189% (limit 0.4%), after
-P5 had drawn 68.8 mW and dropped 0.397%.
+Run P10 is the partition's current layout, on the synthesized netlist of
+the port budgets of the TCU specification, section 8.4, in the outline of
+the RTL freeze. Its whole sign-off passed every check but the locked aspect
+ratio goal, which no run can meet as written (``signoff/pending``), with a
+full-load power of 22.5 mW and a static drop of 0.215% (limit 0.4%).
 
 2. Top
 ======
@@ -50,11 +58,17 @@ T4    Partition views read           sign-off        -60     -64    0       0   
 T6    Tree skew limit 20 ps          sign-off        -32     -78    -1      0         0     2,019 um2
 T7    Tree buffers in pick region    sign-off        +19     0      +8      0         0     1,993 um2
 T9    Register file clocks gated     sign-off        +11.3   0      -0.5    0         0     --
+T10   No hold buffer swaps in tree   final           -16.9   --     +9.3    --        0     --
+T11   Plain source port buffers      final           -30.4   --     +9.6    --        0     --
+T12   ECO stage, partition P8        final           -28.5   --     +9.7    --        0     --
+T13   Partition P9                   timing only     +22.0   0      +6.7    --        0     --
+T14   Partition P10                  final           -7.5    --     +10.2   --        0     --
+T15   Low-threshold clock tree       sign-off        +22.2   0      +8.1    4         0     1,935 um2
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 
-Run T9 is the top's current layout, at commit fb5e4b1 with the partition of
-run P6. Its whole sign-off fails only on two source-link hold ends at FF,
-0.5 ps short, and on the missing record of a passing run. Its full-load
-power is 115 mW and its static drop 1.56% (limit 2.0%), after run T7 had
-drawn 312 mW and dropped 4.83% with free-running register file clocks.
+Run T15 is the top's current layout, with the partition of run P10. Its
+whole sign-off passed every check, with its figures recorded, but the levels
+check, which stays open while the partition's run is open. Its full-load
+power is 115.5 mW and its static drop 1.56% (limit 2.0%). The source-link
+analysis behind runs P7 to P10 and T10 to T15 is in ``source_links.rst``.
 Run numbers follow the sections of ``top.rst``; run T5 was taken back.

@@ -15,8 +15,10 @@ worst setup path. The figures below were printed by
 and FF three ways: the partition alone, the top with the partition's
 timing views, and both netlists flat. It lists the 20 worst setup ends at SS
 and hold ends at FF of each, with every delay cell on the path at both
-corners. Slack here comes from the layout flow's own extraction, so it lies
-a few ps from the sign-off's.
+corners. Slack at the partition and the top comes from the layout flow's
+own extraction, so it lies a few ps from the sign-off's. The flat figures
+take the flat check's parasitics, with every net across a partition pin
+joined (``scripts/spef_stitch.py``).
 
 1. Diagnosis
 ============
@@ -33,8 +35,8 @@ Partition, setup SS    +14.8 ps      +2.0 ps       none        4 x HB1 (32, 48, 
 Partition, hold FF     +16.0 ps      -2.7 ps       none        none
 Top, setup SS          +15.4 ps      +25.3 ps      BUFx2       none
 Top, hold FF           +0.6 ps       +28.7 ps      HB2 22 ps   the HB2 port buffer
-Flat, setup SS         -9.4 ps       +18.4 ps      BUFx2       the partition's 4 x HB1
-Flat, hold FF          +22.1 ps      +21.6 ps      HB2 20 ps   the HB2 port buffer
+Flat, setup SS         -8.6 ps       +25.7 ps      BUFx2       the partition's 4 x HB1
+Flat, hold FF          +22.6 ps      +25.1 ps      HB2 22 ps   the HB2 port buffer
 =====================  ============  ============  ==========  ===================================
 
 The partition times its source inputs from its flops' mean arrival with a
@@ -57,7 +59,7 @@ partition pins read short of hold, so the placement stage gave every data
 port a hold buffer (HB2) and the tree stage swapped in more: 2,068 delay
 cells at the top. The flat check counts port budgets from the mean over
 every flop, which the partitions' flops set, so it launched the source
-links later than the top's own sign-off did and read setup 25 ps worse.
+links later than the top's own sign-off did and read setup 24 ps worse.
 
 The repair stages and their settings before and after the change are listed
 below. Every stage runs SS and FF in one session.
@@ -111,8 +113,8 @@ Partition setup at SS           +14.8 ps            +13.8 ps
 Partition hold at FF            +16.0 ps            +18.6 ps
 Top setup at SS                 +15.4 ps            +24.6 ps
 Top hold at FF                  +0.6 ps             +25.1 ps
-Flat setup at SS                -9.4 ps             +36.6 ps
-Flat hold at FF                 +22.1 ps            +24.8 ps
+Flat setup at SS                -8.6 ps             +36.7 ps
+Flat hold at FF                 +22.6 ps            +23.8 ps
 Delay cells, each partition     812, 58.7 um2       1,137, 80.7 um2
 Delay cells, top                2,068, 150.8 um2    0
 Delay cells, all levels         5,316, 385.7 um2    4,548, 322.8 um2
