@@ -72,3 +72,21 @@ check, which stays open while the partition's run is open. Its full-load
 power is 115.5 mW and its static drop 1.56% (limit 2.0%). The source-link
 analysis behind runs P7 to P10 and T10 to T15 is in ``source_links.rst``.
 Run numbers follow the sections of ``top.rst``; run T5 was taken back.
+
+3. Margins
+==========
+
+The final slack of each level at SS and FF and its static drop against its
+share are listed below, from the whole sign-off runs P10 and T15. Flat
+timing of both levels (own check on the same layouts) reads hold inside
+the partitions at +11.4 ps at FF, the same as the partition alone, so the
+6 ps that the plan keeps inside the partition for flat timing was not
+needed here. The partition's repair keeps it: 12 ps at the tree and 8 ps in
+the ECO stage.
+
+==========  ==========  ==========  ==========  ==========  ==============  ==========
+Level       Setup SS    Setup FF    Hold SS     Hold FF     Drop, full      Share
+==========  ==========  ==========  ==========  ==========  ==============  ==========
+Partition   +17.0 ps    +186.7 ps   +30.3 ps    +11.4 ps    0.215%          0.4%
+Top         +22.2 ps    +225.2 ps   +30.6 ps    +8.1 ps     1.56%           2.0%
+==========  ==========  ==========  ==========  ==========  ==============  ==========
