@@ -47,6 +47,6 @@ max = 9690
 
 [[goal]]
 figure = "aspect_ratio"            # long edge over short edge of the die
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 1.37
 max = 1.43
