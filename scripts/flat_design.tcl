@@ -12,10 +12,20 @@ proc read_cell_views {corner} {
     read_lef $platform/lef/fakeregfile_64x64.lef
     read_lef $platform/lef/fakeregfile_128x64.lef
 
+    # The sequential views may come from a run-time copy (CELL_SEQ_DIR).
+    set sequential $platform/lib/NLDM
+    if {[info exists ::env(CELL_SEQ_DIR)]} {
+        set sequential $::env(CELL_SEQ_DIR)
+    }
     suppress_message STA 1212
     foreach vt {LVT RVT SLVT} {
         foreach {part date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-            read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${part}_${vt}_${corner}_nldm_${date}.lib*]
+            set folder [expr {$part eq "SEQ" ? $sequential : "$platform/lib/NLDM"}]
+            set found [glob -nocomplain $folder/asap7sc7p5t_${part}_${vt}_${corner}_nldm_${date}.lib*]
+            if {[llength $found] != 1} {
+                error "no single Liberty file for $part $vt $corner in $folder"
+            }
+            read_liberty [lindex $found 0]
         }
     }
     # Typical views only: the SDC derates them

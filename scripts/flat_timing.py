@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import gzip
+import re
 import statistics
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -67,11 +69,56 @@ def stitch(corner, top, part, faults):
 
 
 # ----------------------------------------------------------------------------
+# Clock gate views
+# ----------------------------------------------------------------------------
+# The clock gates' falling arc from CLK to GCLK holds the condition
+# (ENA) + (!ENA * SE), and their rising arc none. When a mode holds SE at 1,
+# the timer takes the condition as true and drops the rising arc as its
+# default, so no register behind a gate is clocked. The run-time copy of the
+# sequential views leaves that condition out, as the gate then passes every
+# edge.
+GATE_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
+SEQ_DATE = "220123"
+
+
+def gate_views(corner, stock):
+    source = PLATFORM / "lib/NLDM"
+    if stock:
+        return source, "stock"
+    folder = OUT / "liberty" / corner
+    folder.mkdir(parents=True, exist_ok=True)
+    dropped = {}
+    for vt in ("LVT", "RVT", "SLVT"):
+        found = sorted(source.glob(f"asap7sc7p5t_SEQ_{vt}_{corner}_nldm_{SEQ_DATE}.lib*"))
+        if len(found) != 1:
+            raise CannotRun(f"no single sequential view for {vt} {corner} in {source}")
+        opener = gzip.open if found[0].suffix == ".gz" else open
+        with opener(found[0], "rt") as stream:
+            lines = stream.read().splitlines(keepends=True)
+        cell = None
+        count = 0
+        for index, line in enumerate(lines):
+            match = re.match(r"\s*cell\s*\(\s*(\w+)\s*\)", line)
+            if match:
+                cell = match.group(1)
+            if line.strip() == GATE_CONDITION:
+                if not cell or not cell.startswith("ICG"):
+                    raise CannotRun(f"{found[0].name}: the gate condition stands in {cell}, not in a clock gate")
+                lines[index] = "\n"
+                count += 1
+        if not count:
+            raise CannotRun(f"{found[0].name}: no clock gate holds the condition {GATE_CONDITION}")
+        (folder / f"asap7sc7p5t_SEQ_{vt}_{corner}_nldm_{SEQ_DATE}.lib").write_text("".join(lines))
+        dropped[vt] = count
+    return folder, " ".join(f"{vt}:{count}" for vt, count in dropped.items())
+
+
+# ----------------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------------
 # One OpenROAD session for each mode and corner, as the sign-off times them.
 # A session is run again only when one of its inputs has changed.
-def session(mode, corner, top, part, joined):
+def session(mode, corner, top, part, joined, gates):
     sdc = Path(f"constraints/tcu.{mode}.sdc")
     if not sdc.exists():
         raise CannotRun(f"no constraints {sdc}")
@@ -79,7 +126,8 @@ def session(mode, corner, top, part, joined):
     script = Path("scripts/flat_timing.tcl")
     stitch_key, files, _ = joined[corner]
     inputs = [script, Path("scripts/flat_design.tcl"), sdc, top["netlist"], part["netlist"]]
-    key = signature(inputs, mode, corner, stitch_key)
+    gate_folder, gate_key = gates[corner]
+    key = signature(inputs, mode, corner, stitch_key, gate_folder, gate_key)
     stamp = Path(f"{stem}.stamp")
     figures = Path(f"{stem}.figures")
     if stamp.exists() and figures.exists() and stamp.read_text() == key:
@@ -91,7 +139,8 @@ def session(mode, corner, top, part, joined):
         text = run(["openroad", "-no_splash", "-threads", "1", "-exit", str(script)], log, SESSION_TIMEOUT_S,
                    env={"FLAT_CORNER": corner, "FLAT_SDC": str(sdc), "FLAT_OUT": str(stem),
                         "FLAT_TOP_NETLIST": str(top["netlist"]), "FLAT_PART_NETLIST": str(part["netlist"]),
-                        "FLAT_SPEF": " ".join(map(str, files)), "FLAT_INSTANCES": " ".join(PARTITIONS)})
+                        "FLAT_SPEF": " ".join(map(str, files)), "FLAT_INSTANCES": " ".join(PARTITIONS),
+                        "CELL_SEQ_DIR": str(gate_folder)})
     except CannotRun:
         found = [line for line in log.read_text(errors="replace").splitlines()
                  if line.startswith("FLAT missing parasitics")] if log.exists() else []
@@ -104,7 +153,7 @@ def session(mode, corner, top, part, joined):
     return read_figures(figures)
 
 
-def sessions(pairs, threads, faults):
+def sessions(pairs, threads, faults, stock_gates=False):
     corners = sorted({corner for _, corner in pairs})
     top, part = views("tcu", corners), views("tcu_part", corners)
     OUT.mkdir(parents=True, exist_ok=True)
@@ -127,8 +176,13 @@ def sessions(pairs, threads, faults):
         if count["crossing_left"]:
             notes = OUT / "spef" / corner / "stitch.notes"
             print(f"  {corner}: " + "; ".join(notes.read_text().splitlines()[:5]))
+    gates = {corner: gate_views(corner, stock_gates) for corner in corners}
+    for corner in corners:
+        print(f"  {corner}: clock gate views {gates[corner][1]}"
+              + (" (stock: the rising arc is dropped where SE is held at 1)" if stock_gates else
+                 " clock gates without the condition on the falling arc"))
     with ThreadPoolExecutor(max_workers=threads) as pool:
-        jobs = {pair: pool.submit(session, *pair, top, part, joined) for pair in pairs}
+        jobs = {pair: pool.submit(session, *pair, top, part, joined, gates) for pair in pairs}
         results = {pair: job.result() for pair, job in jobs.items()}
     figures = next(iter(results.values()))
     print(f"  every loaded driver annotated; {figures['unannotated_unloaded']:.0f} drivers without load have none")
@@ -143,10 +197,10 @@ def sessions(pairs, threads, faults):
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
-def check_timing(threads, faults):
+def check_timing(threads, faults, stock_gates=False):
     pairs = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "FF")]
     print("flat timing: tcu with the tcu_part netlist linked at " + ", ".join(PARTITIONS))
-    results = sessions(pairs, threads, faults)
+    results = sessions(pairs, threads, faults, stock_gates)
     print(f"  {'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}  (ps)")
     misses = []
     for (mode, corner), figures in results.items():
@@ -166,16 +220,31 @@ def check_timing(threads, faults):
                 cells.append(f"{'-' if wns is None else f'{wns:.1f}':>7} {ends:>8}")
             print(f"  {mode:6} {corner:6} {kind:5} " + " ".join(cells))
     print("  top: both ends at the top; partition: both in one instance; crossing: the rest")
+    print("  registers and register files clocked in each mode")
     for (mode, corner), figures in results.items():
-        if figures["clk_registers_without_arrival"] > 0:
-            registers = figures["clk_registers"] + figures["clk_registers_without_arrival"]
-            print(f"  note: {mode} {corner}: {figures['clk_registers_without_arrival']:.0f} of {registers:.0f} registers"
-                  " of clk have no clock arrival and their ends are not timed; the timer stops clk at the clock"
-                  " gates whose SE pin the mode holds at 1")
-    print(f"  paths: {OUT}/MODE.CORNER.setup.rpt and .hold.rpt, by ends in .setup.classes.rpt and .hold.classes.rpt")
+        clocked, unclocked = figures["registers_clocked"], figures["registers_unclocked"]
+        print(f"  {mode:6} {corner:6} {clocked:8.0f} clocked {unclocked:8.0f} without a clock")
+        if unclocked or not clocked:
+            misses.append(f"{mode} {corner}: {unclocked:.0f} registers without a clock, listed in"
+                          f" {OUT}/{mode}.{corner}.unclocked.txt")
+    print("  scan segments through partition scan pins, mode shift (ps)")
+    for (mode, corner), figures in results.items():
+        if mode != "shift":
+            continue
+        cells = []
+        for kind in ("setup", "hold"):
+            ends = figures[f"scan_crossing_{kind}_ends"]
+            if ends == 0:
+                misses.append(f"{mode} {corner}: no {kind} path through the partition scan pins")
+                cells.append(f"{kind} -")
+                continue
+            cells.append(f"{kind} {figures[f'scan_crossing_{kind}_wns_ps']:7.1f} over {ends:.0f} ends")
+        print(f"  {mode:6} {corner:6} " + ", ".join(cells))
+    print(f"  paths: {OUT}/MODE.CORNER.setup.rpt and .hold.rpt, by ends in .setup.classes.rpt and .hold.classes.rpt,"
+          " scan segments in .scan.rpt")
     if misses:
-        fail("negative slack: " + ", ".join(misses))
-    print("PASS flat timing: no negative slack in func and shift at SS and FF")
+        fail("flat timing: " + ", ".join(misses))
+    print("PASS flat timing: every register clocked, no negative slack in func and shift at SS and FF")
 
 
 # ----------------------------------------------------------------------------
@@ -229,12 +298,18 @@ def main():
     parser.add_argument("--out", type=Path, default=OUT)
     parser.add_argument("--drop-pin", action="append", default=[], metavar="INSTANCE/PIN")
     parser.add_argument("--bound-pin", action="append", default=[], metavar="INSTANCE/PIN")
+    parser.add_argument("--stock-gate-views", action="store_true",
+                        help="read the kit's clock gate views unchanged (a fault of the check)")
     arguments = parser.parse_args()
     OUT = arguments.out
     faults = [word for pin in arguments.drop_pin for word in ("--drop-pin", pin)]
     faults += [word for pin in arguments.bound_pin for word in ("--bound-pin", pin)]
     try:
-        {"timing": check_timing, "skew": check_skew}[arguments.check](max(1, min(arguments.threads, 4)), faults)
+        threads = max(1, min(arguments.threads, 4))
+        if arguments.check == "timing":
+            check_timing(threads, faults, arguments.stock_gate_views)
+        else:
+            check_skew(threads, faults)
     except Missing as error:
         fail(f"nets without parasitics or bound: {error}")
     except CannotRun as error:

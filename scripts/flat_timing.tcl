@@ -88,6 +88,28 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Registers without a clock
+# ----------------------------------------------------------------------------
+# Every register and register file of both levels must see a clock edge in
+# each mode. Clock gates are counted by their registers.
+set clocked   0
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $late] && abs($late) < 1e9} {
+        incr clocked
+    } else {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+figure registers_clocked $clocked
+figure registers_unclocked [llength $unclocked]
+set listing [open $out.unclocked.txt w]
+puts $listing [join $unclocked \n]
+close $listing
+
+# ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
 figure setup_wns_ps [format %.1f [worst_slack -max]]
@@ -116,7 +138,7 @@ proc level {pin} {
 }
 foreach {kind delay} {setup max hold min} {
     set worst {}
-    foreach class {top crossing partition} {
+    foreach class {top crossing partition scan} {
         dict set ends  $class 0
         dict set fails $class 0
     }
@@ -140,9 +162,28 @@ foreach {kind delay} {setup max hold min} {
         if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
             dict set worst $class [list $slack $start $end]
         }
+
+        # Scan segments that cross a partition pin end at a scan input or at
+        # a scan output port.
+        set end_name [get_full_name $end]
+        if {$class eq "crossing" && ([string match */SI $end_name] || [string match scan_out* $end_name])} {
+            dict incr ends scan
+            if {![dict exists $worst scan] || $slack < [lindex [dict get $worst scan] 0]} {
+                dict set worst scan [list $slack $start $end]
+            }
+        }
     }
     set report $out.$kind.classes.rpt
     close [open $report w]
+    figure scan_crossing_${kind}_ends [dict get $ends scan]
+    if {[dict exists $worst scan]} {
+        lassign [dict get $worst scan] slack start end
+        figure scan_crossing_${kind}_wns_ps [format %.1f $slack]
+        set stream [open $out.scan.rpt [expr {$kind eq "setup" ? "w" : "a"}]]
+        puts $stream "Worst $kind scan segment across a partition pin: [get_full_name $start] to [get_full_name $end]"
+        close $stream
+        report_checks -path_delay $delay -from $start -to $end -digits 1 -fields {slew cap fanout} >> $out.scan.rpt
+    }
     foreach class {top crossing partition} {
         figure ${kind}_ends_$class [dict get $ends $class]
         figure ${kind}_failing_ends_$class [dict get $fails $class]
