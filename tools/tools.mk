@@ -35,6 +35,9 @@ PART_THREADS    := 4
 PART_LAYOUT     := LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_splash -threads $(PART_THREADS) -exit
 PART_TOOL_STAMP := $(TOOL_STAMP) $(PART_LAYOUT) $(shell sha256sum tools/layout_hooks.tcl)
 
+# Timer settings of the timing views alone, at both levels
+VIEW_HOOKS      := tools/view_hooks.tcl
+
 # One script of flow/ a stage, each ending in its own database and DEF
 $(PART_DIR)/%.odb: $(PART_DIR)/%.stamp
 	@echo "layout: tcu_part $*"
@@ -58,7 +61,7 @@ $(PART_DIR)/final/tcu_part.def: $(PART_DIR)/finish.stamp
 $(PART_DIR)/final/tcu_part.%.lib: $(PART_DIR)/views.stamp
 	@echo "layout: tcu_part views $*"
 	@mkdir -p $(@D)
-	@CORNER=$* BUILD_DIR=$(PART_DIR) $(PART_LAYOUT) flow/views.tcl > $(PART_DIR)/views_$*.log 2>&1 \
+	@CORNER=$* VIEW_HOOKS=$(VIEW_HOOKS) BUILD_DIR=$(PART_DIR) $(PART_LAYOUT) flow/views.tcl > $(PART_DIR)/views_$*.log 2>&1 \
 	    || { tail -20 $(PART_DIR)/views_$*.log; rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------

@@ -13,10 +13,11 @@ TOP_VIEW_DIR     ?= $(TOP_DIR)/final
 TOP_VIEW_LOGS    ?= $(TOP_DIR)
 TOP_VIEW_SUMS    ?= $(TOP_SUMS)
 
-TOP_VIEW_ENV   = TOP_IN=$(TOP_DIR) TOP_VIEWS=$(TOP_VIEW_DIR) TOP_SDC=$(TOP_SDC) TOP_PART_VIEWS=$(TOP_PART_VIEWS)
+TOP_VIEW_ENV   = TOP_IN=$(TOP_DIR) TOP_VIEWS=$(TOP_VIEW_DIR) TOP_SDC=$(TOP_SDC) TOP_PART_VIEWS=$(TOP_PART_VIEWS) \
+                 VIEW_HOOKS=$(VIEW_HOOKS)
 TOP_VIEW_PARTS = $(shell sha256sum $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_PART_VIEWS)/tcu_part.$(corner).lib) \
                      2>/dev/null | cut -c1-64)
-TOP_VIEW_STAMP = $(TOP_VIEW_LAYOUT) $(shell laypnr -version 2>/dev/null) $(TOP_VIEW_PARTS)
+TOP_VIEW_STAMP = $(TOP_VIEW_LAYOUT) $(shell laypnr -version 2>/dev/null) $(TOP_VIEW_PARTS) $(shell sha256sum $(VIEW_HOOKS))
 
 .PHONY: top-views
 
