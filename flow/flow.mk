@@ -34,7 +34,7 @@ $(PART_DIR)/cts.stamp:       $(PART_DIR)/place.odb     flow/cts.tcl       $(LAYO
 $(PART_DIR)/route.stamp:     $(PART_DIR)/cts.odb       flow/route.tcl     $(LAYOUT_SCRIPTS)
 $(PART_DIR)/eco.stamp:       $(PART_DIR)/route.odb     flow/eco.tcl       $(LAYOUT_SCRIPTS)
 $(PART_DIR)/finish.stamp:    $(PART_DIR)/eco.odb       flow/finish.tcl    $(LAYOUT_SCRIPTS)
-$(PART_DIR)/views.stamp:     $(PART_DIR)/eco.odb       flow/views.tcl     $(LAYOUT_SCRIPTS)
+$(PART_DIR)/views.stamp:     $(PART_DIR)/eco.odb       flow/views.tcl     $(LAYOUT_SCRIPTS) $(VIEW_HOOKS)
 
 $(PART_DIR)/%.stamp: FORCE
 	@mkdir -p $(@D)

@@ -25,6 +25,11 @@ close $copy
 set clock_tree_built 1
 open_stage eco $corner
 
+# Timer settings that make the view read as the sign-off times the layout
+if {[info exists ::env(VIEW_HOOKS)]} {
+    source $::env(VIEW_HOOKS)
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------

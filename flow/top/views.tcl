@@ -31,6 +31,11 @@ if {$view eq "abstract"} {
     read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
     read_liberty $::env(TOP_PART_VIEWS)/tcu_part.$corner.lib
 
+    # Timer settings that make the view read as the sign-off times the layout
+    if {[info exists ::env(VIEW_HOOKS)]} {
+        source $::env(VIEW_HOOKS)
+    }
+
     # ========================================================================
     # Parasitics
     # ========================================================================
