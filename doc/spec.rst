@@ -506,11 +506,14 @@ records carry the ``AGE`` flag.
 
 The partition's outline was fixed at RTL freeze at 115.83 x 83.43 um
 (9,663.7 um2, 1.39:1). The core is 113.67 x 81.27 um inside a margin of
-four rows (1.08 um). Utilization counts standard cells without fill and
-decap, plus macros, over the core. The first estimate was 3,400 um2 of
-cells and 8 x 8.36 x 28 = 1,873 um2 of macros, which at 53% gave a core of
-about 118 x 84 um. The routed cell area of the frozen RTL set the outline,
-and the final layout lies at 53.3%. Routing uses M1 to M6.
+four rows (1.08 um). Utilization is the area of every standard cell
+(logic, clock tree, repair buffers and delay cells), taps and macros over
+the core area, with fill and decap left out. The first estimate was
+3,400 um2 of cells and 8 x 8.36 x 28 = 1,873 um2 of macros, which at 53%
+gave a core of about 118 x 84 um. The routed cell area of the frozen RTL
+set the outline. The final layout of run P10 holds 3,050.8 um2 of cells,
+48.4 um2 of taps and 1,872.6 um2 of macros in a core of 9,238.0 um2, which
+is 53.8%. Routing uses M1 to M6.
 
 7.2 Placement
 -------------
