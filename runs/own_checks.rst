@@ -28,6 +28,7 @@ Reset from X, four states         ``exp_valid_without_reset``            ``exp_v
 Partition floorplan rules         ``pin_on_wrong_edge``                  ``mrg_idle`` moved to the north edge
 Top floorplan rules               ``clock_on_wrong_edge``                ``clk`` moved to the east edge
 SLVT share                        ``slvt_swap``                          Every RVT cell of the partition made SLVT
+Power ratios                      ``idle_run_as_full_load``              The idle run's activity given as full load
 ================================  =====================================  ===========================================
 
 2. Checks failed by hand
@@ -39,6 +40,17 @@ parasitics (about 3 minutes)::
     make check-flat-timing FLAT_OUT=build/checks/flat_fault FLAT_DROP_PIN=u_part0/mrg_valid
       SS: 2719 nets cross a partition pin (2784 pins): 2718 joined, 0 bounded from the layout, 1 left
     FAIL nets without parasitics or bound: func SS: missing parasitics: 1 drivers with loads have none
+
+Flat timing with the kit's clock gate views read unchanged, in which the
+timer drops the gates' rising arc wherever scan_en holds SE at 1 (about
+3 minutes)::
+
+    python3 -u scripts/flat_timing.py timing --threads 4 --out build/checks/flat_stock --stock-gate-views
+      shift  SS         1388 clocked    18372 without a clock
+      shift  FF         1388 clocked    18372 without a clock
+    FAIL flat timing: shift SS: 18372 registers without a clock, listed in
+    build/checks/flat_stock/shift.SS.unclocked.txt, shift FF: 18372 registers without a clock, ...,
+    shift SS: no setup path through the partition scan pins, ...
 
 Skew through the hierarchy, with one top register's clock arrival at SS
 moved 120 ps late in a copy of the flat run's arrivals::
@@ -54,15 +66,21 @@ voltages (``CHECKS_SIGNOFF`` naming the copy)::
       VSS: top 3.91% + partition 0.23% = 4.14% (limit 3.0%)
     FAIL drop over 3.0% of the supply at 1.25 x full load: VSS 4.14%
 
-The read-back of the top's timing view fails on the final layout itself,
-with the hold on the export link input at SS 7.4 ps apart (listed in
-``signoff/pending``). It also failed on a view of an earlier layout and on
-the SS view given as the FF one, by 84.6 and 365.9 ps.
+The read-back of the top's timing view failed on a view of an earlier
+layout and on the SS view given as the FF one, by 84.6 and 365.9 ps. Before
+the views were timed with the inputs that share a net taken one at a time,
+it also failed on the final layout itself, with the hold on the export link
+input at SS 7.4 ps apart.
+
+The power ratio check was first failed by hand, before its fault entry,, with the idle run given as
+full load (8 minutes 40 seconds, 5 minutes 39 seconds of it to build the
+netlists' bench)::
+
+    make check-power-ratios POWER_FULL_RUN=idle
+    FAIL idle at 100.0% of full load, over 15%; quarter rate at 430.8% of full load, over 40%
 
 3. Not failed
 =============
 
-The power ratio check was not failed on a bad input in this release: a run
-takes about 10 minutes, most of it to build the netlists' bench, and no
-fault of its activity or netlists was planted. The source-link report
-(``scripts/source_links.py``) judges nothing and only prints.
+The source-link report (``scripts/source_links.py``) judges nothing and
+only prints.

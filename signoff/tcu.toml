@@ -40,3 +40,14 @@ needs   = ["build/tcu/final/tcu.def"]
 command = "make check-top-floorplan CHECK_STAGE=final"
 says    = "ports off their side: {clk (east)}"
 release = true
+
+# Power ratios, the idle run's activity given as full load. The check reads
+# the netlists and parasitics of the last whole sign-off run of each level.
+[[fault]]
+name    = "idle_run_as_full_load"
+needs   = ["build/signoff/tcu/report.json", "build/signoff/tcu/layout/final.v", "build/signoff/tcu/parasitics/TT.spef",
+           "build/signoff/tcu_part/report.json", "build/signoff/tcu_part/layout/final.v",
+           "build/signoff/tcu_part/parasitics/TT.spef"]
+command = "make check-power-ratios POWER_FULL_RUN=idle"
+says    = "idle at 100.0% of full load, over 15%"
+release = true
