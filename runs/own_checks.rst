@@ -72,9 +72,9 @@ the views were timed with the inputs that share a net taken one at a time,
 it also failed on the final layout itself, with the hold on the export link
 input at SS 7.4 ps apart.
 
-The power ratio check was first failed by hand, before its fault entry,, with the idle run given as
-full load (8 minutes 40 seconds, 5 minutes 39 seconds of it to build the
-netlists' bench)::
+The power ratio check was first failed by hand, before its fault entry,
+with the idle run given as full load (8 minutes 40 seconds, 5 minutes
+39 seconds of it to build the netlists' bench)::
 
     make check-power-ratios POWER_FULL_RUN=idle
     FAIL idle at 100.0% of full load, over 15%; quarter rate at 430.8% of full load, over 40%
