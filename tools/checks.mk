@@ -6,7 +6,8 @@ SIMULATION     := poppy sim
 RESET_X_DIR    := $(or $(BUILD),build)/checks/reset_x
 RESET_X_BENCH  := tests/cases/reset_x_tb.sv
 RESET_X_MACROS := rtl/models/fakeregfile_64x64.v rtl/models/fakeregfile_128x64.v tests/cases/clock_gate_cells.v
-RESET_X_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tcu.json'))['files']))")
+RESET_X_DESIGN ?= designs/tcu.json
+RESET_X_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('$(RESET_X_DESIGN)'))['files']))")
 
 .PHONY: check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-fault
 

@@ -15,3 +15,8 @@ TOP_TOOL_STAMP := $(shell gatesyn --version 2>/dev/null | head -1) $(shell laypn
 TOP_SYNTHESIS = $(SYNTHESIS) tools/synth_top.tcl top tcu out $(TOP_DIR) sdc $(TOP_SDC) \
                 threads $(TOP_THREADS) macro_libs "$(TOP_MACRO_LIBS)" blackboxes tcu_part \
                 rtl "$(TOP_RTL)"
+
+# Register revision 2, synthesized as the top is from the patched copy
+REV2_SYNTHESIS = $(SYNTHESIS) tools/synth_top.tcl top tcu out $(REV2_TOP) sdc $(TOP_SDC) \
+                 threads $(TOP_THREADS) macro_libs "$(TOP_MACRO_LIBS)" blackboxes tcu_part \
+                 rtl "$(REV2_RTL)"
