@@ -17,6 +17,8 @@ depends only on the events' stamps and source numbers. This document gives
 everything that can be seen at the ports and registers of the top level
 ``tcu`` and of its hardened partition ``tcu_part``. The plan, the floorplan
 and the derivation of the sizes are in the TCU specification (spec.rst).
+Two register revisions are described. They differ only in the registers of
+section 5.2.
 
 Two clocks are used. The trace clock ``clk`` runs at 1.1 GHz and clocks the
 sources, the sync count, the register port and the merge. The export link
@@ -164,36 +166,66 @@ clears every register that a write reaches.
 The registers are listed below. All are 32 bits wide. A reset of the trace
 domain sets each to its reset value. RW1C bits are cleared by writing 1.
 Read-only state bits show the live state, so ``STATUS`` reads ``EMPTY``
-and ``IDLE`` bits set soon after a reset.
+and ``IDLE`` bits set soon after a reset. The Rev column gives the register
+revisions that have each register or field.
 
-=======  =================  ======  ===========  =============================================
-Offset   Name               Access  Reset        Description
-=======  =================  ======  ===========  =============================================
-0x000    ``ID``             RO      0x54435501   Identification
-0x004    ``ENABLE``         RW      0x00000000   Bit i enables source i
-0x008    ``STATUS``         mixed   0x00000000   Sticky flags and state, below
-0x00C    ``LATE_SOURCES``   RW1C    0x00000000   Bit i: source i delivered a late event
-0x010    ``RECORDS``        RO      0x00000000   Records written to the export buffer
-0x014    ``DISCARDS``       RO      0x00000000   Events discarded from disabled sources
-0x018    ``COUNT``          RO      undefined    The count when the read is performed
-0x01C    ``CHANGE_COUNT``   RO      0x00000000   Effective count E of the last enable change
-=======  =================  ======  ===========  =============================================
+=======  =================  ======  ===========  ====  =============================================
+Offset   Name               Access  Reset        Rev   Description
+=======  =================  ======  ===========  ====  =============================================
+0x000    ``ID``             RO      below        1, 2  Identification, one value per revision
+0x004    ``ENABLE``         RW      0x00000000   1, 2  Bit i enables source i
+0x008    ``STATUS``         mixed   0x00000000   1, 2  Sticky flags and state, below
+0x00C    ``LATE_SOURCES``   RW1C    0x00000000   1, 2  Bit i: source i delivered a late event
+0x010    ``RECORDS``        RO      0x00000000   1, 2  Records written to the export buffer
+0x014    ``DISCARDS``       RO      0x00000000   1, 2  Events discarded from disabled sources
+0x018    ``COUNT``          RO      undefined    1, 2  The count when the read is performed
+0x01C    ``CHANGE_COUNT``   RO      0x00000000   1, 2  Effective count E of the last enable change
+=======  =================  ======  ===========  ====  =============================================
 
-The fields of ``STATUS`` are listed below.
+The value of ``ID`` in each revision is listed below. Revision 2 adds the
+``FULL`` flag of ``STATUS``, and nothing else differs between the two.
 
-=====  ==============  ======  ===================================================================
-Bit    Name            Access  Set when
-=====  ==============  ======  ===================================================================
-0      ``LATE``        RW1C    An event arrived more than 48 counts after its stamp
-1      ``ORDER``       RW1C    A record's key was lower than the key of the record before it
-2      ``AGE``         RW1C    A held event reached an age of 16384 counts
-3      ``AGE_STATE``   RO      Records are being flagged for age (section 8.3)
-7:4    ``IDLE``        RO      Bit N: partition N reports idle
-8      ``EMPTY``       RO      The export buffer is empty, as seen from the trace clock side
-9      ``CHANGING``    RO      An enable change is open (section 6.2)
-10     ``READY``       RO      All initial credits have been returned
-31:11  reserved        RO      0
-=====  ==============  ======  ===================================================================
+========  ==============
+Revision  ``ID``
+========  ==============
+1         0x54435501
+2         0x54435502
+========  ==============
+
+The fields of ``STATUS`` are listed below. In revision 1, bit 11 is reserved
+and reads 0.
+
+=====  ==============  ======  ====  ===================================================================
+Bit    Name            Access  Rev   Set when
+=====  ==============  ======  ====  ===================================================================
+0      ``LATE``        RW1C    1, 2  An event arrived more than 48 counts after its stamp
+1      ``ORDER``       RW1C    1, 2  A record's key was lower than the key of the record before it
+2      ``AGE``         RW1C    1, 2  A held event reached an age of 16384 counts
+3      ``AGE_STATE``   RO      1, 2  Records are being flagged for age (section 8.3)
+7:4    ``IDLE``        RO      1, 2  Bit N: partition N reports idle
+8      ``EMPTY``       RO      1, 2  The export buffer is empty, as seen from the trace clock side
+9      ``CHANGING``    RO      1, 2  An enable change is open (section 6.2)
+10     ``READY``       RO      1, 2  All initial credits have been returned
+11     ``FULL``        RW1C    2     The merge had a record to write and the export buffer had no room
+31:12  reserved        RO      1, 2  0
+=====  ==============  ======  ====  ===================================================================
+
+``FULL`` is set in each trace cycle in which all of the following hold:
+
+* one of the top's four head buffers holds an event, so the merge has a
+  record to write,
+* one cycle earlier, the records in the export buffer as seen from the
+  trace clock side, together with the records between the top pick and the
+  buffer, numbered 255 or more, which is the condition that stops the merge
+  (section 7.4), and
+* ``EMPTY`` is 0.
+
+The last condition matters only after a reset of the export domain (section
+5.3). While the export link keeps up, the buffer never fills and ``FULL``
+stays 0. It is never set while fewer than 240 records that were written
+since the last reset of either domain have not yet been transferred at the
+export link. When ``exp_ready`` is held low and events keep arriving, the
+merge stops once the buffer is full, and ``FULL`` is set.
 
 ``RECORDS`` and ``DISCARDS`` count modulo 2^32 and return their value in the
 cycle in which the read is performed.
@@ -215,6 +247,21 @@ change is open                     change has closed
 Write to ``ENABLE`` before all     The transfer waits: ``cfg_ack`` rises only after
 initial credits are returned       ``STATUS.READY`` is 1
 =================================  ===============================================================
+
+The outcomes for ``FULL`` (revision 2) are listed below. They follow the
+rules above and the reset effects of section 10.2.
+
+=====================================  ===============================================================
+Case                                   Outcome
+=====================================  ===============================================================
+Clear in a cycle that sets ``FULL``    The bit stays set: the set wins over the clear
+Read in the cycle that sets ``FULL``   The read returns the value before the set
+Reset of the trace domain              ``FULL`` is cleared
+Reset of the export domain             The reset never sets ``FULL``, although the merge stops. The
+                                       bit is not set while the trace side sees the export domain in
+                                       reset, nor in the first trace cycle after, while the buffer
+                                       is still empty
+=====================================  ===============================================================
 
 6. Source enables
 =================
