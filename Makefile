@@ -27,23 +27,29 @@ include tools/checks.mk
 include scripts/checks.mk
 include scripts/power_checks.mk
 include scripts/pictures.mk
+include eco/rev2/rev2.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Each level is rebuilt to GDS from the committed files, then judged whole,
-# one run at a time, partition first. The own checks follow. Every step runs
-# even after a failure, and the target fails if any step did.
+# Each level is rebuilt to GDS from the committed files, then the register
+# revision 2 ECO on the routed top, and each is judged whole, one run at a
+# time, partition first. The own checks follow, of release 1.0.1's top and
+# of the revised one. Every step runs even after a failure, and the target
+# fails if any step did.
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
 signoff:
 	@status=0; \
 	$(MAKE) part-layout          || status=1; \
 	$(MAKE) top-layout           || status=1; \
+	$(MAKE) rev2-layout          || status=1; \
 	$(SIGNOFF_RUN) signoff/tcu_part.toml --out $(BUILD)/signoff/tcu_part || status=1; \
 	$(SIGNOFF_RUN) signoff/tcu.toml      --out $(BUILD)/signoff/tcu      || status=1; \
+	$(SIGNOFF_RUN) signoff/tcu_rev2.toml --out $(BUILD)/signoff/tcu_rev2 || status=1; \
 	$(MAKE) own-checks           || status=1; \
 	$(MAKE) power-checks         || status=1; \
+	$(MAKE) rev2-checks          || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -42,6 +42,12 @@ signoff_early() {
 step top_function   signoff_only tcu lock,design,bench,coverage,mutants
 step part_function  signoff_only tcu_part lock,design,bench
 
+# Register revision 2: design and bench on the patched copy
+rev2_function() {
+    make rev2-sources && signoff_only tcu_rev2 design,bench
+}
+step rev2_function  rev2_function
+
 # Partition flow through global placement
 step part_flow      make part-place THREADS="$THREADS"
 step part_floorplan make part-check-floorplan

@@ -14,7 +14,7 @@ import zlib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from level_views import (BUILD, CHECKS, PARTITIONS, PLATFORM, SIGNOFF, CannotRun, fail, run, signature,
+from level_views import (BUILD, CHECKS, PARTITIONS, PLATFORM, CannotRun, fail, run, run_folder, signature,
                          signoff_report, views)
 
 LOAD_FACTOR = 1.25
@@ -165,7 +165,7 @@ def own_run(level):
 
 
 def signoff_run(level, report):
-    folder = SIGNOFF / level
+    folder = run_folder(level)
     power = report.get("checks", {}).get("power", {})
     match = re.search(r"corner (\w+)", " ".join(item.get("text", "") for item in power.get("items", [])))
     if not match:

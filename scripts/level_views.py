@@ -10,12 +10,21 @@ import sys
 from pathlib import Path
 
 BUILD = Path(os.environ.get("BUILD", "build"))
-CHECKS = BUILD / "checks"
+CHECKS = Path(os.environ.get("CHECKS_DIR", BUILD / "checks"))
 SIGNOFF = Path(os.environ.get("CHECKS_SIGNOFF", BUILD / "signoff"))
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms/asap7"
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 LEVELS = ["tcu_part", "tcu"]
+
+# The sign-off run and layout folder of each level. A later revision of the
+# top names its own (CHECKS_TOP_RUN, CHECKS_TOP_DIR).
+RUNS = {"tcu_part": "tcu_part", "tcu": os.environ.get("CHECKS_TOP_RUN", "tcu")}
+TOP_DIR = Path(os.environ.get("CHECKS_TOP_DIR", BUILD / "tcu"))
+
+
+def run_folder(level):
+    return SIGNOFF / RUNS[level]
 
 
 class CannotRun(Exception):
@@ -60,7 +69,7 @@ def run(command, log, timeout, env=None, cwd=None):
 
 def signoff_report(level):
     """The report of the level's whole sign-off run, or None."""
-    report = SIGNOFF / level / "report.json"
+    report = run_folder(level) / "report.json"
     if not report.exists():
         return None
     data = json.loads(report.read_text())
@@ -78,7 +87,7 @@ def def_candidates(level):
     override = os.environ.get({"tcu_part": "CHECKS_PART_DEF", "tcu": "CHECKS_TOP_DEF"}[level])
     if override:
         return [Path(override)]
-    folders = [BUILD / "tcu_part", BUILD / "part_be"] if level == "tcu_part" else [BUILD / "tcu"]
+    folders = [BUILD / "tcu_part", BUILD / "part_be"] if level == "tcu_part" else [TOP_DIR]
     names = [f"final/{level}.def", "route.def", "cts.def", "place.def"]
     return [folder / name for name in names for folder in folders]
 
@@ -151,7 +160,7 @@ def slash_divider(level, corner, path):
 def views(level, corners):
     """Netlist, parasitics for each corner, and where they came from."""
     report = signoff_report(level)
-    folder = SIGNOFF / level
+    folder = run_folder(level)
     if report is not None:
         netlist = folder / "layout/final.v"
         spef = {corner: folder / f"parasitics/{corner}.spef" for corner in corners}
