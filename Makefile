@@ -69,10 +69,16 @@ views:
 	cp $(TOP_DIR)/final/tcu.{gds,v} $(TOP_VIEW_DIR)/tcu.lef $(HANDOFF)/tcu/
 	cp $(TOP_VIEW_DIR)/tcu.{SS,TT,FF}.{lib,spef,insertion} $(HANDOFF)/tcu/
 	cp constraints/tcu.func.sdc constraints/tcu.shift.sdc $(HANDOFF)/tcu/
+	$(MAKE) rev2-layout rev2-views
+	mkdir -p $(HANDOFF)/tcu_rev2
+	cp $(REV2_TOP)/final/tcu.{gds,v,lef} $(REV2_TOP)/final/tcu.{SS,TT,FF}.{lib,spef,insertion} $(HANDOFF)/tcu_rev2/
+	cp constraints/tcu.func.sdc constraints/tcu.shift.sdc $(HANDOFF)/tcu_rev2/
 
 # The top's timing view read back against its own layout, at SS and FF
 views-check: views
 	python3 scripts/view_check.py --views $(HANDOFF)/tcu --part-views $(HANDOFF)/tcu_part --out $(BUILD)/views_check
+	python3 scripts/view_check.py --views $(HANDOFF)/tcu_rev2 --part-views $(HANDOFF)/tcu_part \
+	    --out $(BUILD)/views_check_rev2
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -125,3 +125,25 @@ rev2-checks: rev2-sources
 	$(MAKE) --no-print-directory own-checks $(REV2_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory power-checks $(REV2_CHECKS) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views of revision 2
+# ----------------------------------------------------------------------------
+# Written by the top's view script from the revised layout, one corner a
+# session, into the revised top's final folder.
+REV2_VIEW_ENV = TOP_IN=$(REV2_TOP) TOP_VIEWS=$(REV2_TOP)/final TOP_SDC=$(TOP_SDC) \
+                TOP_PART_VIEWS=$(TOP_PART_VIEWS) VIEW_HOOKS=$(VIEW_HOOKS)
+
+.PHONY: rev2-views
+
+rev2-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(REV2_TOP)/final/tcu.$(corner).lib) $(REV2_TOP)/final/tcu.lef
+
+$(REV2_SUMS)/views.sum: $(TOP_SCRIPTS)/views.tcl $(REV2_TOP)/final/tcu.def $(TOP_SDC) top-force
+	$(call top_sum,$(TOP_VIEW_STAMP))
+
+$(REV2_TOP)/final/tcu.%.lib $(REV2_TOP)/final/tcu.%.spef: $(REV2_SUMS)/views.sum
+	$(call rev2_stage,views_$*,TOP_VIEW=$* $(REV2_VIEW_ENV) $(TOP_VIEW_LAYOUT) $(TOP_SCRIPTS)/views.tcl)
+	@grep -h "^worst slack" $(REV2_TOP)/views_$*.log
+
+$(REV2_TOP)/final/tcu.lef: $(REV2_SUMS)/views.sum
+	$(call rev2_stage,abstract,TOP_VIEW=abstract $(REV2_VIEW_ENV) $(TOP_VIEW_LAYOUT) $(TOP_SCRIPTS)/views.tcl)
