@@ -28,6 +28,7 @@ include scripts/checks.mk
 include scripts/power_checks.mk
 include scripts/pictures.mk
 include eco/rev2/rev2.mk
+include eco/rev2/formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

@@ -42,11 +42,13 @@ signoff_early() {
 step top_function   signoff_only tcu lock,design,bench,coverage,mutants
 step part_function  signoff_only tcu_part lock,design,bench
 
-# Register revision 2: design and bench on the patched copy
+# Register revision 2: design and bench on the patched copy, and the proof
+# of its FULL flag with its fault
 rev2_function() {
     make rev2-sources && signoff_only tcu_rev2 design,bench
 }
 step rev2_function  rev2_function
+step rev2_formal    make rev2-formal rev2-formal-fault
 
 # Partition flow through global placement
 step part_flow      make part-place THREADS="$THREADS"

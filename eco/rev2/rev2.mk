@@ -122,6 +122,7 @@ REV2_CHECKS     = CHECK_STAGE=final CHECK_DIR=$(REV2_CHECK_DIR) RESET_X_DIR=$(RE
 
 rev2-checks: rev2-sources
 	@status=0; \
+	$(MAKE) --no-print-directory rev2-formal rev2-formal-fault || status=1; \
 	$(MAKE) --no-print-directory own-checks $(REV2_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory power-checks $(REV2_CHECKS) || status=1; \
 	exit $$status
