@@ -170,7 +170,8 @@ Unit               Instances  Function                                          
 3.2 Top units
 -------------
 
-The units of ``tcu`` are listed below.
+The units of ``tcu`` are listed below. Register revision 2 adds one
+register to ``tcu_regs`` (section 15).
 
 =================  ==================================================================  ===========
 Unit               Function                                                            Register
@@ -876,3 +877,33 @@ The RTL is frozen at the commit that gates the register files' clocks by
 their access enables. A later change to the RTL needs a reason from a
 report, a review or a failing test, named in its commit, and the layouts
 of every level are then rebuilt from it.
+
+15. Register revision 2
+=======================
+
+Revision 2 adds the ``FULL`` flag to ``STATUS`` and changes ``ID`` (TCU
+interface specification, section 5.2). It is made as a functional ECO of
+the routed top of release 1.0.1, and the partitions stay as released. The
+frozen RTL and bench are kept, so that make rebuilds release 1.0.1 exactly,
+and the change is a pair of patches that make applies to a copy.
+
+The flag takes one register on the trace clock in the register block. Its
+set term is the OR of the four head-buffer fill counts of the four-way
+pick, the export buffer's registered room flag and its empty compare, all
+existing registers, so the change adds no register outside the register
+block. The head buffers sit behind the merge clock gate, which is open in
+every cycle in which a head holds an event, so the register block, on the
+free-running clock, never reads a stale head state.
+
+The patch is derived by reading the netlist synthesized from the revised
+RTL against the routed top's netlist. Random simulation, keyed by the names
+of registers and ports that both netlists share, finds the register inputs
+whose function changes, and every layout net that already carries a
+function that the revised netlist needs is reused. The derivation finds
+four changed inputs (``ID`` bits 0 and 1, ``STATUS`` bit 11 of the read
+mux, and the new register), one XOR on each changed ``ID`` bit and 22 more
+gates, and the 7 cells of the old bit 11 of the read mux are left without a
+load and removed. The new register is a scan flop on the clock leaf and
+scan enable of its neighbour ``age_flag``, and joins the chain just ahead
+of it, so chain 17 grows by one flop. The sign-off's equivalence check
+proves the revised layout equal to the revised RTL.
