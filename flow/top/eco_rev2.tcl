@@ -295,7 +295,7 @@ foreach inst $held {
 foreach inst [$block getInsts] {
     if {![dict exists $masters [$inst getName]]} {
         lappend new_insts $inst
-        note "buffer [$inst getName] ([[$inst getMaster] getName]) on a new net"
+        note "buffer [$inst getName] ([[$inst getMaster] getName]) on a net of the change"
     }
 }
 detailed_placement
@@ -310,6 +310,16 @@ foreach inst $new_insts {
 # ============================================================================
 # Routing of the changed nets
 # ============================================================================
+# Every net of a new cell or buffer is routed again, the nets that the
+# repair split too.
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched_nets [$net getName]
+        }
+    }
+}
 set touched_nets [lsort -unique $touched_nets]
 set rerouted 0
 foreach name $touched_nets {
