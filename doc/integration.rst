@@ -33,25 +33,25 @@ Export clock   ``exp_clk``  800 MHz     Asynchronous to ``clk``
 =============  ===========  ==========  ===========================================
 
 The insertion delays from each clock port to the mean arrival at the flops
-are listed below, from the sign-off of run T15, for the trace clock counting
+are listed below, from the sign-off of run T16, for the trace clock counting
 the partitions' own trees as their views give them. The port budgets of
 section 4 count from these arrivals.
 
 =============  ==========  ==========  ==========
 Clock          SS          TT          FF
 =============  ==========  ==========  ==========
-``clk``        403 ps      296 ps      234 ps
-``exp_clk``    185 ps      135 ps      106 ps
+``clk``        403 ps      295 ps      232 ps
+``exp_clk``    179 ps      131 ps      104 ps
 =============  ==========  ==========  ==========
 
-The insertion files of the hand-off views give 387, 284 and 225 ps for
-``clk`` and 179, 131 and 103 ps for ``exp_clk``, from the layout flow's own
+The insertion files of the hand-off views give 386, 283 and 223 ps for
+``clk`` and 172, 126 and 100 ps for ``exp_clk``, from the layout flow's own
 extraction of the same layout. Flat over both levels (own check ``make
-check-skew`` on runs P10 and T15), the trace clock reaches its 19,293 flops
-with a mean insertion of 389 ps at SS and 232 ps at FF, and within 44.9 ps
-at SS and 25.8 ps at FF, against a limit of 100 ps. The top's own flops lie
-within 23.6 and 24.9 ps, and each partition's within 24.6 and 18.9 ps. The
-partitions' mean arrival lies 6.4 ps ahead of the top's at SS and 3.2 ps
+check-skew`` on runs P10 and T16), the trace clock reaches its 19,293 flops
+with a mean insertion of 397 ps at SS and 233 ps at FF, and within 33.7 ps
+at SS and 22.8 ps at FF, against a limit of 100 ps. The top's own flops lie
+within 18.3 and 19.8 ps, and each partition's within 24.6 and 18.9 ps. The
+partitions' mean arrival lies 7.0 ps ahead of the top's at SS and 0.9 ps
 behind it at FF.
 
 Both clocks must run whenever either reset is asserted, and in scan shift
@@ -113,9 +113,9 @@ that the chip takes outside the block, so the block meets the rest of the
 cycle less the clock's uncertainty.
 
 =============================  ==============  ===========  ===========  ==================
-Ports                          Clock           ``func``     ``shift``    Worst setup, T15
+Ports                          Clock           ``func``     ``shift``    Worst setup, T16
 =============================  ==============  ===========  ===========  ==================
-Source links, in and out       ``clk``         455 ps       2.5 ns       +22.2 ps
+Source links, in and out       ``clk``         455 ps       2.5 ns       +28.4 ps
 ``sync_count``                 ``clk``         500 ps       2.5 ns
 Register port, in and out      ``clk``         410 ps       2.5 ns
 Export link, in and out        ``exp_clk``     500 ps       2.5 ns
@@ -127,14 +127,13 @@ Scan ports                     ``clk``,        450 ps,      2.5 ns
 The resets ``rst_n`` and ``exp_rst_n`` are bounded at 500 ps from their
 clock's edge to the first synchronizer stage, with no hold check.
 
-The top's worst setup slack of run T15 (+22.2 ps at SS) lies on the
-source links, and its worst hold slack is +8.1 ps at FF. The block's
-timing view, read back at SS and FF (``make views-check`` on run T15),
-times every port group within 2.0 ps of the block's own timing on its
-layout, but for hold on the export link input at SS, where the view reads
-73.1 ps against the layout's 80.5 ps. The view is the more pessimistic
-there, the check's limit of 5 ps is missed, and the cause is not
-established. The view's delay arcs carry no derate, so the chip's own 5%
+The top's worst setup slack of run T16 (+28.4 ps at SS) lies on the
+source links, and its worst hold slack is +9.1 ps at FF. The block's
+timing view, read back at SS and FF (``make views-check`` on run T16),
+times every port group within 0.7 ps of the block's own timing on its
+layout, against the check's limit of 5 ps. The views of both levels time
+the inputs of a gate that share a net one at a time, as the sign-off's
+timer does. The view's delay arcs carry no derate, so the chip's own 5%
 derate must be applied to it as to any cell.
 
 5. Register port
@@ -201,7 +200,7 @@ export buffer in the east column. The IR analysis takes each bump as points
 every 2 um along the M9 straps of its net under a 16 um pad.
 
 The static drop is listed below. The figures at full load are the
-sign-off's (runs T15 and P10), and those at 1.25 times full load come from
+sign-off's (runs T16 and P10), and those at 1.25 times full load come from
 the own check ``make check-ir-maps`` on the same layouts, which scales the
 sign-off's drop maps and adds the two levels. The worst drop of the top lies
 over the partitions next to the vertical channel, at (186, 140) um on
@@ -224,8 +223,8 @@ both rails at both levels are in ``doc/ir/``.
 ========
 
 Full load has all sources bursting and the export link draining
-(``+test=workload``). The sign-off's power at full load is 115.5 mW for the
-block (run T15), of which each partition takes 22.5 mW (run P10). The
+(``+test=workload``). The sign-off's power at full load is 115.6 mW for the
+block (run T16), of which each partition takes 22.5 mW (run P10). The
 register files count as the specification states them, 1.5 mW for each
 ``fakeregfile_64x64`` and 2.5 mW for each ``fakeregfile_128x64``, 58 mW in
 all, on top of what their Liberty gives.
@@ -233,17 +232,17 @@ all, on top of what their Liberty gives.
 The unit is on each part but used only by testers, so its standard-cell
 power with tracing off matters most. The standard-cell power of the routed
 block at TT is listed below for the three bench runs, from ``make
-check-power-ratios`` on runs P10 and T15 with seed 1.
+check-power-ratios`` on runs P10 and T16 with seed 1.
 
 =================  ========================  ============  =======  =======
 Case               Run                       Cells         Ratio    Limit
 =================  ========================  ============  =======  =======
-Full load          ``+test=workload``        39.13 mW      100%
-Tracing off        ``+test=idle``            3.51 mW       9.0%     15%
-Quarter rate       ``+test=quarter_rate``    15.13 mW      38.7%    40%
+Full load          ``+test=workload``        39.18 mW      100%
+Tracing off        ``+test=idle``            3.56 mW       9.1%     15%
+Quarter rate       ``+test=quarter_rate``    15.18 mW      38.7%    40%
 =================  ========================  ============  =======  =======
 
-With tracing off, 39% of the standard-cell power is in the clock tree up to
+With tracing off, 40% of the standard-cell power is in the clock tree up to
 the root gates, 14% in the register block, 12% in the ungated ingress
 flip-flops and logic, 12% in the export side, 9% in the count register and
 its copies, and the rest in other logic. The windows, the share of pins
@@ -254,7 +253,7 @@ annotated and the method are given in the TCU specification, section 11.
 
 Scan is mux-D with 19 chains on ``scan_in`` and ``scan_out`` and one
 ``scan_en``. The chains are listed below, from the own scan shift check on
-the final netlists of runs P10 and T15, which shifted all 19,724 scan flops.
+the final netlists of runs P10 and T16, which shifted all 19,724 scan flops.
 The scan flops have only an inverted output, so a chain with an odd number
 of stages inverts.
 
@@ -315,8 +314,6 @@ Item                                   Status
 =====================================  ===========================================================
 Register file views                    Typical only, derated by 10% at SS and FF. Timing through
                                        them, power and IR drop are estimates.
-Partition's aspect ratio goal          Not judged by the sign-off, whose locked formula names
-                                       figures that no run measures. The die is 1.388:1.
 DRC                                    The kit's deck judged 111 of 551 windows of the block, and
                                        leaves aside rules that stock blocks break too.
 LVS                                    Metal and vias traced to the cells' pins; no device level

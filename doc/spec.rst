@@ -26,19 +26,19 @@ registers is specified in the TCU interface specification.
 
 The unit is built as two levels, listed below. Partition ``u_partN``
 serves sources 8N to 8N+7. The cell counts are those of the final layouts
-(runs P10 and T15), against the plan's estimates.
+(runs P10 and T16), against the plan's estimates.
 
 =========  ============  ==========================  ========  ===========  ======  ========================================
 Level      Module        Instances                   Estimate  Synthesized  Placed  Macros
 =========  ============  ==========================  ========  ===========  ======  ========================================
 Partition  ``tcu_part``  ``u_part0`` to ``u_part3``  22,000    17,333       22,220  8 ``fakeregfile_64x64``
-Top        ``tcu``       1                           14,000    8,817        14,729  4 ``fakeregfile_128x64``, 4 ``tcu_part``
+Top        ``tcu``       1                           14,000    8,817        14,579  4 ``fakeregfile_128x64``, 4 ``tcu_part``
 =========  ============  ==========================  ========  ===========  ======  ========================================
 
-The unit has 103,609 placed cells (36,949 unique), against the plan's
+The unit has 103,459 placed cells (36,799 unique), against the plan's
 102,000, and 36 SRAM macros. The top's own logic synthesizes to 8,817
-cells, and port buffers, the clock tree and timing repair add 5,912 in
-layout, so its placed count lies 5% over the estimate, and the unit's 2%.
+cells, and port buffers, the clock tree and timing repair add 5,762 in
+layout, so its placed count lies 4% over the estimate, and the unit's 1%.
 The specification's cell ceilings are twice the estimates, 44,000 for the
 partition and 28,000 for the top's own logic.
 
@@ -783,7 +783,7 @@ their macros are gated. Both ratios are measured on the routed design with
 the activity of the named runs.
 
 The measured ratios are listed below, from the final layouts of runs P10
-and T15 (``make check-power-ratios``). Each run of the bench is simulated on
+and T16 (``make check-power-ratios``). Each run of the bench is simulated on
 the final netlists of both levels in Verilator with seed 1, and its
 activity over the window that the run prints is annotated onto the netlists
 with their extracted parasitics. Power is that of the standard cells alone
@@ -793,9 +793,9 @@ pins are annotated in each run.
 =================  ========================  ================  ============  =======  =======
 Case               Run                       Window            Cells         Ratio    Limit
 =================  ========================  ================  ============  =======  =======
-Full load          ``+test=workload``        114 to 11,695 ns  39.13 mW      100%
-Tracing off        ``+test=idle``            38 to 7,310 ns    3.51 mW       9.0%     15%
-Quarter rate       ``+test=quarter_rate``    114 to 7,386 ns   15.13 mW      38.7%    40%
+Full load          ``+test=workload``        114 to 11,695 ns  39.18 mW      100%
+Tracing off        ``+test=idle``            38 to 7,310 ns    3.56 mW       9.1%     15%
+Quarter rate       ``+test=quarter_rate``    114 to 7,386 ns   15.18 mW      38.7%    40%
 =================  ========================  ================  ============  =======  =======
 
 The quarter-rate ratio has a margin of 1.3 points, or 0.5 mW. With tracing
@@ -805,13 +805,13 @@ check-power-ratios``, ``scripts/power_breakdown.py``).
 ====================================  ========  ========
 Group                                 Power     Share
 ====================================  ========  ========
-Clock tree and clock gates            1.37 mW   39.0%
-Register block                        0.49 mW   14.1%
-Ingress flip-flops and logic          0.44 mW   12.4%
+Clock tree and clock gates            1.42 mW   39.8%
+Register block                        0.49 mW   13.9%
+Ingress flip-flops and logic          0.44 mW   12.3%
 Export buffer and stage               0.42 mW   11.9%
-Count register and its copies         0.32 mW   9.0%
+Count register and its copies         0.32 mW   8.9%
 Partition control                     0.05 mW   1.5%
-Other logic                           0.43 mW   12.1%
+Other logic                           0.42 mW   11.7%
 ====================================  ========  ========
 
 

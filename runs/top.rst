@@ -208,7 +208,39 @@ left no violation. On T13 the sign-off's timing alone passed setup
 (+22.0 ps) and hold (+6.7 ps at FF), and only the two pending rows of the
 earlier hold miss failed.
 
-10. Not checked
+10. Views timed one input at a time
+====================================
+
+The read-back of run T15's timing view missed its 5 ps by one figure, the
+hold of ``exp_ready`` at SS (73.1 ps in the view, 80.5 ps on the layout).
+The view's table at slews 0 and 0 held 58.71 ps, and OpenROAD on the layout
+with the view's own conditions read 51.35 ps, 7.36 ps apart at every slew
+tried. The layout tool, which writes the views, found its worst path
+through an OAI331 whose net drives two of its inputs, and timed that arc as
+both inputs switching together (12.84 ps), where the sign-off's timer takes
+one input at a time (31.72 ps). With the layout tool's timer set to take
+them one at a time for the views of both levels, the top's view agrees with
+its layout within 0.7 ps.
+
+The partition's views changed in 195 of 3,262 tables at SS, all shorter,
+since the joint timing had been the more pessimistic: the setup of
+``mrg_credit`` by up to 14.6 ps, the hold of ``rst_n`` by 8.1 ps and the
+hold of the source valid inputs by 5.4 to 6.3 ps. The top, built again on
+them as run T16, is listed below against T15, from the whole sign-off of
+each.
+
+=======================  ==========  ==========
+Figure                   T15         T16
+=======================  ==========  ==========
+Setup at SS              +22.2 ps    +28.4 ps
+Hold at FF               +8.1 ps     +9.1 ps
+Placed cells             14,729      14,579
+Cell area                1,935 um2   1,938 um2
+Power at full load       115.5 mW    115.6 mW
+Static drop, full load   1.56%       1.56%
+=======================  ==========  ==========
+
+11. Not checked
 ===============
 
 Hold inside the partitions under flat timing and the skew through the
