@@ -81,7 +81,7 @@ $(REV2_SUMS)/eco.sum: $(TOP_SCRIPTS)/eco_rev2.tcl $(REV2_TOP)/patch.tcl $(REV2_S
 
 $(REV2_TOP)/eco.odb: $(REV2_SUMS)/eco.sum
 	$(call rev2_stage,eco,$(REV2_ENV) $(TOP_LAYOUT) $(TOP_SCRIPTS)/eco_rev2.tcl)
-	@grep -h "^eco_rev2: \(start\|nets\|setup\|[0-9]\)" $(REV2_TOP)/eco.log
+	@grep -h "^eco_rev2: \(start\|nets\|setup\|slack\|[0-9]\)" $(REV2_TOP)/eco.log
 
 $(REV2_SUMS)/final.sum: $(TOP_SCRIPTS)/final.tcl $(REV2_TOP)/eco.odb $(TOP_TIMING) top-force
 	$(call top_sum,$(TOP_STAMP))

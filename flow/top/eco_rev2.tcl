@@ -362,6 +362,22 @@ note [format "setup %.1f ps, hold %.1f ps after the change" $setup_slack $hold_s
 report_checks -path_delay max -group_path_count 5 -digits 1 -fields {slew cap fanout} > $out/eco_rev2.setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 -fields {slew cap fanout} > $out/eco_rev2.hold.rpt
 
+# Slack at the inputs that the change reached
+set changed_ends {}
+foreach register $eco_registers {
+    lappend changed_ends "[lindex $register 0]/D"
+}
+foreach item $eco_reconnect {
+    lappend changed_ends "[lindex $item 0]/[lindex $item 1]"
+}
+foreach end $changed_ends {
+    set pin [get_pins [string map {[ \\[ ] \\]} $end]]
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+    set hold  [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+    note [format "slack at %s: setup %.1f ps, hold %.1f ps" $end $setup $hold]
+    report_checks -to $pin -path_delay max -digits 1 -fields {slew cap fanout} >> $out/eco_rev2.changed.rpt
+}
+
 # A miss of a margin is repaired with new buffers alone, so that no start
 # cell moves.
 if {($setup_slack < $setup_margin || $hold_slack < $hold_margin) && ![info exists ::env(ECO_NO_REPAIR)]} {
