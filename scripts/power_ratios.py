@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import os
 import re
 import time
 from concurrent.futures import ThreadPoolExecutor
@@ -87,8 +88,10 @@ def restore_names(table, renamed):
 # ----------------------------------------------------------------------------
 # The bench runs on both levels' final netlists, with the kit's cells, in
 # Verilator. Its own main opens the activity file for the load window alone.
+# A later register revision names its own design file and bench
+# (CHECKS_DESIGN).
 def build(top, part):
-    design = json.loads(Path("designs/tcu.json").read_text())
+    design = json.loads(Path(os.environ.get("CHECKS_DESIGN", "designs/tcu.json")).read_text())
     bench = [Path(name) for name in design["bench"]["files"]]
     models = sorted(Path("rtl/models").glob("*.v"))
     cells = OUT / "cells.v"

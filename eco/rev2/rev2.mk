@@ -116,7 +116,8 @@ REV2_CHECK_DIR := $(or $(BUILD),build)/checks_rev2
 REV2_CHECKS     = CHECK_STAGE=final CHECK_DIR=$(REV2_CHECK_DIR) RESET_X_DIR=$(REV2_CHECK_DIR)/reset_x \
                   RESET_X_DESIGN=designs/tcu_rev2.json CHECK_TOP_NETLIST=$(REV2_TOP)/final/tcu.v \
                   CHECK_TOP_DEF=$(REV2_TOP)/final/tcu.def FLAT_OUT=$(REV2_CHECK_DIR)/flat \
-                  CHECKS_DIR=$(REV2_CHECK_DIR) CHECKS_TOP_RUN=tcu_rev2 CHECKS_TOP_DIR=$(REV2_TOP)
+                  CHECKS_DIR=$(REV2_CHECK_DIR) CHECKS_TOP_RUN=tcu_rev2 CHECKS_TOP_DIR=$(REV2_TOP) \
+                  CHECKS_DESIGN=designs/tcu_rev2.json
 
 .PHONY: rev2-checks
 
