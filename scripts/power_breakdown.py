@@ -10,8 +10,9 @@ import re
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-OUT = ROOT / "build/checks/power"
+from level_views import CHECKS
+
+OUT = CHECKS / "power"
 
 CLOCK = re.compile(r"(^|/)(clkbuf|clkload|clknet|partition_clock|cts_)|_clock_buffer|_clock$")
 
@@ -55,7 +56,7 @@ def main():
         else:
             sums["Other logic"] += float(watts)
     cells = sum(value for name, value in sums.items() if name != "Register files")
-    print(f"power breakdown of +test={args.test}, from {table.relative_to(ROOT)}")
+    print(f"power breakdown of +test={args.test}, from {table}")
     print(f"  {'group':34s} {'mW':>8s} {'of cells':>9s}")
     for name, value in sums.items():
         share = "" if name == "Register files" else f"{100 * value / cells:8.1f}%"
