@@ -32,15 +32,19 @@ P7    Budgets of section 8.4, data   final           +19.3   0      +9.7    --  
       pins' delay cells
 P8    Scan ports 550 ps in func      final           --      --     --      --        0     --
 P9    Source links 525 ps            timing only     +9.5    0      +11.4   --        0     3,049 um2
-P10   No hold margin on global       sign-off OPEN   +17.0   0      +11.4   0         0     3,051 um2
+P10   No hold margin on global       sign-off PASS   +17.0   0      +11.4   0         0     3,051 um2
       routes
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 
 Run P10 is the partition's current layout, on the synthesized netlist of
 the port budgets of the TCU specification, section 8.4, in the outline of
-the RTL freeze. Its whole sign-off passed every check but the locked aspect
-ratio goal, which no run can meet as written (``signoff/pending``), with a
-full-load power of 22.5 mW and a static drop of 0.215% (limit 0.4%).
+the RTL freeze, with a full-load power of 22.5 mW and a static drop of
+0.215% (limit 0.4%). At release 1.0 its whole sign-off passed every check
+but the locked aspect ratio goal, whose formula named figures that no run
+measures. With the corrected goal (1.388) it passes at release 1.0.1. Its
+timing views were written again then, with the inputs of a gate that share
+a net timed one at a time, as the sign-off times them; its layout is
+unchanged.
 
 2. Top
 ======
@@ -64,20 +68,36 @@ T12   ECO stage, partition P8        final           -28.5   --     +9.7    --  
 T13   Partition P9                   timing only     +22.0   0      +6.7    --        0     --
 T14   Partition P10                  final           -7.5    --     +10.2   --        0     --
 T15   Low-threshold clock tree       sign-off        +22.2   0      +8.1    4         0     1,935 um2
+T16   Partition views timed one      sign-off PASS   +28.4   0      +9.1    --        0     1,938 um2
+      input at a time
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 
-Run T15 is the top's current layout, with the partition of run P10. Its
-whole sign-off passed every check, with its figures recorded, but the levels
-check, which stays open while the partition's run is open. Its full-load
-power is 115.5 mW and its static drop 1.56% (limit 2.0%). The source-link
+Run T16 is the top of release 1.0.1, with the partition of run P10 and its
+views written again. Its whole sign-off passes every check, with a
+full-load power of 115.6 mW and a static drop of 1.56% (limit 2.0%). Run
+T15, the top of release 1.0, passed every check but the levels check,
+which stayed open while the partition's run was open. The source-link
 analysis behind runs P7 to P10 and T10 to T15 is in ``source_links.rst``.
 Run numbers follow the sections of ``top.rst``; run T5 was taken back.
 
-3. Margins
+3. Register revision 2
+======================
+
+The revised top's run is listed below. It is an ECO of run T16's routed
+database (``eco_rev2.rst``).
+
+====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+Run   Change                         Stage reached   WNS     TNS    Hold    Overflow  DRC   Cell area
+====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+E1    STATUS.FULL and ID, ECO of     sign-off PASS   +28.3   0      +9.1    --        0     1,941 um2
+      T16
+====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+
+4. Margins
 ==========
 
 The final slack of each level at SS and FF and its static drop against its
-share are listed below, from the whole sign-off runs P10 and T15. Flat
+share are listed below, from the whole sign-off runs P10 and T16. Flat
 timing of both levels (own check on the same layouts) reads hold inside
 the partitions at +11.4 ps at FF, the same as the partition alone, so the
 6 ps that the plan keeps inside the partition for flat timing was not
@@ -88,5 +108,6 @@ the ECO stage.
 Level       Setup SS    Setup FF    Hold SS     Hold FF     Drop, full      Share
 ==========  ==========  ==========  ==========  ==========  ==============  ==========
 Partition   +17.0 ps    +186.7 ps   +30.3 ps    +11.4 ps    0.215%          0.4%
-Top         +22.2 ps    +225.2 ps   +30.6 ps    +8.1 ps     1.56%           2.0%
+Top         +28.4 ps    +222.4 ps   +23.8 ps    +9.1 ps     1.56%           2.0%
+Top, E1     +28.3 ps    +223.0 ps   +23.8 ps    +9.1 ps     1.56%           2.0%
 ==========  ==========  ==========  ==========  ==========  ==============  ==========

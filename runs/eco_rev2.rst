@@ -1,0 +1,130 @@
+.. ============================================================================
+.. eco_rev2.rst : run E1, register revision 2 as an ECO of the routed top
+.. ============================================================================
+
+=======================================
+Run E1: register revision 2 on the top
+=======================================
+
+Register revision 2 adds ``STATUS.FULL`` and changes ``ID`` (TCU interface
+specification, section 5.2). Run E1 makes the change on the routed top of
+run T16, which ``make top-layout`` rebuilds for release 1.0.1, and leaves
+the partitions of run P10 as they are. The method is given in the TCU
+specification, section 15.
+
+1. Derivation
+=============
+
+``make rev2-patch`` synthesized the patched RTL as the top was synthesized
+(8,622 cells against 8,817, since the change moves the synthesis of the
+whole top) and read that netlist against the routed top's netlist with
+``scripts/eco_derive.py``. The random simulation ran 65,536 patterns, half
+of them with the register buses at counted values, so that address decodes
+are reached. Its summary::
+
+    eco_derive: 4 ends change: u_regs.cfg_rdata[0]$_DFFE_PP_/D, u_regs.cfg_rdata[11]$_DFFE_PP_/D,
+                u_regs.cfg_rdata[1]$_DFFE_PP_/D, u_regs.full_flag$_DFF_P_/D
+    eco_derive: 1 new registers, 24 new cells, 3 inputs reconnected; patch in build/tcu_rev2/patch.tcl
+
+A first version of the derivation, with 8,192 random patterns of mixed
+shares of ones, found the ``ID`` bits and ``full_flag`` but missed bit 11 of
+the read mux, since the decode of ``STATUS`` (address word 2) was never
+reached; the counted buses mended it. Without the one-gate fix of a changed
+input, the two ``ID`` bits took 11 copied gates; with it they take one XOR
+each, on a layout net that already decodes a read of ``ID``. The
+simulation only proposes the patch: the sign-off's equivalence check
+proves the revised layout against the revised RTL.
+
+2. Change on the layout
+=======================
+
+The ECO stage (``flow/top/eco_rev2.tcl``) made the change with database
+commands and wrote the cells and nets that it touched, and why, to
+``eco_rev2.changes.rpt``. The changes are listed below.
+
+=================================  =====  ==================================================
+Change                             Cells  Reason
+=================================  =====  ==================================================
+Register ``u_regs.full_flag``      1      New register; a scan flop on the clock leaf and
+                                          scan enable of ``u_regs.age_flag``, ahead of it in
+                                          chain 17
+XOR on ``cfg_rdata`` bits 0, 1     2      ``ID`` bits 0 and 1 change; each XOR takes the old
+                                          input and the layout's decode of an ``ID`` read
+Read mux bit 11                    7      Copied from the revised netlist; ``STATUS`` bit 11
+                                          reads ``FULL``
+``FULL`` set and clear             15     Copied; the head-valid OR, the room flag, the empty
+                                          compare and the clear decode
+Repeaters on the new nets          9      Added by the repair of the new nets, which run
+                                          from the pick (x = 124 um) and the export pointers
+                                          (x = 266 um) to the register block
+Old read mux bit 11                -7     Left without a load, removed
+=================================  =====  ==================================================
+
+Every start cell was locked while the new cells were legalized, and set
+not to be touched while the new nets were repaired. A copy of a cell of the
+four-way pick joined the pick's placement region: placed outside it, the
+first trial put its inverter 41 um away from the pick's head-valid NOR,
+whose slew rose to 560 ps and cost 1.3 ns of setup, also on the merge clock
+gate's enable. With the synthesis sizes of the copied cells and no repair,
+the second trial missed setup by 268 ps on the path from the pick to
+``full_flag``, and the repair of the new nets then closed it with 9
+repeaters, after hold buffers had been taken out of the repeater choice.
+The stage rerouted 107 nets (those of every new and removed cell and of
+each reconnected pin), and detailed routing left no violation.
+
+3. Results
+==========
+
+The whole sign-off of the revised top (``signoff/tcu_rev2.toml``) compares
+the final layout with run T16's DEF. It kept the pins, their order, the
+outline, the placement of every start cell (the 7 removed cells excepted)
+and the clock tree (the new register excepted)::
+
+    PASS  frozen       6 of 6 items passed
+    figures: cells_added=34 cells_removed=7 cells_resized=0 cells_moved=0 nets_rerouted=183
+    PASS  equiv        6 of 6 items passed
+    PASS  goals        6 of 6 items passed
+
+The router moved 76 nets beside the 107 that the stage routed again. The
+equivalence check proves the revised layout equal to the netlist of the
+revised RTL, and the RTL check to the revised RTL itself, with ``scan_en``
+at 0. The figures before and after are listed below, from the whole
+sign-off of release 1.0.1's top (run T16) and of the revised top (run E1).
+
+=======================  ==============  ==============
+Figure                   T16             E1
+=======================  ==============  ==============
+Setup at SS              +28.4 ps        +28.3 ps
+Setup at FF              +222.4 ps       +223.0 ps
+Hold at SS               +23.8 ps        +23.8 ps
+Hold at FF               +9.1 ps         +9.1 ps
+Clock slew at TT         22.3 ps         22.3 ps
+Placed cells             14,579          14,606
+Cell area                1,938.5 um2     1,941.3 um2
+Power at full load       115.55 mW       115.56 mW
+Static drop, full load   1.56%           1.56%
+=======================  ==============  ==============
+
+The worst setup path of E1 is that of T16, on the source links. The
+inputs that the change reached keep the slack listed below, from the ECO
+stage's own timing on its extraction, the worst of SS and FF.
+
+=====================================  ==========  ==========
+Input                                  Setup       Hold
+=====================================  ==========  ==========
+``u_regs.full_flag`` D                 +135.4 ps   +85.5 ps
+``u_regs.cfg_rdata[0]`` D              +102.4 ps   +112.5 ps
+``u_regs.cfg_rdata[1]`` D              +55.0 ps    +103.4 ps
+``u_regs.cfg_rdata[11]`` D             +77.6 ps    +74.2 ps
+=====================================  ==========  ==========
+
+Power and drop rest on the register files' typical-only views and are
+estimates.
+
+4. Not run
+==========
+
+Hold inside the partitions is unchanged and was timed again only by the
+flat check. The partitions' views are release 1.0.1's. The ECO's own
+repair stage, which would add buffers where the extracted layout misses a
+margin, did not run, since no margin was missed.
