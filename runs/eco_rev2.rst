@@ -121,7 +121,45 @@ Input                                  Setup       Hold
 Power and drop rest on the register files' typical-only views and are
 estimates.
 
-4. Not run
+4. Bench of the patched copy
+============================
+
+The bench of the patched copy (``eco/rev2/tb.patch``) checks the new ``ID``;
+``FULL`` set while ``exp_ready`` is held low until the export buffer fills;
+a write of 1 during that back-pressure leaving it set; a write of 1 after
+the buffer drains clearing it; an export reset leaving it as it is; a trace
+reset clearing it, with a register access in the first cycle after that
+reset; and a monitor over every run that keeps ``FULL`` clear while a bound
+on the records in flight stays under the buffer's size, and wants it set
+while a backlog outlasts what the buffer can absorb. Between the two the
+monitor does not judge ``FULL``. Every other run of the bench is unchanged.
+
+The mutant draw of the patched copy (``signoff run signoff/tcu_rev2.toml
+--only design,bench,mutants``, 399 s) caught 28 of 30 mutants over all
+modules and all 20 in control logic, after one control mutant that the
+check proved equivalent was drawn again. No mutant lies on a line of the
+patch, and the two survivors are those of release 1.0.1's top,
+in logic that the revision leaves as it is:
+
+* Bit 14 of ``a - b`` stuck at 0 in the ingress lateness compare
+  ``(a - b) >= 16'h8000``, which reads only bit 15 of the difference: no
+  input can show it.
+* The clock of source 6's register file write gate inverted in one
+  partition, which writes each word half a cycle earlier, at the falling
+  edge, with the same address and data. A read of that word at the next
+  rising edge is the only access that could see the difference, and the
+  source buffer never makes it: it reads only when its registered
+  ``empty`` flag is clear, one cycle after the write at the soonest, and
+  a source that keeps to its credits never writes into a full buffer,
+  where the write and read addresses would meet (the buffer's
+  ``no_overflow`` assertion). This is reasoning on the RTL, not a proof;
+  the sign-off's proof does not decide it, since it cuts out the
+  register file.
+
+Neither took a new test, since no test at the ports can tell either from
+the design.
+
+5. Not run
 ==========
 
 Hold inside the partitions is unchanged and was timed again only by the
