@@ -81,9 +81,11 @@ outline, the placement of every start cell (the 7 removed cells excepted)
 and the clock tree (the new register excepted)::
 
     PASS  frozen       6 of 6 items passed
-    figures: cells_added=34 cells_removed=7 cells_resized=0 cells_moved=0 nets_rerouted=183
     PASS  equiv        6 of 6 items passed
     PASS  goals        6 of 6 items passed
+
+Its report gives the frozen figures: 34 cells added, 7 removed, none
+resized or moved, and 183 nets rerouted.
 
 The router moved 76 nets beside the 107 that the stage routed again. The
 equivalence check proves the revised layout equal to the netlist of the
