@@ -45,9 +45,10 @@ release = true
 # the netlists and parasitics of the last whole sign-off run of each level.
 [[fault]]
 name    = "idle_run_as_full_load"
+patch   = "tests/faults/idle_as_full.patch"
 needs   = ["build/signoff/tcu/report.json", "build/signoff/tcu/layout/final.v", "build/signoff/tcu/parasitics/TT.spef",
            "build/signoff/tcu_part/report.json", "build/signoff/tcu_part/layout/final.v",
            "build/signoff/tcu_part/parasitics/TT.spef"]
-command = "make check-power-ratios POWER_FULL_RUN=idle"
+command = "make check-power-ratios"
 says    = "idle at 100.0% of full load, over 15%"
 release = true

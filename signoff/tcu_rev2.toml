@@ -93,9 +93,10 @@ release = true
 # top's last whole sign-off run
 [[fault]]
 name    = "idle_run_as_full_load"
+patch   = "tests/faults/idle_as_full.patch"
 needs   = ["build/signoff/tcu_rev2/report.json", "build/signoff/tcu_rev2/layout/final.v",
            "build/signoff/tcu_rev2/parasitics/TT.spef", "build/signoff/tcu_part/report.json",
            "build/signoff/tcu_part/layout/final.v", "build/signoff/tcu_part/parasitics/TT.spef"]
-command = "make rev2-sources check-power-ratios POWER_FULL_RUN=idle CHECKS_DIR=build/checks_rev2 CHECKS_TOP_RUN=tcu_rev2 CHECKS_TOP_DIR=build/tcu_rev2 CHECKS_DESIGN=designs/tcu_rev2.json"
+command = "make rev2-sources check-power-ratios CHECKS_DIR=build/checks_rev2 CHECKS_TOP_RUN=tcu_rev2 CHECKS_TOP_DIR=build/tcu_rev2 CHECKS_DESIGN=designs/tcu_rev2.json"
 says    = "idle at 100.0% of full load, over 15%"
 release = true
