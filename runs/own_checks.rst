@@ -8,7 +8,8 @@ Own checks and faults
 
 The project's own checks cover what the sign-off does not measure. Each was
 seen to fail once on a bad input. Where planting the fault costs minutes it
-is a ``[[fault]]`` entry of ``signoff/tcu_part.toml`` or ``signoff/tcu.toml``,
+is a ``[[fault]]`` entry of ``signoff/tcu_part.toml``, ``signoff/tcu.toml``
+or ``signoff/tcu_rev2.toml`` (the top's faults again, on the revised top),
 which the sign-off plants in a copy of the project at a release. The
 others were failed once by hand on the layouts of runs P10 and T15, and the
 commands and their last lines are kept below.
@@ -29,6 +30,7 @@ Partition floorplan rules         ``pin_on_wrong_edge``                  ``mrg_i
 Top floorplan rules               ``clock_on_wrong_edge``                ``clk`` moved to the east edge
 SLVT share                        ``slvt_swap``                          Every RVT cell of the partition made SLVT
 Power ratios                      ``idle_run_as_full_load``              The idle run's activity given as full load
+                                                                         (``tests/faults/idle_as_full.patch``)
 ================================  =====================================  ===========================================
 
 2. Checks failed by hand
