@@ -48,6 +48,7 @@ signoff:
 	$(SIGNOFF_RUN) signoff/tcu_part.toml --out $(BUILD)/signoff/tcu_part || status=1; \
 	$(SIGNOFF_RUN) signoff/tcu.toml      --out $(BUILD)/signoff/tcu      || status=1; \
 	$(SIGNOFF_RUN) signoff/tcu_rev2.toml --out $(BUILD)/signoff/tcu_rev2 || status=1; \
+	$(MAKE) power-inputs         || status=1; \
 	$(MAKE) own-checks           || status=1; \
 	$(MAKE) power-checks         || status=1; \
 	$(MAKE) rev2-checks          || status=1; \

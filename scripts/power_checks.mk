@@ -11,7 +11,24 @@ FLAT_OUT          ?= $(or $(BUILD),build)/checks/flat
 FLAT_DROP_PIN     ?=
 FLAT_OPTIONS       = --out $(FLAT_OUT) $(addprefix --drop-pin ,$(FLAT_DROP_PIN))
 
-.PHONY: check-flat-timing check-skew check-power-ratios check-ir-maps power-checks
+.PHONY: check-flat-timing check-skew check-power-ratios check-ir-maps power-checks power-inputs
+
+# The files of each whole sign-off run that the power ratio check reads,
+# copied outside build/signoff. In a release run of the top, the copy of the
+# project in which the sign-off plants the power ratio fault held the small
+# files of build/signoff/tcu but not the netlist and parasitics that the
+# fault's needs listed there; the fault entries read this folder instead
+# (CHECKS_SIGNOFF).
+POWER_INPUTS ?= $(or $(BUILD),build)/checks/power_inputs
+POWER_RUNS   ?= tcu_part tcu tcu_rev2
+
+power-inputs:
+	for run in $(POWER_RUNS); do \
+	  from=$(or $(BUILD),build)/signoff/$$run; to=$(POWER_INPUTS)/$$run; \
+	  mkdir -p $$to/layout $$to/parasitics; \
+	  cp $$from/report.json $$to/ && cp $$from/layout/final.v $$to/layout/ && \
+	  cp $$from/parasitics/TT.spef $$to/parasitics/ || exit 1; \
+	done
 
 # Flat timing of both levels' final netlists and parasitics, joined at the
 # partition pins, func and shift at SS and FF. FLAT_DROP_PIN names partition

@@ -42,13 +42,14 @@ says    = "ports off their side: {clk (east)}"
 release = true
 
 # Power ratios, the idle run's activity given as full load. The check reads
-# the netlists and parasitics of the last whole sign-off run of each level.
+# the netlists and parasitics of the last whole sign-off run of each level,
+# as make power-inputs copies them outside build/signoff.
 [[fault]]
 name    = "idle_run_as_full_load"
 patch   = "tests/faults/idle_as_full.patch"
-needs   = ["build/signoff/tcu/report.json", "build/signoff/tcu/layout/final.v", "build/signoff/tcu/parasitics/TT.spef",
-           "build/signoff/tcu_part/report.json", "build/signoff/tcu_part/layout/final.v",
-           "build/signoff/tcu_part/parasitics/TT.spef"]
-command = "make check-power-ratios"
+needs   = ["build/checks/power_inputs/tcu/report.json", "build/checks/power_inputs/tcu/layout/final.v",
+           "build/checks/power_inputs/tcu/parasitics/TT.spef", "build/checks/power_inputs/tcu_part/report.json",
+           "build/checks/power_inputs/tcu_part/layout/final.v", "build/checks/power_inputs/tcu_part/parasitics/TT.spef"]
+command = "make CHECKS_SIGNOFF=build/checks/power_inputs check-power-ratios"
 says    = "idle at 100.0% of full load, over 15%"
 release = true

@@ -90,13 +90,14 @@ says    = "ports off their side: {clk (east)}"
 release = true
 
 # Power ratios, the idle run's activity given as full load, on the revised
-# top's last whole sign-off run
+# top's last whole sign-off run, as make power-inputs copies it outside
+# build/signoff
 [[fault]]
 name    = "idle_run_as_full_load"
 patch   = "tests/faults/idle_as_full.patch"
-needs   = ["build/signoff/tcu_rev2/report.json", "build/signoff/tcu_rev2/layout/final.v",
-           "build/signoff/tcu_rev2/parasitics/TT.spef", "build/signoff/tcu_part/report.json",
-           "build/signoff/tcu_part/layout/final.v", "build/signoff/tcu_part/parasitics/TT.spef"]
-command = "make rev2-sources check-power-ratios CHECKS_DIR=build/checks_rev2 CHECKS_TOP_RUN=tcu_rev2 CHECKS_TOP_DIR=build/tcu_rev2 CHECKS_DESIGN=designs/tcu_rev2.json"
+needs   = ["build/checks/power_inputs/tcu_rev2/report.json", "build/checks/power_inputs/tcu_rev2/layout/final.v",
+           "build/checks/power_inputs/tcu_rev2/parasitics/TT.spef", "build/checks/power_inputs/tcu_part/report.json",
+           "build/checks/power_inputs/tcu_part/layout/final.v", "build/checks/power_inputs/tcu_part/parasitics/TT.spef"]
+command = "make CHECKS_SIGNOFF=build/checks/power_inputs rev2-sources check-power-ratios CHECKS_DIR=build/checks_rev2 CHECKS_TOP_RUN=tcu_rev2 CHECKS_TOP_DIR=build/tcu_rev2 CHECKS_DESIGN=designs/tcu_rev2.json"
 says    = "idle at 100.0% of full load, over 15%"
 release = true
