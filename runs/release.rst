@@ -1,13 +1,21 @@
 .. ============================================================================
-.. release.rst : the clean rebuild and the release runs of release 1.0
+.. release.rst : the clean rebuilds and the release runs of each release
 .. ============================================================================
 
-===============
-Release 1.0 run
-===============
+============
+Release runs
+============
 
-1. Clean rebuild
-================
+Each release was rebuilt once from a clean clone with an empty ``build/``
+by ``make signoff``, and each level of that build was then judged by
+``signoff run --release``, which allows no open row and plants the
+``[[fault]]`` entries. The releases are listed in order.
+
+1. Release 1.0
+==============
+
+1.1 Clean rebuild
+-----------------
 
 A clone of commit 7ec5bee with an empty ``build/`` ran ``make signoff``
 once, in 34 minutes: both layouts from the RTL, the partition's whole
@@ -40,8 +48,8 @@ The read-back of the top's timing view is not part of ``make signoff``. Run
 on the same layout it differs by 7.4 ps on one hold figure, as
 ``signoff/pending`` lists.
 
-2. Release runs
-===============
+1.2 Release runs
+----------------
 
 ``signoff run signoff/NAME.toml --release`` was then run on both levels of
 the same clone, the partition first. A release allows no open row, so the
@@ -62,3 +70,101 @@ check in a copy of the project::
 Neither level is signed off at release 1.0. The one cause is the goal's
 formula in the locked limits, which the project cannot change; the die
 itself (115.83 x 83.43 um, 1.388:1) lies inside the goal's bounds.
+
+2. Release 1.0.1
+================
+
+2.1 Earlier rebuilds
+--------------------
+
+A clone of commit 1a1c108, the first with the corrected aspect ratio goal
+and the views timed one input at a time, ran ``make signoff`` once. The
+partition failed only its record check, since ``runs/signoff.csv`` held no
+aspect ratio yet, and the top failed only its levels check, which read the
+partition's FAIL. Every own check passed on those layouts. Each level of
+that build, and later register revision 2's, was then run whole with
+``--record``, which wrote the figures that ``runs/signoff.csv`` holds since
+commit 538f1d2.
+
+A clone of commit 0ebfb46 ran ``make signoff`` once more. It gave SIGNOFF
+PASS for ``tcu_part``, ``tcu`` and ``tcu_rev2``, with the figures of the
+record, and was cut off by a stop of the machine during its own checks,
+before any of them had ended. It is not counted.
+
+2.2 Clean rebuild
+-----------------
+
+A clone of commit 0216eee with an empty ``build/`` ran ``make signoff``
+once, in 135 minutes, with CI and the partition's release run beside it
+for part of the time: both layouts from the RTL, the ECO of register
+revision 2 on the routed top, the whole sign-off of each of the three, and
+the own checks of both tops. The layouts are runs P10, T16 and E1, with the
+figures of ``runs/runs.rst``, and every level passed its record check::
+
+    SIGNOFF PASS tcu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tcu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS tcu_rev2: 32 passed; not applicable: antenna, faults
+
+The own checks of release 1.0.1's top are listed below.
+
+================================  ================================================
+Own check                         Result
+================================  ================================================
+Scan shift                        All 19 chains, 19,724 scan flops shifted
+Reset from X                      2,018 samples known, RTL and netlists
+SLVT share                        9.8% of 103,459 cells
+Floorplan rules                   17 of 17 at the top, 53 of 53 in the partition
+Flat timing, func                 Setup +37.7 ps at SS, hold +9.1 ps at FF
+Flat timing, shift                19,760 of 19,760 registers clocked at SS and
+                                  FF; scan segments through partition pins
+                                  hold +152.1 ps at SS, +77.0 ps at FF
+Skew through the hierarchy        33.7 ps at SS, 22.8 ps at FF
+Power ratios                      Idle 9.1%, quarter rate 38.7% of 39.18 mW
+IR maps at 1.25 x full load       1.74% VDD, 2.19% VSS, both levels summed
+================================  ================================================
+
+2.3 Release runs
+----------------
+
+``signoff run signoff/NAME.toml --release`` was then run on both levels of
+the same build, the partition first. The partition passed::
+
+    PASS  faults       3 of 3 items passed, 81 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tcu_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The top's first two release runs failed on its power ratio fault entry
+alone; every other check passed, the other three fault entries among them:
+
+* At commit 0216eee the entry had neither a patch nor a build, since the
+  fault lay in its command's own setting, which could not pass on a clean
+  copy::
+
+      ERROR faults       3 of 4 items passed, 265 s
+              error idle_run_as_full_load: a fault needs a patch or a build (or both), and one of fails and command
+
+  The entry now plants the fault with ``tests/faults/idle_as_full.patch``
+  (commit b504a98).
+* At commit b504a98 the check could not run on the clean copy, which held
+  the small files of ``build/signoff/tcu`` but not the netlist and
+  parasitics that the entry's needs listed there::
+
+      FAIL can't run: the sign-off run in build/signoff/tcu lacks build/signoff/tcu/layout/final.v, build/signoff/tcu/parasitics/TT.spef
+
+  ``make power-inputs``, now a step of ``make signoff``, copies each whole
+  run's report, netlist and TT parasitics to ``build/checks/power_inputs``,
+  which both tops' entries read (commit 9f2771a). It was run by hand on the
+  build of the rebuild. On a copy of that build without the run folders'
+  large files, the clean check then passed.
+
+The third release run of the top, on the same build with commit 9f2771a::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 2012 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tcu: 32 passed; not applicable: frozen, antenna
+
+Both levels of release 1.0.1 are signed off at release. The figures of
+every level were those of ``runs/signoff.csv``, as each record check shows,
+so nothing was recorded again.
