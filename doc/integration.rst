@@ -15,8 +15,12 @@ The TCU is delivered as one hard block ``tcu`` of 286.74 x 188.46 um, with
 its four partitions ``tcu_part`` placed inside it. It takes 32 trace source
 links and the chip's sync count, and drives one 128-bit export link. Port
 behaviour is specified in the TCU interface specification, and the sizes,
-floorplan and clocking in the TCU specification. Every figure below names
-the run that made it; the runs are listed in the project's run table.
+floorplan and clocking in the TCU specification. Two revisions are
+delivered, which differ only in the register block: release 1.0.1 with
+register revision 1, and release 1.1 with register revision 2, made as an
+ECO of release 1.0.1's routed top. The figures below are those of release
+1.0.1 unless a revision is named. Every figure names the run that made it;
+the runs are listed in the project's run table.
 Figures of power and IR drop rest on the register files' typical-only
 views and are estimates.
 
@@ -152,7 +156,11 @@ read ``STATUS`` until ``CHANGING`` is 0, ``IDLE`` is 0xF and ``EMPTY`` is 1.
 All accepted events have then left the export buffer.
 
 ``STATUS.LATE``, ``ORDER`` and ``AGE`` are sticky and cleared by writing 1.
-A tester should read them at the end of each trace. ``RECORDS`` and
+Register revision 2 adds ``STATUS.FULL``, sticky in the same way, which is
+set while the merge holds a record that the full export buffer cannot
+take, so that a tester can see whether the export link held a run back.
+``ID`` tells the revisions apart (0x54435501 and 0x54435502). A tester
+should read the flags at the end of each trace. ``RECORDS`` and
 ``DISCARDS`` count modulo 2^32.
 
 6. Export link
@@ -267,6 +275,10 @@ Chains       Clock        Registers              Length      Inverting
 18           ``exp_clk``  Top, export side       431         yes
 ===========  ===========  =====================  ==========  ==========
 
+In register revision 2 the ``FULL`` register joins chain 17 ahead of
+``u_regs.age_flag``, which then holds 1,046 flops and does not invert; the
+check shifted all 19,725 scan flops of that revision.
+
 Shift runs at 100 MHz on both clocks with a 2.5 ns budget on the scan
 ports. ``scan_en`` must be 0 in functional mode and is held at 1 during
 shift. It is buffered inside the block. The clock gates take ``scan_en`` on
@@ -276,7 +288,10 @@ their test enable, so every register file is clocked on every shift edge.
 ==================
 
 ``make views`` builds the views listed below under ``build/handoff/`` from
-a clean checkout, for ``tcu_part`` and for ``tcu``. Each timing view is
+a clean checkout: ``tcu_part/`` for the partition, ``tcu/`` for the top of
+release 1.0.1 (register revision 1) and ``tcu_rev2/`` for the top of
+release 1.1 (register revision 2). Both tops have the same cell name, pins
+and outline, and take the same partition views. Each timing view is
 written in a session of its own corner, from constraints without drivers.
 
 =====================================  ====================  ==================================================
