@@ -168,3 +168,59 @@ The third release run of the top, on the same build with commit 9f2771a::
 Both levels of release 1.0.1 are signed off at release. The figures of
 every level were those of ``runs/signoff.csv``, as each record check shows,
 so nothing was recorded again.
+
+3. Release 1.1
+==============
+
+Release 1.1 is register revision 2, made as an ECO of release 1.0.1's
+routed top (``eco_rev2.rst``). It comes from the same rebuild of commit
+0216eee as release 1.0.1, whose ``make signoff`` signed off the revised top
+after the two levels::
+
+    PASS  frozen       6 of 6 items passed, 199 s
+            note: placement: frozen.except allows 7 changes
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tcu_rev2: 32 passed; not applicable: antenna, faults
+
+Its ``report.json`` gives the frozen figures as 34 cells added, 7 removed,
+none resized or moved, and 183 nets rerouted, against the goals of 38, 7,
+0 and 240.
+
+The own checks of the revised top, which ``make rev2-checks`` runs on the
+revised layout with the revised RTL and bench, are listed below.
+
+================================  ================================================
+Own check                         Result
+================================  ================================================
+Proof of ``FULL``                 Proved by k-induction on the revised register
+                                  block, all 4 covers reached; the planted
+                                  fault fails it
+Scan shift                        All 19 chains, 19,725 scan flops shifted
+Reset from X                      2,018 samples known, revised RTL and netlists
+SLVT share                        9.8% of 103,486 cells
+Floorplan rules                   17 of 17 at the top, 53 of 53 in the partition
+Flat timing, func                 Setup +35.8 ps at SS, hold +9.1 ps at FF
+Flat timing, shift                19,761 of 19,761 registers clocked at SS and
+                                  FF; scan segments through partition pins
+                                  hold +150.6 ps at SS, +75.8 ps at FF
+Skew through the hierarchy        35.2 ps at SS, 23.9 ps at FF
+Power ratios                      Idle 9.1%, quarter rate 38.8% of 39.19 mW,
+                                  on the revised bench
+IR maps at 1.25 x full load       1.74% VDD, 2.19% VSS, both levels summed
+================================  ================================================
+
+``make signoff`` ended with exit status 0.
+
+``signoff run signoff/tcu_rev2.toml --release`` was then run on the same
+build, after the release runs of both levels of release 1.0.1::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 2504 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tcu_rev2: 33 passed; not applicable: antenna
+
+The revised top is signed off at release, with the four fault entries of
+the top planted on its own layout and bench.
