@@ -50,6 +50,11 @@ rev2_function() {
 step rev2_function  rev2_function
 step rev2_formal    make rev2-formal rev2-formal-fault
 
+# Mutants that survived a draw: the bench against each one applied by hand,
+# and the proofs of those that no port sequence shows
+step mutant_runs    make mutant-runs
+step mutant_proofs  make mutant-proofs
+
 # Partition flow through global placement
 step part_flow      make part-place THREADS="$THREADS"
 step part_floorplan make part-check-floorplan
