@@ -1083,6 +1083,51 @@ module tcu_tb;
     end
   endtask
 
+  // A source whose staging is empty takes an event that arrives exactly 48
+  // counts late, while a neighbour holds an eligible event with the next
+  // stamp. The source's refill key is still the reset value 0, which ranks
+  // after both stamps in the upper half of the stamp window, so the order
+  // holds only if the event goes straight into the staging.
+  task automatic reset_key_round(int late_source, int next_source);
+    while (sync_count[15:0] < 16'h8010 || sync_count[15:0] > 16'hFFF0) begin
+      cycles(1);
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      source[8 * p + late_source].retire_now(1, LATENESS_LIMIT);
+    end
+    cycles(1);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      source[8 * p + next_source].retire_now(1, LATENESS_LIMIT - 6);
+    end
+    cycles(24);
+  endtask
+
+  task automatic enable_all_now();
+    enable(ALL_SOURCES);
+    while ($signed(sync_count - model.last_effective()) < 2) begin
+      cycles(1);
+    end
+  endtask
+
+  // A source that has sent an event has a fresh refill key, so source 0
+  // takes its turn after a second reset. The rounds skip the settling
+  // between the resets to stay inside one half of the stamp window.
+  task automatic reset_key_phase();
+    enable_all_now();
+    for (int k = 1; k < 8; k++) begin
+      reset_key_round(k, k - 1);
+    end
+    while (model.pending_count() > 0) begin
+      cycles(1);
+    end
+    cycles(20);
+
+    both_resets();
+    enable_all_now();
+    reset_key_round(0, 7);
+    settle("refill keys from reset");
+  endtask
+
   // Two arrival timings of one set of events and enable writes
   task automatic arrival_phase(bit late, output logic [127:0] stream[$], output logic [31:0] changes[$]);
     logic [31:0] base;
@@ -1128,6 +1173,9 @@ module tcu_tb;
 
     power_on();
     ready_mode = READY_ALWAYS;
+
+    // late arrivals into sources that have sent nothing since the reset
+    reset_key_phase();
 
     // one stream whatever the arrival times
     arrival_phase(0, first, first_changes);
