@@ -29,6 +29,7 @@ include scripts/power_checks.mk
 include scripts/pictures.mk
 include eco/rev2/rev2.mk
 include eco/rev2/formal/formal.mk
+include $(wildcard tests/formal/*/*.mk)
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level
