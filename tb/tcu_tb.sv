@@ -1218,6 +1218,8 @@ module tcu_tb;
   task automatic test_age();
     logic [31:0] value;
     longint      start;
+    logic [31:0] effective;
+    logic [31:0] all_enabled;
     longint      stall = length > 0 ? length : AGE_LIMIT + 1200;
     longint      reset_hold = length > 0 ? length : 2 * AGE_LIMIT + 4000;
 
@@ -1229,6 +1231,7 @@ module tcu_tb;
     ready_mode = READY_LOW;
     steady(ALL_SOURCES, 1024, 0, LATENESS_LIMIT);
     enable(ALL_SOURCES);
+    all_enabled = model.last_effective();
     cycles(stall);
     reg_expect(REG_STATUS, (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
                (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE), "after a stall past the age limit");
@@ -1362,6 +1365,28 @@ module tcu_tb;
       error("no aged event left the unit through the export resets");
     end
     note($sformatf("%0d aged events flagged through export resets", model.age_flagged));
+
+    // Events stamped 32700 counts before E, sent while a change that disables
+    // every source is open. The stamp window still ranks them before E, so
+    // the setting before the change applies and every one is kept. The
+    // sources have been enabled for longer than the age of the stamps, which
+    // a shortened run does not reach.
+    if (sync_count - all_enabled > 32'd33000) begin
+      model.age_restart();
+      enable('0);
+      effective = model.last_effective();
+      cycles(8);
+      for (int i = 0; i < SOURCES; i++) begin
+        source[i].retire_aged(int'(sync_count - effective) + 32700);
+      end
+      cycles(1);
+      if (!model.change_open(sync_count)) begin
+        error("the change closed before the old events were sent");
+      end
+      settle("old events in an open change");
+    end else begin
+      note("old events in an open change skipped, the run is too short");
+    end
   endtask
 
   // Register map, access rules and status flags
