@@ -1383,6 +1383,10 @@ module tcu_tb;
       if (!model.change_open(sync_count)) begin
         error("the change closed before the old events were sent");
       end
+
+      // The settle must find the events in the scoreboard, and a source
+      // counts as idle once its last event is on the link.
+      cycles(20);
       settle("old events in an open change");
     end else begin
       note("old events in an open change skipped, the run is too short");
