@@ -644,6 +644,10 @@ module tcu_tb;
       cycles(1);
       waited++;
     end
+
+    // A source reads as idle one cycle before the scoreboard takes its last
+    // event, so the wait below would otherwise miss an event dropped there
+    cycles(2);
     if (ready_mode == READY_LOW) begin
       ready_mode = READY_ALWAYS;
     end
