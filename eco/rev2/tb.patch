@@ -156,7 +156,7 @@ diff -ruN a/tb/tcu_tb.sv b/tb/tcu_tb.sv
      longint      waited = 0;
      longint      last_transfers;
      longint      quiet_cycles = 0;
-@@ -708,9 +813,21 @@
+@@ -712,9 +817,21 @@
      expected[STATUS_LATE]  = model.late_seen;
      expected[STATUS_ORDER] = model.order_seen;
      expected[STATUS_AGE]   = expect_age;
@@ -181,7 +181,7 @@ diff -ruN a/tb/tcu_tb.sv b/tb/tcu_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1476,6 +1593,152 @@
+@@ -1557,6 +1674,152 @@
      model.order_seen   = 0;
      model.late_sources = '0;
      settle("registers");
