@@ -1254,6 +1254,8 @@ module tcu_tb;
 
   // Slowest stated drain under full overload
   task automatic test_drain();
+    logic [31:0] value;
+
     power_on();
     ready_mode  = READY_EVERY;
     ready_every = 4;
@@ -1264,6 +1266,49 @@ module tcu_tb;
     note($sformatf("oldest record taken at one in %0d export cycles: %0d counts", ready_every, oldest_export));
     ready_mode = READY_ALWAYS;
     settle("slowest drain");
+
+    // Three staged heads of partition 0 spread over the whole stamp window,
+    // about 22000 counts apart, so that each ranks below the next and the
+    // last below the first. The merge must go on once the link is released,
+    // and with every source disabled the partition must not report idle
+    // while it holds events.
+    begin
+      int held;
+
+      model.age_allowed = 1;
+      model.exact_order = 0;
+      wait_change_closed();
+      model.age_restart();
+      enable(32'h0000_003F);
+      wait_change_closed();
+      ready_mode = READY_LOW;
+      source[3].retire_now(200, 0);
+      source[4].retire_now(200, 0);
+      source[5].retire_now(200, 0);
+      cycles(22000);
+      source[0].retire_now(1, 0);
+      cycles(22000);
+      source[1].retire_now(1, 0);
+      cycles(200);
+      ready_mode = READY_ALWAYS;
+      cycles(3000);
+      enable('0);
+      wait_change_closed();
+      cycles(200);
+
+      held = 0;
+      for (int i = 0; i < 8; i++) begin
+        held += model.pending[i].size();
+      end
+      reg_read(REG_STATUS, value);
+      if (held > 0 && value[STATUS_IDLE]) begin
+        error($sformatf("partition 0 reports idle with every source disabled while it holds %0d events", held));
+      end
+      expect_age = 1;
+      settle("heads across the stamp window");
+      reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
+      expect_age = 0;
+    end
   endtask
 
   // Held events past the age limit, by a stalled link and by a held export reset

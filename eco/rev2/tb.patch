@@ -181,7 +181,7 @@ diff -ruN a/tb/tcu_tb.sv b/tb/tcu_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1557,6 +1674,152 @@
+@@ -1602,6 +1719,152 @@
      model.order_seen   = 0;
      model.late_sources = '0;
      settle("registers");
