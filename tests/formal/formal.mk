@@ -4,6 +4,37 @@
 
 MUTANT_PROOFS := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/formal/*/*.mk))))
 
+# ----------------------------------------------------------------------------
+# Proof run
+# ----------------------------------------------------------------------------
+# Runs the tasks $(6) of $(5) with the settings $(4) ahead of the command and
+# a time-out of $(3) seconds, each in $(2)_<task>, or in $(2) when the file
+# has no tasks, with the log in $(2).log. $(1) names the proof in messages.
+# The run must end as $(7): pass needs exit 0 and PASS in the status of every
+# task, fail needs FAIL in every one. A time-out, a crash or a missing status
+# is neither.
+define formal_tasks
+	@rm -rf $(2) $(2).log $(addprefix $(2)_,$(6))
+	@mkdir -p $(dir $(2))
+	@$(4) timeout $(3) sby -f -j 2 --prefix $(2) $(5) $(6) > $(2).log 2>&1 && status=0 || status=$$?; \
+	    grep -E "summary: +(successful|reached|failed|counterexample)|DONE" $(2).log || true; \
+	    folders=""; \
+	    for task in $(6); do folders="$$folders $(2)_$$task"; done; \
+	    [ -n "$(strip $(6))" ] || folders=$(2); \
+	    tasks=0; passed=0; failed=0; \
+	    for folder in $$folders; do \
+	      result=$$(cat $$folder/status 2>/dev/null || echo MISSING); \
+	      echo "formal-$(1): $$(basename $$folder) $$result"; \
+	      tasks=$$((tasks + 1)); \
+	      case "$$result" in PASS*) passed=$$((passed + 1)) ;; FAIL*) failed=$$((failed + 1)) ;; esac; \
+	    done; \
+	    verdict=unknown; \
+	    [ $$status -eq 0 ] && [ $$passed -eq $$tasks ] && verdict=pass; \
+	    [ $$status -ne 0 ] && [ $$failed -eq $$tasks ] && verdict=fail; \
+	    echo "formal-$(1): $(notdir $(2)), exit $$status, $$verdict"; \
+	    [ $$verdict = $(7) ] || { tail -20 $(2).log; echo "formal-$(1): $(notdir $(2)) did not $(7)"; exit 1; }
+endef
+
 include $(wildcard tests/formal/*/*.mk)
 
 .PHONY: mutant-proofs

@@ -5,29 +5,8 @@
 INGRESS_LATE_DIR := $(or $(BUILD),build)/formal/ingress_late
 INGRESS_LATE_SBY := tests/formal/ingress_late/ingress_late.sby
 INGRESS_LATE_RTL := rtl/part/tcu_ingress.sv
-INGRESS_LATE_RUN := timeout 120 sby -f -j 2
 
 .PHONY: formal-ingress_late formal-ingress_late-fault
-
-# ----------------------------------------------------------------------------
-# Proof run
-# ----------------------------------------------------------------------------
-# Runs the proof on the altered copy $(2) in $(INGRESS_LATE_DIR)/$(1). The
-# run must end as $(3): pass needs exit 0 and PASS in the status, fail needs
-# FAIL. A time-out, a crash or a missing status is neither.
-define ingress_late_run
-	@rm -rf $(INGRESS_LATE_DIR)/$(1)
-	@mkdir -p $(INGRESS_LATE_DIR)
-	@INGRESS_ALTERED=$(2) $(INGRESS_LATE_RUN) -d $(INGRESS_LATE_DIR)/$(1) $(INGRESS_LATE_SBY) \
-	    > $(INGRESS_LATE_DIR)/$(1).log 2>&1 && status=0 || status=$$?; \
-	    grep -E "summary: +(successful|failed|counterexample)|DONE" $(INGRESS_LATE_DIR)/$(1).log || true; \
-	    result=$$(cat $(INGRESS_LATE_DIR)/$(1)/status 2>/dev/null || echo MISSING); \
-	    verdict=unknown; \
-	    [ $$status -eq 0 ] && case "$$result" in PASS*) verdict=pass ;; esac; \
-	    [ $$status -ne 0 ] && case "$$result" in FAIL*) verdict=fail ;; esac; \
-	    echo "formal-ingress_late: $(1) on $(2), exit $$status, $$result, $$verdict"; \
-	    [ $$verdict = $(3) ] || { tail -20 $(INGRESS_LATE_DIR)/$(1).log; echo "formal-ingress_late: $(1) did not $(3)"; exit 1; }
-endef
 
 # Makes $(INGRESS_LATE_DIR)/$(1)/tcu_ingress_altered.sv from the unit, with
 # the late check's compare replaced by $(2) and the module renamed
@@ -46,7 +25,7 @@ endef
 # Bit 14 of the difference is held at 0 ahead of the compare with 0x8000.
 formal-ingress_late:
 	$(call ingress_late_copy,bit14,((16'(link_stamp - stamp_limit) \& 16'hBFFF) >= 16'h8000))
-	$(call ingress_late_run,bit14,$(INGRESS_LATE_DIR)/bit14_rtl/tcu_ingress_altered.sv,pass)
+	$(call formal_tasks,ingress_late,$(INGRESS_LATE_DIR)/bit14,120,INGRESS_ALTERED=$(INGRESS_LATE_DIR)/bit14_rtl/tcu_ingress_altered.sv,$(INGRESS_LATE_SBY),,pass)
 
 # ----------------------------------------------------------------------------
 # Fault
@@ -55,7 +34,7 @@ formal-ingress_late:
 # the late output, with a trace.
 formal-ingress_late-fault:
 	$(call ingress_late_copy,bit15,((16'(link_stamp - stamp_limit) \& 16'h7FFF) >= 16'h8000))
-	$(call ingress_late_run,bit15,$(INGRESS_LATE_DIR)/bit15_rtl/tcu_ingress_altered.sv,fail)
+	$(call formal_tasks,ingress_late,$(INGRESS_LATE_DIR)/bit15,120,INGRESS_ALTERED=$(INGRESS_LATE_DIR)/bit15_rtl/tcu_ingress_altered.sv,$(INGRESS_LATE_SBY),,fail)
 	@grep -q "failed assertion .*ingress_late_check.sv:" $(INGRESS_LATE_DIR)/bit15.log \
 	    && [ -s $(INGRESS_LATE_DIR)/bit15/engine_0/trace.vcd ] \
 	    || { echo "formal-ingress_late-fault: no trace of a differing output was found"; exit 1; }

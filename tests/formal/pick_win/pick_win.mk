@@ -5,7 +5,6 @@
 PICK_WIN_DIR   := $(or $(BUILD),build)/formal/pick_win
 PICK_WIN_SBY   := tests/formal/pick_win/pick_win.sby
 PICK_WIN_TASKS := stage stage_cover pick pick_cover age_cover
-PICK_WIN_RUN   := timeout 300 sby -f -j 2
 
 # The term of win[3] that reads offer_valid[5], tied to the value $(1)
 pick_win_term = s/win\[i\] = win\[i\] & (~offer_valid\[j\] | beats\[i\]\[j\]);/win[i] = win[i] \& (((i == 3 \&\& j == 5) ? $(1) : ~offer_valid[j]) | beats[i][j]);/
@@ -26,35 +25,9 @@ define pick_win_copy
 	    || { echo "formal-pick_win: the win term of tcu_pick8 was not found"; exit 1; }
 endef
 
-# ----------------------------------------------------------------------------
-# Proof runs
-# ----------------------------------------------------------------------------
-# Runs the tasks $(3) against the copy $(2), each in $(PICK_WIN_DIR)/$(1)_<task>.
-# The run must end as $(4): pass needs exit 0 and PASS in the status of every
-# task, fail needs FAIL in every one. A time-out, a crash or a missing status
-# is neither.
-define pick_win_run
-	@rm -rf $(PICK_WIN_DIR)/$(1)_*
-	@PICK_WIN_MUTANT=$(2) $(PICK_WIN_RUN) --prefix $(PICK_WIN_DIR)/$(1) $(PICK_WIN_SBY) $(3) \
-	    > $(PICK_WIN_DIR)/$(1).log 2>&1 && status=0 || status=$$?; \
-	    grep -E "summary: +(successful|reached|failed|counterexample)|DONE" $(PICK_WIN_DIR)/$(1).log || true; \
-	    tasks=0; passed=0; failed=0; \
-	    for task in $(3); do \
-	      result=$$(cat $(PICK_WIN_DIR)/$(1)_$$task/status 2>/dev/null || echo MISSING); \
-	      echo "formal-pick_win: $(1) $$task $$result"; \
-	      tasks=$$((tasks + 1)); \
-	      case "$$result" in PASS*) passed=$$((passed + 1)) ;; FAIL*) failed=$$((failed + 1)) ;; esac; \
-	    done; \
-	    verdict=unknown; \
-	    [ $$status -eq 0 ] && [ $$passed -eq $$tasks ] && verdict=pass; \
-	    [ $$status -ne 0 ] && [ $$failed -eq $$tasks ] && verdict=fail; \
-	    echo "formal-pick_win: $(1) against $(2), exit $$status, $$verdict"; \
-	    [ $$verdict = $(4) ] || { tail -20 $(PICK_WIN_DIR)/$(1).log; echo "formal-pick_win: $(1) did not $(4)"; exit 1; }
-endef
-
 formal-pick_win:
 	$(call pick_win_copy,stuck_low,1'b0)
-	$(call pick_win_run,proof,$(PICK_WIN_DIR)/stuck_low/tcu_pick8_mutant.sv,$(PICK_WIN_TASKS),pass)
+	$(call formal_tasks,pick_win,$(PICK_WIN_DIR)/proof,300,PICK_WIN_MUTANT=$(PICK_WIN_DIR)/stuck_low/tcu_pick8_mutant.sv,$(PICK_WIN_SBY),$(PICK_WIN_TASKS),pass)
 
 # ----------------------------------------------------------------------------
 # Fault
@@ -63,7 +36,7 @@ formal-pick_win:
 # The proof must fail on the pops, with a trace.
 formal-pick_win-fault:
 	$(call pick_win_copy,stuck_high,1'b1)
-	$(call pick_win_run,fault,$(PICK_WIN_DIR)/stuck_high/tcu_pick8_mutant.sv,pick,fail)
+	$(call formal_tasks,pick_win,$(PICK_WIN_DIR)/fault,300,PICK_WIN_MUTANT=$(PICK_WIN_DIR)/stuck_high/tcu_pick8_mutant.sv,$(PICK_WIN_SBY),pick,fail)
 	@grep -q "failed assertion pick_win_pick.same_pop" $(PICK_WIN_DIR)/fault.log \
 	    && [ -s $(PICK_WIN_DIR)/fault_pick/engine_0/trace.vcd ] \
 	    || { echo "formal-pick_win-fault: no trace of a different pop was found"; exit 1; }

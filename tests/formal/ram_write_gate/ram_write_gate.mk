@@ -4,7 +4,6 @@
 
 RAM_WRITE_GATE_DIR := $(or $(BUILD),build)/formal/ram_write_gate
 RAM_WRITE_GATE_SBY := tests/formal/ram_write_gate/ram_write_gate.sby
-RAM_WRITE_GATE_RUN := timeout 300 sby -f -j 2
 
 .PHONY: formal-ram_write_gate formal-ram_write_gate-fault
 
@@ -27,30 +26,10 @@ define ram_write_gate_copies
 	    || { echo "formal-ram_write_gate: a substitution in the copies of $(1) was not made"; exit 1; }
 endef
 
-# ----------------------------------------------------------------------------
-# Proof run
-# ----------------------------------------------------------------------------
-# Runs the proof against the copies in $(RAM_WRITE_GATE_DIR)/$(1). The run
-# must end as $(2): pass needs exit 0 and PASS in the status, fail needs FAIL.
-# A time-out, a crash or a missing status is neither.
-define ram_write_gate_run
-	@rm -rf $(RAM_WRITE_GATE_DIR)/$(1)_prove
-	@RAM_WRITE_GATE_STUCK=$(RAM_WRITE_GATE_DIR)/$(1) $(RAM_WRITE_GATE_RUN) \
-	    --prefix $(RAM_WRITE_GATE_DIR)/$(1)_prove $(RAM_WRITE_GATE_SBY) \
-	    > $(RAM_WRITE_GATE_DIR)/$(1).log 2>&1 && status=0 || status=$$?; \
-	    grep -E "summary: +(successful|failed|counterexample)|DONE" $(RAM_WRITE_GATE_DIR)/$(1).log || true; \
-	    result=$$(cat $(RAM_WRITE_GATE_DIR)/$(1)_prove/status 2>/dev/null || echo MISSING); \
-	    verdict=unknown; \
-	    [ $$status -eq 0 ] && case "$$result" in PASS*) verdict=pass ;; esac; \
-	    [ $$status -ne 0 ] && case "$$result" in FAIL*) verdict=fail ;; esac; \
-	    echo "formal-ram_write_gate: $(1) $$result, exit $$status, $$verdict"; \
-	    [ $$verdict = $(2) ] || { tail -20 $(RAM_WRITE_GATE_DIR)/$(1).log; echo "formal-ram_write_gate: $(1) did not $(2)"; exit 1; }
-endef
-
 # Write gate enable stuck at 1, as in the mutant
 formal-ram_write_gate:
 	$(call ram_write_gate_copies,stuck,1'b1)
-	$(call ram_write_gate_run,stuck,pass)
+	$(call formal_tasks,ram_write_gate,$(RAM_WRITE_GATE_DIR)/stuck_prove,300,RAM_WRITE_GATE_STUCK=$(RAM_WRITE_GATE_DIR)/stuck,$(RAM_WRITE_GATE_SBY),,pass)
 
 # ----------------------------------------------------------------------------
 # Fault
@@ -59,7 +38,7 @@ formal-ram_write_gate:
 # on the tracked word, with a trace.
 formal-ram_write_gate-fault:
 	$(call ram_write_gate_copies,fault,1'b0)
-	$(call ram_write_gate_run,fault,fail)
-	@grep -q "failed assertion .*tracked_word_equal" $(RAM_WRITE_GATE_DIR)/fault.log \
+	$(call formal_tasks,ram_write_gate,$(RAM_WRITE_GATE_DIR)/fault_prove,300,RAM_WRITE_GATE_STUCK=$(RAM_WRITE_GATE_DIR)/fault,$(RAM_WRITE_GATE_SBY),,fail)
+	@grep -q "failed assertion .*tracked_word_equal" $(RAM_WRITE_GATE_DIR)/fault_prove.log \
 	    && [ -s $(RAM_WRITE_GATE_DIR)/fault_prove/engine_0/trace.vcd ] \
 	    || { echo "formal-ram_write_gate-fault: no trace of a lost write was found"; exit 1; }
