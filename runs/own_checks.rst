@@ -81,6 +81,19 @@ with the idle run given as full load (8 minutes 40 seconds, 5 minutes
     make check-power-ratios POWER_FULL_RUN=idle
     FAIL idle at 100.0% of full load, over 15%; quarter rate at 430.8% of full load, over 40%
 
+The mutant runs (``make mutant-runs``) failed with each mutant built on the
+bench of release 1.1, commit bfa2608, which does not catch them, in place of
+the new one::
+
+    make mutant-runs MUTANT_BENCH="<the three bench files of bfa2608>" MUTANT_DIR=build/mutants_oldbench
+    mutant ingress_change     mutant  +test=age                BENCH PASS
+    mutant ingress_change: expected BENCH FAIL on the mutant RTL
+    mutant srcbuf_bypass      mutant  +test=order              BENCH PASS
+    mutant srcbuf_bypass: expected BENCH FAIL on the mutant RTL
+
+Each proof of ``make mutant-proofs`` runs a planted fault of its own, which
+must fail with a trace, on every run of the target (``runs/mutants.rst``).
+
 3. Not failed
 =============
 

@@ -224,3 +224,64 @@ build, after the release runs of both levels of release 1.0.1::
 
 The revised top is signed off at release, with the four fault entries of
 the top planted on its own layout and bench.
+
+4. Answers to the surviving mutants
+===================================
+
+The work after release 1.1 answers the mutants that survived its draws
+(``mutants.rst``). It changes the bench, the register revision 2 bench
+patch and the own checks, and no RTL or layout script. It was meant as
+release 1.1.1 and is not released, because the answers led to a fault of
+the design that the RTL, locked for this work, still has.
+
+4.1 Clean rebuild
+-----------------
+
+A clone of commit 4501ebc with an empty ``build/``, which holds the new
+phases of the order and age runs but not yet the drain run's, ran ``make
+signoff`` once, in 146 minutes, with exit status 0. Its layouts gave the
+figures of runs P10, T16 and E1, as each record check shows::
+
+    SIGNOFF PASS tcu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tcu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS tcu_rev2: 32 passed; not applicable: antenna, faults
+
+The partition's draw caught 27 of 30 mutants (90.0%) and 20 of 20 control
+mutants, against 26 of 30 and 19 of 20 at release 1.1. The draws of both
+tops were unchanged at 28 of 30 and 20 of 20. Every own check passed on
+both tops, with release 1.1's figures: scan shift of all 19 chains (19,724
+and 19,725 flops), reset from X (2,018 samples), SLVT share 9.8%, the
+floorplan rules, flat timing (+37.7 and +35.8 ps setup at SS, +9.1 ps hold
+at FF, every register clocked in shift), skew (33.7 and 35.2 ps at SS),
+power ratios (idle 9.1%, quarter rate 38.7% and 38.8%), IR maps (1.74% VDD,
+2.19% VSS), and the proof of ``FULL`` with its planted fault.
+
+``make views-check`` on the same build read both tops' timing views back
+against their layouts::
+
+    view_check: PASS, largest difference 0.7 ps against a limit of 5.0 ps
+    view_check: PASS, largest difference 0.8 ps against a limit of 5.0 ps
+
+The first line is release 1.0.1's top, the second the revised top.
+
+4.2 The drain run's fault
+-------------------------
+
+The drain run then took its last phase, in which the partition's pick
+stops for good (``mutants.rst``, section 6), and ``tb/pending`` took the
+open rows. Each configuration was run whole at that commit, on the layouts
+of the clean rebuild, one run at a time.
+The commit was 47dc0a4; the later commits change only documents and the
+make fragments of the proofs. Every check that does not need the drain run
+passed, and every record check found the figures of the record::
+
+    OPEN  bench        14 of 15 items passed
+            fail run/test=drain: BENCH FAIL: 6 errors, after: ERROR 67285.775 ns: no record for 4000 export cycles while 203 events are held
+    OPEN  coverage     1 of 2 items passed
+    OPEN  mutants      0 of 1 items passed
+    OPEN  gatesim      22 of 24 items passed
+    SIGNOFF OPEN tcu_part (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN tcu (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, faults
+    SIGNOFF OPEN tcu_rev2 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: antenna, faults
+
+The tops' levels check is open because the partition's run is.
