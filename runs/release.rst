@@ -285,3 +285,19 @@ passed, and every record check found the figures of the record::
     SIGNOFF OPEN tcu_rev2 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: antenna, faults
 
 The tops' levels check is open because the partition's run is.
+
+4.3 Release run
+---------------
+
+``signoff run signoff/tcu_part.toml --release`` on the same build and
+commit failed, since a release takes no open row. Every check that does not
+need the drain run passed, the three fault entries and the record check
+among them::
+
+    PASS  faults       3 of 3 items passed, 127 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL tcu_part (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels
+
+The release runs of the two tops were not made, because they read the
+partition's verdict in their levels check and fail the same four checks on
+the same run, so no release is possible until the pick is fixed.
