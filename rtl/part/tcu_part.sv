@@ -59,6 +59,7 @@ module tcu_part #(
   logic        queue_busy;
   logic        credit_start;
   logic [15:0] age_limit;
+  logic [15:0] age_count;
   logic [7:0]  head_aged;
   logic        held;
   logic        age_state;
@@ -80,6 +81,7 @@ module tcu_part #(
     .stamp_limit      (stamp_limit),
     .stamp_limit_next (stamp_limit_next),
     .age_limit        (age_limit),
+    .age_count        (age_count),
     .event_valid      (event_valid),
     .head_valid       (head_valid),
     .buffered         (buffered),
@@ -196,6 +198,8 @@ module tcu_part #(
     .head_ready     (head_ready),
     .head_payload   (head_payload),
     .room           (room),
+    .age_state      (age_state),
+    .age_count      (age_count),
     .pop            (pop),
     .pick_valid     (pick_valid),
     .pick_key_valid (pick_key_valid),

@@ -23,6 +23,7 @@ module tcu_part_ctl (
   output logic [15:0] stamp_limit,
   output logic [15:0] stamp_limit_next,
   output logic [15:0] age_limit,
+  output logic [15:0] age_count,
 
   // Source state
   input  logic [7:0]  event_valid,
@@ -53,7 +54,7 @@ module tcu_part_ctl (
   // stamp_limit is C - 47, C being cnt_count of the same cycle, the count as
   // delayed for the staging. It is the virtual stamp, the last stamp that is
   // eligible in the next cycle, and the arrival count of the event in a link
-  // register minus 48. age_limit is C - 16384. These registers stop with the
+  // register minus 48. age_limit is C - 16384 and age_count is C. These registers stop with the
   // gate. They load at the first edge after it opens, before any source
   // takes part.
   assign stamp_limit_next = cnt_count - 16'd46;
@@ -66,6 +67,7 @@ module tcu_part_ctl (
       change_open  <= 1'b0;
       stamp_limit  <= '0;
       age_limit    <= '0;
+      age_count    <= '0;
     end else begin
       enable       <= ctl_enable;
       enable_prev  <= ctl_enable_prev;
@@ -73,6 +75,7 @@ module tcu_part_ctl (
       change_open  <= ctl_change_open;
       stamp_limit  <= stamp_limit_next;
       age_limit    <= cnt_count - 16'd16383;
+      age_count    <= cnt_count + 16'd1;
     end
   end
 

@@ -14,6 +14,10 @@ module tcu_pick8 (
   input  logic [7:0][47:0] head_payload,
   input  logic             room,
 
+  // Age state and the aligned count
+  input  logic             age_state,
+  input  logic [15:0]      age_count,
+
   // Pop back to the stages
   output logic [7:0]       pop,
 
@@ -33,9 +37,21 @@ module tcu_pick8 (
   // Pairwise compares
   // --------------------------------------------------------------------------
 
+  // In the age state the window compare is not transitive, so stamps are
+  // ranked by age from the aligned count instead. A stamp above the count
+  // was written before the count's last wrap and takes the older half.
+  logic [7:0][16:0] age_rank;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      age_rank[i] = {offer_stamp[i] <= age_count, offer_stamp[i]};
+    end
+  end
+
   // beats[i][j]: the key of source i ranks below the key of source j.
-  // Stamps are compared in the 16-bit window and equal stamps go to the
-  // lower source. A class 1 key ranks below a class 0 key whatever the stamps.
+  // Stamps are compared in the 16-bit window, or by age in the age state,
+  // and equal stamps go to the lower source. A class 1 key ranks below a
+  // class 0 key whatever the stamps.
   logic [7:0][7:0] beats;
 
   always_comb begin
@@ -44,6 +60,8 @@ module tcu_pick8 (
       for (int j = i + 1; j < 8; j++) begin
         if (offer_class[i] != offer_class[j]) begin
           beats[i][j] = offer_class[i];
+        end else if (age_state) begin
+          beats[i][j] = age_rank[i] <= age_rank[j];
         end else begin
           beats[i][j] = ~earlier(offer_stamp[j], offer_stamp[i]);
         end
