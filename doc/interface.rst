@@ -289,6 +289,12 @@ the same events and the same writes at the same counts therefore export the
 same records, however the events' arrival times differ within the 48-count
 bound.
 
+The unit holds only the settings before and after the last change. An
+event stamped before an earlier change is therefore judged by the setting
+before the last change. A stamp 32768 or more counts before E compares as
+at or after E (section 7.2), so such an event is judged by the new setting.
+Both cases arise only for late events (section 4.4).
+
 A source that the change enables takes part in the ordering from the
 cycle in which the change reaches its partition. The change stays open
 until the count reaches E + 64. While it is open a
@@ -380,18 +386,39 @@ slowest export drain that keeps every event younger than 16384 counts is
 given in the specification.
 
 The merge never stops for age. Past 32768 counts the stamp comparison of
-section 7.2 no longer ranks an old event ahead of a young one, so the picks
-change their rules while events are old:
+section 7.2 no longer ranks an old event ahead of a young one, and it is no
+longer transitive: three stamps spread around the window can each rank
+ahead of the next. The picks therefore change their rules while events are
+old:
 
-* Each partition keeps its own age state, set when one of its staged heads
-  reaches 16384 counts and ended when the partition holds no event. While
-  it is on, the partition's pick ignores virtual keys and refill bounds,
-  and an event that enters staging counts as eligible, even before S + 48.
-* The top ignores the partitions' keys in every cycle that follows one in
-  which the head of a partition's stream at the top was 16384 counts old
-  or older, and then pops the lowest head that it holds.
+* Each partition keeps its own age state, set in the cycle after one of its
+  staged heads reaches 16384 counts and ended when the partition holds no
+  event. While it is on, the partition's pick ignores virtual keys and
+  refill bounds, and an event that enters staging counts as eligible, even
+  before S + 48.
+* The top keeps the age state of this section. While it is on, the top
+  ignores the partitions' keys and takes only the heads that it holds.
 
-Records written under these rules carry the ``AGE`` flag.
+In the age state each pick ranks its candidates by age, the count minus the
+stamp taken as an unsigned 16-bit number, oldest first, with equal ages to
+the lower source or partition. In the partition an eligible head ranks ahead
+of one that is not yet eligible. This is a total order, so one candidate
+wins in every cycle in which any is offered, whatever the stamps. The age is
+exact while every held event is younger than 65536 counts. An older event
+is ranked by its age modulo 65536, so it may leave late or early, but it
+does leave.
+
+In the age state an eligible head waits only for events stamped before it.
+Its own source holds none, and all of them have arrived 48 counts after its
+stamp. At that count at most 476 are held, 68 for each of the other seven
+sources, and at most 48 pops have passed since the head was staged. The
+head therefore leaves its partition within 524 of the partition's pops,
+however the other sources send. At the
+top a head likewise waits only for the older heads of the other partitions,
+which are bounded by the unit's storage (specification, section 6.2).
+
+Records written in the age state carry the ``AGE`` flag. Outside the age
+state the rules of section 7 apply unchanged.
 
 8.4 Order check
 ---------------

@@ -252,7 +252,9 @@ or while it holds events.
 ----------------------------------
 
 In each cycle ``tcu_pick8`` pops the eligible staged head with the lowest
-key, unless a source is refilling or the output queue has no room. The pick,
+key, unless a source is refilling or the output queue has no room. In the
+partition's age state it pops the oldest eligible head instead (section
+6.3). The pick,
 the select and the pop form one loop that completes in one cycle. Only the
 output mux is registered after it. The partition's stream is in key
 order.
@@ -273,7 +275,9 @@ its non-empty head buffers as its candidate. A partition whose head buffer
 is empty, which is not idle and whose key is valid, is represented by its
 in-step key, which stands for all that it has in flight. The top pops its
 candidate only if the candidate's key is lower than each such key. An idle
-partition takes no part.
+partition takes no part. In the
+top's age state keys are ignored and the oldest head is popped
+(section 6.3).
 
 The pick pops only while the export buffer has room for the popped record
 and for the records between the pick and the buffer. The three registers
@@ -487,7 +491,7 @@ its aligned count. An age grows by one count per cycle, and a check in each
 cycle sees an age of 16,384 before the 16-bit difference can wrap, however
 long the export link stalls. The first such head sets ``STATUS.AGE`` and
 turns the age state on. While it is on, each record written carries the
-``AGE`` flag, and the top pops the lowest head without waiting for in-step
+``AGE`` flag, and the top pops the oldest head without waiting for in-step
 keys, to avoid a stop of the merge on stale virtual keys. The age state ends
 when no partition reports ``mrg_held`` and the head buffers and the
 registers up to the formatter are empty.
@@ -498,6 +502,25 @@ any entry that enters its staging counts as eligible. An entry that waited
 in a buffer through a long stall would otherwise fall outside the window
 and stop its source. The order in this state is not guaranteed, and the
 records carry the ``AGE`` flag.
+
+In the age state both picks rank their candidates by age instead of by the
+window compare, which three stamps spread around the window can turn into
+a cycle with no lowest key. The age is A = (C - S) mod 65536, C being the
+pick's aligned count, and the oldest candidate wins, equal ages going to
+the lower source or partition. In the partition the class of section 4.3
+still comes first. The rank is built without a subtractor on the loop: a
+stamp above C was written before the last wrap of C and is older than any
+stamp at or below it, so the rank is the 17-bit number formed by the flag
+S <= C and the stamp, compared unsigned. The age state is a register, so
+it only selects between two compares that run side by side. The
+partition's aligned count is a register of ``tcu_part_ctl`` loaded with
+``cnt_count`` + 1, and the top's is ``pick_count``.
+
+Each rule is a total order over the candidates, so a pick in the age state
+has exactly one winner whenever any candidate is offered. The order is
+exact while every held event is younger than 65,536 counts, and wrong but
+still total beyond. An eligible head waits only for older events, at most
+524 pops of its partition (TCU interface specification, section 8.3).
 
 7. Partition floorplan
 ======================
