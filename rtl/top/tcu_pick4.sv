@@ -115,20 +115,20 @@ module tcu_pick4 (
   logic [3:0][3:0]  ahead;
   logic [3:0]       win;
 
-  // Candidates. The partitions' keys are dropped in the age state, since
-  // past 32768 counts the window ranks a young key ahead of an old head.
-  // The registered age state keeps the compare off the loop.
+  // Candidates. The partitions' keys are dropped in the cycle after a head
+  // was aged, since past 32768 counts the window ranks a young key ahead of
+  // an old head. The registered age_event keeps the compare off the loop.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       front[p]           = entry[p][read_index[p]];
       real_head[p]       = fill[p] != 3'd0;
       candidate[p]       = real_head[p] ? front[p][63:48] : key_stamp[p];
-      candidate_valid[p] = real_head[p] | (key_live[p] & !age_state);
+      candidate_valid[p] = real_head[p] | (key_live[p] & !age_event);
     end
   end
 
-  // In the age state the window compare is not transitive, so heads are
-  // ranked by age from the aligned count instead. A stamp above the count
+  // In the age state the window compare is not transitive, so candidates
+  // are ranked by age from the aligned count instead. A stamp above the count
   // was written before the count's last wrap and takes the older half.
   logic [16:0] age_rank [4];
 
