@@ -95,6 +95,8 @@ The ordering of section 7 holds only while every source keeps these rules.
 Rule              Requirement
 ================  =================================================================
 Order             The stamps of one source never decrease from event to event.
+Stamp             An event is presented no earlier than the cycle in which the
+                  count is S, its stamp being the count at its retirement.
 Lateness          An event is presented no later than the cycle in which the count
                   is S + 48. It is then said to be at most 48 counts late.
 Retirement        A source that has no credit holds its retirement, so that no
@@ -129,6 +131,12 @@ The unit latches the count in the cycle in which each event arrives. An
 event that arrives more than 48 counts after its stamp is late. It is kept
 and exported, but it may then leave out of order. Each late event sets bit
 ``LATE`` of ``STATUS`` and its source's bit of ``LATE_SOURCES``.
+
+An event more than 16384 counts late starts its partition's age state
+(section 8.3) without the unit's. Until a head at the top reaches 16384
+counts, that partition's records leave without the ``AGE`` flag and may
+leave out of order, and the top's pick may wait for the partition's key
+until the top's age state begins.
 
 5. Register port
 ================
@@ -291,7 +299,7 @@ bound.
 
 The unit holds only the settings before and after the last change. An
 event stamped before an earlier change is therefore judged by the setting
-before the last change. A stamp 32768 or more counts before E compares as
+before the last change. A stamp more than 32768 counts before E compares as
 at or after E (section 7.2), so such an event is judged by the new setting.
 Both cases arise only for late events (section 4.4).
 
@@ -323,7 +331,9 @@ arrival. Eligibility is kept once reached.
 
 Stamps are 16 bits. Stamp A is earlier than stamp B when (A - B) mod 65536
 is 32768 or more. The comparison is exact while the events compared are
-less than 32768 counts apart.
+less than 32768 counts apart. Two stamps exactly 32768 apart each compare
+as earlier than the other. Outside the age state of section 8.3 no two held
+events are that far apart.
 
 7.3 Latency
 -----------
@@ -396,17 +406,22 @@ old:
   event. While it is on, the partition's pick ignores virtual keys and
   refill bounds, and an event that enters staging counts as eligible, even
   before S + 48.
-* The top keeps the age state of this section. While it is on, the top
-  ignores the partitions' keys and takes only the heads that it holds.
+* The top ignores the partitions' keys in every cycle that follows one in
+  which the head of a partition's stream at the top was 16384 counts old
+  or older.
 
-In the age state each pick ranks its candidates by age, the count minus the
-stamp taken as an unsigned 16-bit number, oldest first, with equal ages to
-the lower source or partition. In the partition an eligible head ranks ahead
-of one that is not yet eligible. This is a total order, so one candidate
-wins in every cycle in which any is offered, whatever the stamps. The age is
-exact while every held event is younger than 65536 counts. An older event
-is ranked by its age modulo 65536, so it may leave late or early, but it
-does leave.
+In the age state each pick ranks its candidates (heads, and the keys that
+it does not ignore) by age, the count minus the stamp taken as an unsigned
+16-bit number, oldest first, with equal ages to the lower source or
+partition. In the partition an eligible head ranks ahead of one that is not
+yet eligible. This is a total order, so one candidate wins in every cycle
+in which any is offered, whatever the stamps. Where all candidates lie
+within 32768 counts of each other and are younger than 65536 counts, it
+ranks them as the comparison of section 7.2 does. The age is exact while
+every held event is younger than 65536 counts. An older event is ranked by
+its age modulo 65536, so it may leave late or early, but it does leave. A
+key that wins stands for an older event that its partition has still to
+send, or is a virtual key 47 counts old, which every head outlasts.
 
 In the age state an eligible head waits only for events stamped before it.
 Its own source holds none, and all of them have arrived 48 counts after its
@@ -419,6 +434,15 @@ which are bounded by the unit's storage (specification, section 6.2).
 
 Records written in the age state carry the ``AGE`` flag. Outside the age
 state the rules of section 7 apply unchanged.
+
+Both age states end only when the unit, or the partition, holds no event.
+While sources keep sending after a long stall, they stay on, and records
+keep the ``AGE`` flag and may leave out of order, although every event is
+young again. In a partition's age state an event that arrives up to 48
+counts late can leave after a later event that arrived on time, and the
+partition's key is no longer a lower bound of what it will send. To return
+to ordered records, write 0 to ``ENABLE``, wait until ``STATUS.AGE_STATE``
+reads 0, and write the enables again.
 
 8.4 Order check
 ---------------

@@ -275,9 +275,8 @@ its non-empty head buffers as its candidate. A partition whose head buffer
 is empty, which is not idle and whose key is valid, is represented by its
 in-step key, which stands for all that it has in flight. The top pops its
 candidate only if the candidate's key is lower than each such key. An idle
-partition takes no part. In the
-top's age state keys are ignored and the oldest head is popped
-(section 6.3).
+partition takes no part. In the top's age state the candidates are ranked
+by age (section 6.3).
 
 The pick pops only while the export buffer has room for the popped record
 and for the records between the pick and the buffer. The three registers
@@ -491,8 +490,9 @@ its aligned count. An age grows by one count per cycle, and a check in each
 cycle sees an age of 16,384 before the 16-bit difference can wrap, however
 long the export link stalls. The first such head sets ``STATUS.AGE`` and
 turns the age state on. While it is on, each record written carries the
-``AGE`` flag, and the top pops the oldest head without waiting for in-step
-keys, to avoid a stop of the merge on stale virtual keys. The age state ends
+``AGE`` flag, and in each cycle after one in which a head was aged the top
+pops the oldest head without waiting for in-step keys, to avoid a stop of
+the merge on stale virtual keys. The age state ends
 when no partition reports ``mrg_held`` and the head buffers and the
 registers up to the formatter are empty.
 
@@ -507,8 +507,8 @@ In the age state both picks rank their candidates by age instead of by the
 window compare, which three stamps spread around the window can turn into
 a cycle with no lowest key. The age is A = (C - S) mod 65536, C being the
 pick's aligned count, and the oldest candidate wins, equal ages going to
-the lower source or partition. In the partition the class of section 4.3
-still comes first. The rank is built without a subtractor on the loop: a
+the lower source or partition. In the partition an eligible head still
+ranks ahead of one that is not yet eligible. The rank is built without a subtractor on the loop: a
 stamp above C was written before the last wrap of C and is older than any
 stamp at or below it, so the rank is the 17-bit number formed by the flag
 S <= C and the stamp, compared unsigned. The age state is a register, so
