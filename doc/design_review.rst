@@ -174,7 +174,124 @@ Bench runs are named by their plusargs, and the two Murphi models run with
      - ``+test=order`` (refill gap against another partition's candidate),
        pick model with the refill state
 
-2. Model results
+2. Review of the age-state pick
+===============================
+
+Release 1.2 changes both picks in the age state (TCU specification,
+section 6.3). The change was reviewed on its own, from the interface
+specification, the specification and the RTL change alone, by working the
+cases below through it with concrete stamps and counts. Release 1.1's picks
+and the changed ones were also run side by side on random offers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Release 1.1: under an export stall a partition stages heads stamped
+       1,000, 23,000 and 45,000. In the window compare each ranks below the
+       next, the eight-way pick finds no winner and never pops again.
+     - High
+     - In the age state both picks rank by age from their aligned count, a
+       total order (TCU interface specification, section 8.3).
+     - ``+test=drain`` (last phase), proofs ``age_rank``
+   * - A2
+     - Release 1.1: the same three stamps in three partitions' head buffers
+       at the top stop the four-way pick.
+     - High
+     - As A1, at the top, where heads and keys are ranked together.
+     - ``+test=drain`` (top phase), proofs ``age_rank``
+   * - A3
+     - The first version of the change dropped the partitions' keys for the
+       whole age state. The state ends only when the unit is empty, so under
+       steady traffic after one stall an event stamped 34,500 of partition
+       0 left ahead of one stamped 34,470 of partition 1 that arrived 40
+       counts late, where release 1.1 kept their order.
+     - Medium
+     - The top drops keys only in cycles after an aged head, as in release
+       1.1, and ranks keys with the heads by age. The persistence of both
+       age states under traffic is release 1.1's and is now stated, with
+       the way back to ordered records (section 8.3).
+     - Proofs ``age_rank`` (equal to release 1.1 outside the age state)
+   * - A4
+     - An event more than 16,384 counts late puts its partition in its own
+       age state without the top's. Its records leave without the ``AGE``
+       flag, and the top can wait about 6,400 cycles on the partition's old
+       key until a head at the top ages.
+     - Low
+     - Release 1.1's behaviour, stated in section 4.4 of the interface
+       specification. Such an event breaks the lateness rule.
+     - Not run
+   * - A5
+     - Two stamps exactly 32,768 apart each compare as earlier than the
+       other, and section 6.2 said that a stamp 32,768 counts before E
+       compares as after E.
+     - Low
+     - Sections 7.2 and 6.2 corrected. The age rank orders the pair
+       correctly.
+     - Proofs ``age_rank``
+   * - A6
+     - No rule said that an event is presented no earlier than its stamp.
+       An event stamped one count ahead ranks oldest of all in the age
+       state.
+     - Low
+     - Rule added to section 4.2.
+     - Bench sources keep it
+   * - A7
+     - The wait bound was stated without its starting point and without
+       equal stamps of lower sources.
+     - Low
+     - Stated from the cycle in which the head is staged, over the events
+       stamped before it (section 8.3).
+     - ``+test=age`` (longest wait phase)
+   * - A8
+     - The flag that orders stamps across the count's wrap is a 16-bit
+       compare after the head buffer's read mux at the top, and the age
+       rank is selected after the compare.
+     - Low
+     - The layouts show that the compare and select of the top's pick take
+       7 ps more than in release 1.1, and the partition's loop into its
+       staging lost none. The rest of the change in slack is sizing on a
+       path with margin (run records).
+     - Layout runs
+   * - A9
+     - An event staged more than 32,768 counts after its stamp reads as
+       unripe. It stays in staging until the window wraps, about 32,500
+       cycles, and leaves with a full stamp 65,536 too high and no ``AGE``
+       flag.
+     - Medium
+     - In the partition's age state, which such a head turns on, every
+       staged entry counts as eligible (section 8.3).
+     - ``+test=enables`` or ``+test=age`` (event more than 32,768 counts
+       before E)
+   * - A10
+     - ``STATUS.IDLE`` of a partition reaches the register in the same
+       cycle as its last record reaches the export buffer, so a read in
+       that cycle finds ``IDLE`` at 0xF and ``EMPTY`` at 1 with the record
+       not yet in the buffer (TCU specification, section 4.5).
+     - Low
+     - Open. Found in a scratch bench, not in the bench.
+     - Not run
+   * - A11
+     - A record that the top has popped and an export reset holds in the
+       registers after the pick no longer counts for the idle report, so
+       ``IDLE`` at 0xF and ``EMPTY`` at 1 can be read while the event is
+       still to be exported.
+     - Low
+     - Open. Found in a scratch bench, not in the bench.
+     - Not run
+
+Cases that showed no fault: heads held past 65,536 counts (ranked by age
+modulo 65,536, and they leave), an export reset and an enable change in the
+age state, the age state ending with one event left, and every cycle
+outside the age state, where both picks are release 1.1's.
+
+3. Model results
 ================
 
 The credit link model and the pick pipeline model found no fault in the

@@ -404,7 +404,7 @@ old:
 * Each partition keeps its own age state, set in the cycle after one of its
   staged heads reaches 16384 counts and ended when the partition holds no
   event. While it is on, the partition's pick ignores virtual keys and
-  refill bounds, and an event that enters staging counts as eligible, even
+  refill bounds, and every event in staging counts as eligible, even
   before S + 48.
 * The top ignores the partitions' keys in every cycle that follows one in
   which the head of a partition's stream at the top was 16384 counts old

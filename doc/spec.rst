@@ -498,10 +498,12 @@ registers up to the formatter are empty.
 
 Each partition also watches the age of its staged heads. From the cycle in
 which one of them reaches 16,384 counts until the partition holds no event,
-any entry that enters its staging counts as eligible. An entry that waited
-in a buffer through a long stall would otherwise fall outside the window
-and stop its source. The order in this state is not guaranteed, and the
-records carry the ``AGE`` flag.
+every entry in its staging counts as eligible. An entry that waited
+in a buffer through a long stall, or that arrived more than 32,768 counts
+late, would otherwise fall outside the window and stop its source. The
+order in this state is not guaranteed. Its records carry the ``AGE`` flag,
+except where an event more than 16,384 counts late starts the partition's
+age state alone (TCU interface specification, section 4.4).
 
 In the age state both picks rank their candidates by age instead of by the
 window compare, which three stamps spread around the window can turn into

@@ -60,12 +60,14 @@ module tcu_stage (
   // unripe, so in the age state every entry counts as eligible on arrival
   assign in_eligible = age_state | not_later(in_data[63:48], stamp_limit);
 
-  // Sticky eligibility for the next cycle
+  // Sticky eligibility for the next cycle. An entry staged more than 32768
+  // counts after its stamp also reads as unripe, so the age state, which
+  // its age turns on, makes every staged entry eligible.
   logic [2:0] now_eligible;
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      now_eligible[j] = eligible[j] | not_later(stamp[j], stamp_limit);
+      now_eligible[j] = eligible[j] | age_state | not_later(stamp[j], stamp_limit);
     end
   end
 
