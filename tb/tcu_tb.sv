@@ -802,6 +802,53 @@ module tcu_tb;
       error($sformatf("%0d records with tracing off", transfers));
     end
     settle("idle");
+
+    idle_at_close();
+    settle("late events at a change close");
+  endtask
+
+  // A source sends a late event in the last count of the change that
+  // disables it, so that its partition stops taking part just as the event
+  // is staged. An export reset from before the event until after the read
+  // holds the event at the top with its credit owed, so the partition must
+  // not report idle at any of the reads. Each change has one STATUS read, a
+  // cycle later each time.
+  task automatic idle_at_close();
+    logic [31:0] effective;
+    logic [31:0] value;
+    logic [3:0]  expected;
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int step = 0; step < 8; step++) begin
+        int number = 8 * p + step;
+
+        enable(32'd1 << number);
+        wait_change_closed();
+        enable('0);
+        effective = model.last_effective();
+        exp_rst_n = 1'b0;
+
+        // stamp E - 1, on the link at count E + 63
+        while (sync_count != effective + CHANGE_OPEN - 2) begin
+          cycles(1);
+        end
+        source[number].retire_aged(CHANGE_OPEN);
+        cycles(step);
+
+        reg_access(1'b0, REG_STATUS, '0, value, 1'b1);
+        expected = 4'hF & ~(4'd1 << p);
+        if (value[STATUS_IDLE +: 4] != expected) begin
+          error($sformatf("late event at a change close: STATUS %08h with the event of source %0d held, IDLE %1h expected",
+                          value, number, expected));
+        end
+
+        exp_cycles(1);
+        exp_rst_n = 1'b1;
+        for (int waited = 0; waited < 200 && model.pending_count() > 0; waited++) begin
+          cycles(1);
+        end
+      end
+    end
   endtask
 
   // One partition at a quarter of the merge rate
