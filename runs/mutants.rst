@@ -142,6 +142,56 @@ The hand-made mutant ``srcbuf_bypass`` removes the bypass of every source::
     mutant srcbuf_bypass      mutant  +test=order              BENCH FAIL: stopped after 40 errors
         ERROR 185.775 ns: record src 0 stamp 0004fde7 payload 70630a4d9932 order 0 age 0, expected src 1 stamp 0004fde6 payload 965bc4645f02
 
+3.3 Survivor 28, the partition's idle report
+--------------------------------------------
+
+The draw of the RTL with the age-state rank leaves survivor 28, which is
+survivor 26 of section 4.4 under a new number: ``after_empty & ~held_view``
+stuck at 1 in ``mrg_idle``. By the proof of section 4.4 it can differ only
+in a cycle in which a source holds an event, no source takes part, no event
+is in the pick register and all four credits are home.
+
+A source stops taking part only when the change that disabled it closes,
+and every event that it holds is then stamped before E, so its staged head
+is eligible. An event that arrives more than about 32,800 counts late is
+the exception, since the stamp window ranks it unripe on arrival, but the
+plain RTL then holds it for about 32,500 cycles and fails the bench on its
+own. Outside the age state the pick pops in every such cycle except the
+one after a pop that emptied a staging with entries still buffered, and in
+that cycle the popped event is in the pick register. In the age state a
+refilling source is not offered, so the pick pops whenever a head is
+staged. The state is left with one case, an event that reaches staging in
+the cycle in which its partition stops taking part. The ingress took it in
+the last cycle of the open change, so it arrived at count E + 63 and is a
+late event. For one cycle the partition holds a staged head with nothing
+in flight, and the mutant reports idle for that cycle.
+
+The idle run now ends with that case. For each of the 32 sources in turn,
+the source is enabled and then disabled, and it sends one event stamped
+E - 1 at count E + 63. An export reset is held from the write until after
+one ``STATUS`` read, which is placed 0 to 7 cycles after the event, a cycle
+later in each change. The reset keeps the event at the top with its credit
+owed, so ``IDLE`` must show every partition but the source's own as idle at
+every read. A monitor of the mutated term beside the plain RTL, which
+reads the design's internals and was not committed, found the mutant's
+state in one cycle of each of these 32 changes and in no cycle of the other
+eleven runs.
+The same monitor found none under a stalled export link with the disabled
+sources holding full buffers, with and without the age state.
+
+The draw's netlist (``+verilator+seed+1 +verilator+rand+reset+1 +test=idle
++signoff_mutant=28``) and the hand-made mutant ``outq_idle`` fail in the
+same four reads, one per partition::
+
+    mutant outq_idle          plain   +test=idle               BENCH PASS
+    mutant outq_idle          mutant  +test=idle               BENCH FAIL: 4 errors
+        ERROR 8402.391 ns: late event at a change close: STATUS 000005f1 with the event of source 4 held, IDLE e expected
+        ERROR 9827.703 ns: late event at a change close: STATUS 000005f1 with the event of source 12 held, IDLE d expected
+        ERROR 11252.106 ns: late event at a change close: STATUS 000005f1 with the event of source 20 held, IDLE b expected
+
+The phase adds about 6,500 trace cycles to the idle run, after its load
+window, so the idle power figure is unchanged.
+
 4. Proofs
 =========
 
@@ -252,7 +302,8 @@ The released RTL fails the same run with the other six errors, so the
 mutant is seen only in a run that fails without it. The draw's netlist gave
 the same with ``+signoff_mutant=26``. The mutant has no entry in
 ``tests/mutants/``, since that check needs the run to pass on the plain
-RTL, and the draw cannot judge it while the drain run fails.
+RTL, and the draw cannot judge it while the drain run fails. With the pick
+fault fixed the mutant survives again, and section 3.3 answers it.
 
 5. Argument with a proved premise
 =================================
@@ -322,6 +373,12 @@ stop in the same way; no port sequence was tried for it.
     mutant ingress_change: expected BENCH FAIL on the mutant RTL
     mutant srcbuf_bypass      mutant  +test=order              BENCH PASS
     mutant srcbuf_bypass: expected BENCH FAIL on the mutant RTL
+
+The mutant ``outq_idle`` built on the bench before the phase of section 3.3
+failed the target in the same way::
+
+    mutant outq_idle          mutant  +test=idle               BENCH PASS
+    mutant outq_idle: expected BENCH FAIL on the mutant RTL
 
 Every proof target has its planted fault, which ``make mutant-proofs`` runs
 and which must end in a failed assertion with a trace.
