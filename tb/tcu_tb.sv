@@ -404,9 +404,11 @@ module tcu_tb;
   // Test code drives and looks just after an edge, as a register would
   localparam realtime SETTLE = 0.05;
 
+  // The settle delay follows the last edge only, to save a wake-up in each
+  // cycle of a long wait
   task automatic cycles(longint count);
-    repeat (count) begin
-      @(posedge clk);
+    if (count > 0) begin
+      repeat (count) @(posedge clk);
       #(SETTLE);
     end
   endtask
