@@ -14,6 +14,7 @@ package tcu_ref_pkg;
   localparam int          SOURCES        = 32;
   localparam int          PARTITIONS     = 4;
   localparam int          LATENESS_LIMIT = 48;
+  localparam int          WINDOW_LATE    = 32768 + LATENESS_LIMIT;
   localparam int          CHANGE_DELAY   = 16;
   localparam int          CHANGE_OPEN    = 64;
   localparam int          INITIAL_CREDIT = 64;
@@ -169,6 +170,9 @@ package tcu_ref_pkg;
     bit           capture;
     logic [127:0] captured[$];
 
+    // count at the transfer of the record being checked
+    logic [31:0] record_count;
+
     function new();
       old_until       = 0.0;
       exact_order     = 1;
@@ -184,6 +188,7 @@ package tcu_ref_pkg;
       resync          = 0;
       resync_source   = '0;
       resync_lost     = 0;
+      record_count    = '0;
     endfunction
 
     function void clear_trace();
@@ -302,19 +307,35 @@ package tcu_ref_pkg;
       item.payload  = data[47:0];
       item.arrival  = cycle;
       lateness      = count - item.stamp;
-      item.late     = lateness > LATENESS_LIMIT;
+
+      // A stamp more than WINDOW_LATE counts back reads as ahead of the
+      // arrival in the stamp window, so the unit does not see the event late
+      item.late     = lateness > LATENESS_LIMIT && lateness <= WINDOW_LATE;
       item.aged     = lateness >= AGE_LIMIT;
-      item.eligible = cycle_start + (item.late ? 0.0 : period * real'(LATENESS_LIMIT - int'(lateness)));
+      item.eligible = cycle_start + (lateness > LATENESS_LIMIT ? 0.0 : period * real'(LATENESS_LIMIT - int'(lateness)));
       if (item.late) begin
         late_seen            = 1;
         late_sources[source] = 1'b1;
       end
-      setting = enables_at(item.stamp);
+      setting = lateness > LATENESS_LIMIT ? enables_late(data[63:48], count) : enables_at(item.stamp);
       if (setting[source]) begin
         pending[source].push_back(item);
       end else begin
         discards++;
       end
+    endfunction
+
+    // The unit holds the settings on both sides of the last change only. A
+    // late event is judged by its 16-bit stamp against that change's E while
+    // it is open, and by the new setting once it has closed.
+    function logic [31:0] enables_late(logic [15:0] stamp, logic [31:0] count);
+      if (changes.size() == 0) begin
+        return '0;
+      end
+      if (change_open(count) && 16'(stamp - changes[$].effective[15:0]) >= 16'h8000) begin
+        return changes.size() > 1 ? changes[$-1].enables : '0;
+      end
+      return changes[$].enables;
     endfunction
 
     function int pending_count();
@@ -354,8 +375,15 @@ package tcu_ref_pkg;
       return best;
     endfunction
 
+    // A record built once its event was 65536 counts old or more carries a
+    // full stamp 65536 or a multiple of it above the retirement count, but
+    // never above the count at the transfer.
     function bit same_event(record_t record, event_t item);
-      return record.source == item.source && record.stamp == item.stamp && record.payload == item.payload;
+      logic [31:0] step = record.stamp - item.stamp;
+      if (record.source != item.source || record.payload != item.payload) begin
+        return 0;
+      end
+      return step == '0 || (step[15:0] == '0 && $signed(step) > 0 && $signed(record_count - record.stamp) >= 0);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -371,12 +399,13 @@ package tcu_ref_pkg;
       end
     endfunction
 
-    function void record_out(logic [127:0] data, realtime offer_start);
+    function void record_out(logic [127:0] data, realtime offer_start, logic [31:0] count);
       record_t record = unpack_record(data);
       int      source;
       bit      expected_order;
       bit      known;
 
+      record_count = count;
       check_format(data);
       if (capture) begin
         captured.push_back(data);

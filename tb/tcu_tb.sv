@@ -351,7 +351,7 @@ module tcu_tb;
       end
       offer_broken = 0;
       if (valid && ready && exp_rst_n) begin
-        model.record_out(data, offer_start);
+        model.record_out(data, offer_start, sync_count);
         offer_previous = offer_last;
         offer_last     = offer_start;
         transfers++;
