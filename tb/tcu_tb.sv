@@ -1311,6 +1311,83 @@ module tcu_tb;
       reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
       expect_age = 0;
     end
+
+    far_stamps_phase();
+    long_stall_phase();
+  endtask
+
+  // Sources disabled for more than 32768 counts are enabled, and each sends
+  // while the change is open an event stamped just over 32768 counts before
+  // E. The stamp window ranks such a stamp at or after E, so the new setting
+  // keeps every one, and each is late. Stamps more than 32816 counts before
+  // the arrival would read as not late in the window.
+  task automatic far_stamps_phase();
+    logic [31:0]     enabled = 32'h4040_4040;
+    logic [31:0]     effective;
+    longint unsigned discards = model.discards;
+
+    model.age_restart();
+    wait_change_closed();
+    enable(enabled);
+    effective = model.last_effective();
+    if ((model.enables_at(effective - 32'd33000) & enabled) != '0) begin
+      error("the sources of the old events were enabled 33000 counts before E");
+    end
+    cycles(8);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      source[8 * p + 6].retire_aged(int'(sync_count - effective) + 32771 + 12 * p);
+    end
+    cycles(1);
+    if (!model.change_open(sync_count)) begin
+      error("the change closed before the old events were sent");
+    end
+    cycles(20);
+    if ((model.late_sources & enabled) != enabled || model.discards != discards) begin
+      error($sformatf("old events not taken as late and kept: late sources %08h, %0d discards",
+                      model.late_sources, model.discards - discards));
+    end
+
+    expect_age = 1;
+    settle("stamps over 32768 counts before E of an enabling change");
+    model.age_drained();
+    reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
+    expect_age = 0;
+  endtask
+
+  // Export link stalled for more than 65536 counts under full load. The held
+  // events then read as young in the 16-bit age, and their records carry a
+  // full stamp 65536 above the retirement count.
+  task automatic long_stall_phase();
+    longint start;
+
+    model.age_restart();
+    enable(ALL_SOURCES);
+    wait_change_closed();
+    ready_mode = READY_LOW;
+    steady(ALL_SOURCES, 1024, 0, LATENESS_LIMIT);
+    cycles(65536 + 1200);
+    reg_expect(REG_STATUS, (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
+               (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE), "after a stall past 65536 counts");
+
+    // drain at the link's rate with the sources still sending
+    ready_mode = READY_ALWAYS;
+    exp_cycles(100);
+    start = transfers;
+    exp_cycles(2000);
+    if (transfers - start < 1900) begin
+      error($sformatf("%0d records in 2000 export cycles after a stall past 65536 counts", transfers - start));
+    end
+
+    all_quiet();
+    expect_age = 1;
+    settle("stall past 65536 counts");
+    model.age_drained();
+    if (model.age_flagged == 0) begin
+      error("no record flagged for age after a stall past 65536 counts");
+    end
+    note($sformatf("%0d records flagged for age after a stall past 65536 counts", model.age_flagged));
+    reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
+    expect_age = 0;
   endtask
 
   // Held events past the age limit, by a stalled link and by a held export reset
