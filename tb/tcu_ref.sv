@@ -173,6 +173,15 @@ package tcu_ref_pkg;
     // count at the transfer of the record being checked
     logic [31:0] record_count;
 
+    // Records of one partition that leave after an event of one of its
+    // sources arrives and before that event, and those among them that
+    // arrived later than it
+    int     watch_source;
+    longint watch_arrival;
+    bit     watch_done;
+    int     watch_pops;
+    int     watch_overtakes;
+
     function new();
       old_until       = 0.0;
       exact_order     = 1;
@@ -189,6 +198,7 @@ package tcu_ref_pkg;
       resync_source   = '0;
       resync_lost     = 0;
       record_count    = '0;
+      watch(-1);
     endfunction
 
     function void clear_trace();
@@ -320,6 +330,9 @@ package tcu_ref_pkg;
       setting = lateness > LATENESS_LIMIT ? enables_late(data[63:48], count) : enables_at(item.stamp);
       if (setting[source]) begin
         pending[source].push_back(item);
+        if (source == watch_source && watch_arrival < 0) begin
+          watch_arrival = cycle;
+        end
       end else begin
         discards++;
       end
@@ -496,6 +509,18 @@ package tcu_ref_pkg;
         end
       end
 
+      // wait of the watched event
+      if (watch_arrival >= 0 && !watch_done && source / 8 == watch_source / 8) begin
+        if (source == watch_source && pending[source][0].arrival == watch_arrival) begin
+          watch_done = 1;
+        end else begin
+          watch_pops++;
+          if (pending[source][0].arrival > watch_arrival) begin
+            watch_overtakes++;
+          end
+        end
+      end
+
       void'(pending[source].pop_front());
       exported++;
       exported_total++;
@@ -514,6 +539,14 @@ package tcu_ref_pkg;
     function void age_restart();
       age_flagged = 0;
       age_closed  = 0;
+    endfunction
+
+    function void watch(int source);
+      watch_source    = source;
+      watch_arrival   = -1;
+      watch_done      = 0;
+      watch_pops      = 0;
+      watch_overtakes = 0;
     endfunction
 
 

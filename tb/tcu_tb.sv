@@ -1567,6 +1567,122 @@ module tcu_tb;
     end else begin
       note("old events in an open change skipped, the run is too short");
     end
+
+    heads_wait_phase();
+    top_heads_phase();
+  endtask
+
+  // Wait bound of an eligible head in the age state, in pops of its
+  // partition, and the storage from a partition's pick to the link (output
+  // queue with the pick and output registers, head buffer, top pick,
+  // transport and formatter registers, export buffer, export stage and skid)
+  localparam int PARTITION_WAIT = 524;
+  localparam int PICK_TO_LINK   = 26 + 4 + 3 + 256 + 2;
+
+  // Present one event of a source, count the records of its partition that
+  // leave after it arrives and before it, and those among them that arrived
+  // later than it
+  task automatic head_wait(int waiting, int age, string what);
+    int     bound = PARTITION_WAIT + PICK_TO_LINK;
+    longint waited = 0;
+
+    model.watch(waiting);
+    source[waiting].retire_aged(age);
+    while (!model.watch_done && model.watch_pops <= bound && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (!model.watch_done || model.watch_pops > bound) begin
+      error($sformatf("%s: %0d records of its partition left while the head of source %0d waited, at most %0d expected",
+                      what, model.watch_pops, waiting, bound));
+    end
+    if (model.watch_overtakes > 0) begin
+      error($sformatf("%s: %0d events of the partition that arrived later left before the head of source %0d",
+                      what, model.watch_overtakes, waiting));
+    end
+    note($sformatf("%s: %0d records of the partition before it, %0d of them later arrivals, %0d cycles", what,
+                   model.watch_pops, model.watch_overtakes, waited));
+    model.watch(-1);
+  endtask
+
+  // One source of partition 1 sends whenever it has a credit, and an aged
+  // event of a neighbour puts the partition into its age state, which the
+  // sender's backlog then holds. Events 36000 and 60000 counts old must
+  // leave within the bound although the stamp window ranks every fresh head
+  // ahead of them, and a fresh event must wait only for the backlog stamped
+  // before it.
+  task automatic heads_wait_phase();
+    int sender = 10;
+
+    model.age_restart();
+    wait_change_closed();
+    enable(partition_mask(1));
+    wait_change_closed();
+    ready_mode = READY_ALWAYS;
+    source[sender].steady(1024, 0, 0);
+    cycles(1500);
+    source[12].retire_aged(AGE_LIMIT + 2000);
+    cycles(200);
+    reg_expect(REG_STATUS, (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
+               (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE), "after an aged event behind a busy source");
+
+    head_wait(14, 36000, "head 36000 counts old beside a busy source");
+    head_wait(15, 60000, "head 60000 counts old beside a busy source");
+    head_wait(13, 0, "fresh head beside a busy source");
+
+    source[sender].quiet();
+    expect_age = 1;
+    settle("heads beside a busy source in the age state");
+    model.age_drained();
+    reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
+    expect_age = 0;
+  endtask
+
+  // Heads of all four partitions spread around the stamp window wait at the
+  // top for room in the export buffer. Partition 3 fills the buffer and keeps
+  // a head at the top, and single events of partitions 0, 1 and 2 follow
+  // about 22000 counts apart, so that in the window every head ranks below
+  // another one. Once the link is released the merge must go on.
+  task automatic top_heads_phase();
+    logic [31:0] written;
+    logic [31:0] value;
+
+    model.age_restart();
+    wait_change_closed();
+    enable(partition_mask(3) | 32'h0001_0101);
+    wait_change_closed();
+    written = 32'(model.exported + model.lost);
+    ready_mode = READY_LOW;
+    for (int i = 24; i < 32; i++) begin
+      source[i].retire_now(48, 0);
+    end
+    cycles(600);
+    for (int p = 0; p < 3; p++) begin
+      source[8 * p].retire_now(1, 0);
+      cycles(p < 2 ? 22000 : 200);
+    end
+
+    // The export buffer must have stopped the pick with events of partition 3 left
+    reg_read(REG_RECORDS, value);
+    if (value - written >= 32'(8 * 48)) begin
+      error($sformatf("%0d records written with the link held, the pick never stopped for room", value - written));
+    end
+    reg_expect(REG_STATUS, (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
+               (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE), "heads around the stamp window, link held");
+
+    ready_mode = READY_ALWAYS;
+    cycles(1500);
+    if (model.pending_count() > 0) begin
+      error($sformatf("%0d events still held 1500 cycles after the link was released", model.pending_count()));
+    end
+
+    enable('0);
+    wait_change_closed();
+    expect_age = 1;
+    settle("heads of four partitions around the stamp window");
+    model.age_drained();
+    reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
+    expect_age = 0;
   endtask
 
   // Register map, access rules and status flags
