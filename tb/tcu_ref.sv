@@ -359,6 +359,18 @@ package tcu_ref_pkg;
       return total;
     endfunction
 
+    function int pending_before(longint cycle);
+      int total = 0;
+      for (int i = 0; i < SOURCES; i++) begin
+        foreach (pending[i][k]) begin
+          if (pending[i][k].arrival < cycle) begin
+            total++;
+          end
+        end
+      end
+      return total;
+    endfunction
+
     function int old_count();
       int total = 0;
       for (int i = 0; i < SOURCES; i++) begin

@@ -1313,7 +1313,7 @@ module tcu_tb;
     end
 
     far_stamps_phase();
-    long_stall_phase();
+    window_heads_phase();
   endtask
 
   // Sources disabled for more than 32768 counts are enabled, and each sends
@@ -1354,33 +1354,69 @@ module tcu_tb;
     expect_age = 0;
   endtask
 
-  // Export link stalled for more than 65536 counts under full load. The held
-  // events then read as young in the 16-bit age, and their records carry a
-  // full stamp 65536 above the retirement count.
-  task automatic long_stall_phase();
-    longint start;
+  // Heads of all four partitions spread around the stamp window wait at the
+  // top through a stall of more than 65536 counts. Partition 3 sends at full
+  // rate, fills the export buffer and keeps heads at the top, and single
+  // events of partitions 0, 1 and 2 follow 11000, 22000 and 44000 counts
+  // later, so that in the window every head ranks below another one. The
+  // held events' ages wrap, and after the release every one must leave,
+  // with partition 3 still sending, and every credit must come back.
+  task automatic window_heads_phase();
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] start_count;
+    longint      released;
+    longint      start;
+    int          held;
 
     model.age_restart();
-    enable(ALL_SOURCES);
     wait_change_closed();
+    enable(partition_mask(3) | 32'h0001_0101);
+    wait_change_closed();
+    written = 32'(model.exported + model.lost);
     ready_mode = READY_LOW;
-    steady(ALL_SOURCES, 1024, 0, LATENESS_LIMIT);
-    cycles(65536 + 1200);
-    reg_expect(REG_STATUS, (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
-               (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE), "after a stall past 65536 counts");
+    start_count = sync_count;
+    steady(partition_mask(3), 1024, 0, LATENESS_LIMIT);
 
-    // drain at the link's rate with the sources still sending
+    // single heads
+    for (int p = 0; p < 3; p++) begin
+      while ($signed(sync_count - start_count) < 11000 * (1 << p)) begin
+        cycles(1000);
+      end
+      source[8 * p].retire_now(1, 0);
+    end
+    while ($signed(sync_count - start_count) < 65536 + 600) begin
+      cycles(100);
+    end
+
+    // the export buffer must have stopped the pick with events of partition 3 left
+    reg_read(REG_RECORDS, value);
+    if (longint'(value - written) >= sent_by(partition_mask(3))) begin
+      error($sformatf("%0d records written with the link held, the pick never stopped for room", value - written));
+    end
+    reg_expect(REG_STATUS, (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
+               (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE), "heads around the stamp window after a stall past 65536 counts");
+
+    // drain at the link's rate, partition 3 still sending
     ready_mode = READY_ALWAYS;
+    released = cycle;
     exp_cycles(100);
     start = transfers;
-    exp_cycles(2000);
-    if (transfers - start < 1900) begin
-      error($sformatf("%0d records in 2000 export cycles after a stall past 65536 counts", transfers - start));
+    exp_cycles(1000);
+    if (transfers - start < 950) begin
+      error($sformatf("%0d records in 1000 export cycles after a stall past 65536 counts", transfers - start));
+    end
+    held = model.pending_before(released);
+    if (held > 0) begin
+      error($sformatf("%0d events that arrived before the release still held %0d cycles after it", held,
+                      cycle - released));
     end
 
     all_quiet();
+    enable('0);
+    wait_change_closed();
     expect_age = 1;
-    settle("stall past 65536 counts");
+    settle("heads around the stamp window, stall past 65536 counts");
     model.age_drained();
     if (model.age_flagged == 0) begin
       error("no record flagged for age after a stall past 65536 counts");
@@ -1569,7 +1605,6 @@ module tcu_tb;
     end
 
     heads_wait_phase();
-    top_heads_phase();
   endtask
 
   // Wait bound of an eligible head in the age state, in pops of its
@@ -1633,53 +1668,6 @@ module tcu_tb;
     source[sender].quiet();
     expect_age = 1;
     settle("heads beside a busy source in the age state");
-    model.age_drained();
-    reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
-    expect_age = 0;
-  endtask
-
-  // Heads of all four partitions spread around the stamp window wait at the
-  // top for room in the export buffer. Partition 3 fills the buffer and keeps
-  // a head at the top, and single events of partitions 0, 1 and 2 follow
-  // about 22000 counts apart, so that in the window every head ranks below
-  // another one. Once the link is released the merge must go on.
-  task automatic top_heads_phase();
-    logic [31:0] written;
-    logic [31:0] value;
-
-    model.age_restart();
-    wait_change_closed();
-    enable(partition_mask(3) | 32'h0001_0101);
-    wait_change_closed();
-    written = 32'(model.exported + model.lost);
-    ready_mode = READY_LOW;
-    for (int i = 24; i < 32; i++) begin
-      source[i].retire_now(48, 0);
-    end
-    cycles(600);
-    for (int p = 0; p < 3; p++) begin
-      source[8 * p].retire_now(1, 0);
-      cycles(p < 2 ? 22000 : 200);
-    end
-
-    // The export buffer must have stopped the pick with events of partition 3 left
-    reg_read(REG_RECORDS, value);
-    if (value - written >= 32'(8 * 48)) begin
-      error($sformatf("%0d records written with the link held, the pick never stopped for room", value - written));
-    end
-    reg_expect(REG_STATUS, (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
-               (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE), "heads around the stamp window, link held");
-
-    ready_mode = READY_ALWAYS;
-    cycles(1500);
-    if (model.pending_count() > 0) begin
-      error($sformatf("%0d events still held 1500 cycles after the link was released", model.pending_count()));
-    end
-
-    enable('0);
-    wait_change_closed();
-    expect_age = 1;
-    settle("heads of four partitions around the stamp window");
     model.age_drained();
     reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
     expect_age = 0;
