@@ -1330,12 +1330,12 @@ module tcu_tb;
     wait_change_closed();
     enable(enabled);
     effective = model.last_effective();
-    if ((model.enables_at(effective - 32'd33000) & enabled) != '0) begin
-      error("the sources of the old events were enabled 33000 counts before E");
+    if ((model.enables_at(effective - 32'd32769) & enabled) != '0) begin
+      error("the sources of the old events were enabled at their stamps, so the two settings agree");
     end
     cycles(8);
     for (int p = 0; p < PARTITIONS; p++) begin
-      source[8 * p + 6].retire_aged(int'(sync_count - effective) + 32771 + 12 * p);
+      source[8 * p + 6].retire_aged(int'(sync_count - effective) + 32771 + 8 * p);
     end
     cycles(1);
     if (!model.change_open(sync_count)) begin
@@ -1395,7 +1395,8 @@ module tcu_tb;
       error($sformatf("%0d records written with the link held, the pick never stopped for room", value - written));
     end
     reg_expect(REG_STATUS, (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
-               (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE), "heads around the stamp window after a stall past 65536 counts");
+               (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
+               "heads around the stamp window after a stall past 65536 counts");
 
     // drain at the link's rate, partition 3 still sending
     ready_mode = READY_ALWAYS;
@@ -1628,7 +1629,7 @@ module tcu_tb;
       waited++;
     end
     if (!model.watch_done || model.watch_pops > bound) begin
-      error($sformatf("%s: %0d records of its partition left while the head of source %0d waited, at most %0d expected",
+      error($sformatf("%s: %0d records of its partition left while the head of source %0d waited, bound %0d",
                       what, model.watch_pops, waiting, bound));
     end
     if (model.watch_overtakes > 0) begin
