@@ -1367,6 +1367,7 @@ module tcu_tb;
     logic [31:0] start_count;
     longint      released;
     longint      start;
+    longint      sent;
     int          held;
 
     model.age_restart();
@@ -1374,6 +1375,7 @@ module tcu_tb;
     enable(partition_mask(3) | 32'h0001_0101);
     wait_change_closed();
     written = 32'(model.exported + model.lost);
+    sent = sent_by(partition_mask(3));
     ready_mode = READY_LOW;
     start_count = sync_count;
     steady(partition_mask(3), 1024, 0, LATENESS_LIMIT);
@@ -1389,11 +1391,16 @@ module tcu_tb;
       cycles(100);
     end
 
-    // the export buffer must have stopped the pick with events of partition 3 left
+    // The export buffer must have filled and stopped the pick, with events
+    // of partition 3 left. With the link held some 260 records fit behind it.
     reg_read(REG_RECORDS, value);
-    if (longint'(value - written) >= sent_by(partition_mask(3))) begin
-      error($sformatf("%0d records written with the link held, the pick never stopped for room", value - written));
+    written = value - written;
+    if (written < 240 || written >= 300 || sent_by(partition_mask(3)) - sent <= longint'(written)) begin
+      error($sformatf("%0d records written with the link held, %0d sent by partition 3", written,
+                      sent_by(partition_mask(3)) - sent));
     end
+    note($sformatf("%0d records written with the link held, %0d sent by partition 3", written,
+                   sent_by(partition_mask(3)) - sent));
     reg_expect(REG_STATUS, (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
                (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
                "heads around the stamp window after a stall past 65536 counts");
