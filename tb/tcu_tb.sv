@@ -351,7 +351,7 @@ module tcu_tb;
       end
       offer_broken = 0;
       if (valid && ready && exp_rst_n) begin
-        model.record_out(data, offer_start);
+        model.record_out(data, offer_start, sync_count);
         offer_previous = offer_last;
         offer_last     = offer_start;
         transfers++;
@@ -404,9 +404,11 @@ module tcu_tb;
   // Test code drives and looks just after an edge, as a register would
   localparam realtime SETTLE = 0.05;
 
+  // The settle delay follows the last edge only, to save a wake-up in each
+  // cycle of a long wait
   task automatic cycles(longint count);
-    repeat (count) begin
-      @(posedge clk);
+    if (count > 0) begin
+      repeat (count) @(posedge clk);
       #(SETTLE);
     end
   endtask
@@ -1356,6 +1358,127 @@ module tcu_tb;
       reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
       expect_age = 0;
     end
+
+    far_stamps_phase();
+    window_heads_phase();
+  endtask
+
+  // Sources disabled for more than 32768 counts are enabled, and each sends
+  // while the change is open an event stamped just over 32768 counts before
+  // E. The stamp window ranks such a stamp at or after E, so the new setting
+  // keeps every one, and each is late. Stamps more than 32816 counts before
+  // the arrival would read as not late in the window.
+  task automatic far_stamps_phase();
+    logic [31:0]     enabled = 32'h4040_4040;
+    logic [31:0]     effective;
+    longint unsigned discards = model.discards;
+
+    model.age_restart();
+    wait_change_closed();
+    enable(enabled);
+    effective = model.last_effective();
+    if ((model.enables_at(effective - 32'd32769) & enabled) != '0) begin
+      error("the sources of the old events were enabled at their stamps, so the two settings agree");
+    end
+    cycles(8);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      source[8 * p + 6].retire_aged(int'(sync_count - effective) + 32771 + 8 * p);
+    end
+    cycles(1);
+    if (!model.change_open(sync_count)) begin
+      error("the change closed before the old events were sent");
+    end
+    cycles(20);
+    if ((model.late_sources & enabled) != enabled || model.discards != discards) begin
+      error($sformatf("old events not taken as late and kept: late sources %08h, %0d discards",
+                      model.late_sources, model.discards - discards));
+    end
+
+    expect_age = 1;
+    settle("stamps over 32768 counts before E of an enabling change");
+    model.age_drained();
+    reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
+    expect_age = 0;
+  endtask
+
+  // Heads of all four partitions spread around the stamp window wait at the
+  // top through a stall of more than 65536 counts. Partition 3 sends at full
+  // rate, fills the export buffer and keeps heads at the top, and single
+  // events of partitions 0, 1 and 2 follow 11000, 22000 and 44000 counts
+  // later, so that in the window every head ranks below another one. The
+  // held events' ages wrap, and after the release every one must leave,
+  // with partition 3 still sending, and every credit must come back.
+  task automatic window_heads_phase();
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] start_count;
+    longint      released;
+    longint      start;
+    longint      sent;
+    int          held;
+
+    model.age_restart();
+    wait_change_closed();
+    enable(partition_mask(3) | 32'h0001_0101);
+    wait_change_closed();
+    written = 32'(model.exported + model.lost);
+    sent = sent_by(partition_mask(3));
+    ready_mode = READY_LOW;
+    start_count = sync_count;
+    steady(partition_mask(3), 1024, 0, LATENESS_LIMIT);
+
+    // single heads
+    for (int p = 0; p < 3; p++) begin
+      while ($signed(sync_count - start_count) < 11000 * (1 << p)) begin
+        cycles(1000);
+      end
+      source[8 * p].retire_now(1, 0);
+    end
+    while ($signed(sync_count - start_count) < 65536 + 600) begin
+      cycles(100);
+    end
+
+    // The export buffer must have filled and stopped the pick, with events
+    // of partition 3 left. With the link held some 260 records fit behind it.
+    reg_read(REG_RECORDS, value);
+    written = value - written;
+    if (written < 240 || written >= 300 || sent_by(partition_mask(3)) - sent <= longint'(written)) begin
+      error($sformatf("%0d records written with the link held, %0d sent by partition 3", written,
+                      sent_by(partition_mask(3)) - sent));
+    end
+    note($sformatf("%0d records written with the link held, %0d sent by partition 3", written,
+                   sent_by(partition_mask(3)) - sent));
+    reg_expect(REG_STATUS, (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
+               (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
+               "heads around the stamp window after a stall past 65536 counts");
+
+    // drain at the link's rate, partition 3 still sending
+    ready_mode = READY_ALWAYS;
+    released = cycle;
+    exp_cycles(100);
+    start = transfers;
+    exp_cycles(1000);
+    if (transfers - start < 950) begin
+      error($sformatf("%0d records in 1000 export cycles after a stall past 65536 counts", transfers - start));
+    end
+    held = model.pending_before(released);
+    if (held > 0) begin
+      error($sformatf("%0d events that arrived before the release still held %0d cycles after it", held,
+                      cycle - released));
+    end
+
+    all_quiet();
+    enable('0);
+    wait_change_closed();
+    expect_age = 1;
+    settle("heads around the stamp window, stall past 65536 counts");
+    model.age_drained();
+    if (model.age_flagged == 0) begin
+      error("no record flagged for age after a stall past 65536 counts");
+    end
+    note($sformatf("%0d records flagged for age after a stall past 65536 counts", model.age_flagged));
+    reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
+    expect_age = 0;
   endtask
 
   // Held events past the age limit, by a stalled link and by a held export reset
@@ -1535,6 +1658,74 @@ module tcu_tb;
     end else begin
       note("old events in an open change skipped, the run is too short");
     end
+
+    heads_wait_phase();
+  endtask
+
+  // Wait bound of an eligible head in the age state, in pops of its
+  // partition, and the storage from a partition's pick to the link (output
+  // queue with the pick and output registers, head buffer, top pick,
+  // transport and formatter registers, export buffer, export stage and skid)
+  localparam int PARTITION_WAIT = 524;
+  localparam int PICK_TO_LINK   = 26 + 4 + 3 + 256 + 2;
+
+  // Present one event of a source, count the records of its partition that
+  // leave after it arrives and before it, and those among them that arrived
+  // later than it
+  task automatic head_wait(int waiting, int age, string what);
+    int     bound = PARTITION_WAIT + PICK_TO_LINK;
+    longint waited = 0;
+
+    model.watch(waiting);
+    source[waiting].retire_aged(age);
+    while (!model.watch_done && model.watch_pops <= bound && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (!model.watch_done || model.watch_pops > bound) begin
+      error($sformatf("%s: %0d records of its partition left while the head of source %0d waited, bound %0d",
+                      what, model.watch_pops, waiting, bound));
+    end
+    if (model.watch_overtakes > 0) begin
+      error($sformatf("%s: %0d events of the partition that arrived later left before the head of source %0d",
+                      what, model.watch_overtakes, waiting));
+    end
+    note($sformatf("%s: %0d records of the partition before it, %0d of them later arrivals, %0d cycles", what,
+                   model.watch_pops, model.watch_overtakes, waited));
+    model.watch(-1);
+  endtask
+
+  // One source of partition 1 sends whenever it has a credit, and an aged
+  // event of a neighbour puts the partition into its age state, which the
+  // sender's backlog then holds. Events 36000 and 60000 counts old must
+  // leave within the bound although the stamp window ranks every fresh head
+  // ahead of them, and a fresh event must wait only for the backlog stamped
+  // before it.
+  task automatic heads_wait_phase();
+    int sender = 10;
+
+    model.age_restart();
+    wait_change_closed();
+    enable(partition_mask(1));
+    wait_change_closed();
+    ready_mode = READY_ALWAYS;
+    source[sender].steady(1024, 0, 0);
+    cycles(1500);
+    source[12].retire_aged(AGE_LIMIT + 2000);
+    cycles(200);
+    reg_expect(REG_STATUS, (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
+               (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE), "after an aged event behind a busy source");
+
+    head_wait(14, 36000, "head 36000 counts old beside a busy source");
+    head_wait(15, 60000, "head 60000 counts old beside a busy source");
+    head_wait(13, 0, "fresh head beside a busy source");
+
+    source[sender].quiet();
+    expect_age = 1;
+    settle("heads beside a busy source in the age state");
+    model.age_drained();
+    reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
+    expect_age = 0;
   endtask
 
   // Register map, access rules and status flags
