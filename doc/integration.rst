@@ -16,10 +16,11 @@ its four partitions ``tcu_part`` placed inside it. It takes 32 trace source
 links and the chip's sync count, and drives one 128-bit export link. Port
 behaviour is specified in the TCU interface specification, and the sizes,
 floorplan and clocking in the TCU specification. Two revisions are
-delivered, which differ only in the register block: release 1.0.1 with
-register revision 1, and release 1.1 with register revision 2, made as an
-ECO of release 1.0.1's routed top. The figures below are those of release
-1.0.1 unless a revision is named. Every figure names the run that made it;
+delivered, which differ only in the register block: release 1.2 with
+register revision 1, and its revision 2 top, made as an ECO of release
+1.2's routed top. Release 1.2 replaces releases 1.0.1 and 1.1, whose picks
+can stop for good after a long export stall (section 6). The figures below
+are those of release 1.2's revision 1 top unless a revision is named. Every figure names the run that made it;
 the runs are listed in the project's run table.
 Figures of power and IR drop rest on the register files' typical-only
 views and are estimates.
@@ -173,6 +174,21 @@ interval of 16,384 trace cycles. A slower or stalled receiver makes records
 carry the ``AGE`` flag and sets ``STATUS.AGE``. The merge itself runs at one
 record per trace cycle, and a full-rate burst fills the 256-record export
 buffer in about 940 trace cycles before the sources are held back.
+
+Release 1.2 changes the merge only in the age state. Outside it, the
+stream, its latency and its throughput are those of release 1.1. In the age
+state each pick now takes the oldest candidate, so the merge goes on after
+a stall of any length, where release 1.1's picks could stop for good once
+three held events lay more than 32,768 counts apart. Records written in
+the age state carry ``AGE`` as before. They now leave oldest first within
+each partition, an event's full stamp is right while it is younger than
+65,536 counts, and every accepted event is exported once. The age state
+ends only when the unit holds no event, so after a long stall a tester or
+driver that wants ordered records again writes 0 to ``ENABLE``, waits for
+``STATUS.AGE_STATE`` to read 0 and writes the enables again (TCU interface
+specification, section 8.3). No register tells release 1.2 from release
+1.1, since ``ID`` keeps the register revision. The two differ only after a
+stall that the receiver's stated rate rules out, where release 1.1 stops.
 
 7. Floorplan and pins
 =====================
@@ -336,4 +352,9 @@ LVS                                    Metal and vias traced to the cells' pins;
 Same-cycle register cases              Not reachable from the ports and not checked by the bench
                                        (TCU interface specification, section 5.3).
 Glitch power                           Left out: the activity comes from a run without cell delays.
+Idle report                            ``STATUS.IDLE`` of a partition can read 1 in the cycle in which
+                                       its last record enters the export buffer, and while an export
+                                       reset holds a popped record after the pick. To end a trace,
+                                       read them again a few cycles later with the export domain out
+                                       of reset. Found in a scratch simulation, not in the bench.
 =====================================  ===========================================================

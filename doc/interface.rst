@@ -130,7 +130,9 @@ An event is discarded when its source is disabled for that event's stamp
 The unit latches the count in the cycle in which each event arrives. An
 event that arrives more than 48 counts after its stamp is late. It is kept
 and exported, but it may then leave out of order. Each late event sets bit
-``LATE`` of ``STATUS`` and its source's bit of ``LATE_SOURCES``.
+``LATE`` of ``STATUS`` and its source's bit of ``LATE_SOURCES``. The late
+check compares the stamp with the arrival count as in section 7.2, so an
+event more than 32,816 counts late does not set them.
 
 An event more than 16384 counts late starts its partition's age state
 (section 8.3) without the unit's. Until a head at the top reaches 16384
