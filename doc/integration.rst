@@ -180,9 +180,9 @@ stream, its latency and its throughput are those of release 1.1. In the age
 state each pick now takes the oldest candidate, so the merge goes on after
 a stall of any length, where release 1.1's picks could stop for good once
 three held events lay more than 32,768 counts apart. Records written in
-the age state carry ``AGE`` as before. They now leave oldest first within
-each partition, an event's full stamp is right while it is younger than
-65,536 counts, and every accepted event is exported once. The age state
+the age state carry ``AGE`` as before. Each pick now takes the oldest of
+the events that it sees, an event's full stamp is right while it is
+younger than 65,536 counts, and every accepted event is exported once. The age state
 ends only when the unit holds no event, so after a long stall a tester or
 driver that wants ordered records again writes 0 to ``ENABLE``, waits for
 ``STATUS.AGE_STATE`` to read 0 and writes the enables again (TCU interface
