@@ -11,8 +11,16 @@ module pick_win_pick (
   input logic [7:0]       head_ready,
   input logic [7:0][47:0] head_payload,
   input logic             room,
-  input logic [15:0]      virtual_stamp
+  input logic [15:0]      virtual_stamp,
+  input logic [15:0]      age_count
 );
+
+  // The age state is tied, on in the age_cover task and off in the others
+`ifdef AGE_STATE
+  localparam logic AGE_STATE_ON = 1'b1;
+`else
+  localparam logic AGE_STATE_ON = 1'b0;
+`endif
 
   // ---------------------------------------------------------------------------
   // Both picks on the same offers
@@ -38,6 +46,8 @@ module pick_win_pick (
     .head_ready     (head_ready),
     .head_payload   (head_payload),
     .room           (room),
+    .age_state      (AGE_STATE_ON),
+    .age_count      (age_count),
     .pop            (pop),
     .pick_valid     (pick_valid),
     .pick_key_valid (pick_key_valid),
@@ -54,6 +64,8 @@ module pick_win_pick (
     .head_ready     (head_ready),
     .head_payload   (head_payload),
     .room           (room),
+    .age_state      (AGE_STATE_ON),
+    .age_count      (age_count),
     .pop            (mutant_pop),
     .pick_valid     (mutant_pick_valid),
     .pick_key_valid (mutant_pick_key_valid),
