@@ -35,6 +35,24 @@ define formal_tasks
 	    [ $$verdict = $(7) ] || { tail -20 $(2).log; echo "formal-$(1): $(notdir $(2)) did not $(7)"; exit 1; }
 endef
 
+# ----------------------------------------------------------------------------
+# Release 1.1 copies
+# ----------------------------------------------------------------------------
+# Writes module $(1) of release 1.1, from the file $(2), to $(3) under the
+# name $(1)_release. The copy is taken from the history, so a clone that
+# lacks release 1.1 stops here instead of comparing with nothing.
+RELEASE_1_1 := bfa26082c25325a67021fea5ff9233f06a13d942
+
+define release_copy
+	@rm -f $(3)
+	@mkdir -p $(dir $(3))
+	@git cat-file -e $(RELEASE_1_1):$(2) 2> /dev/null \
+	    || { echo "formal: $(2) of release 1.1 (commit $(RELEASE_1_1)) is not in this clone"; exit 1; }
+	@git show $(RELEASE_1_1):$(2) | sed -e 's/^module $(1) (/module $(1)_release (/' > $(3)
+	@[ $$(grep -c '^module $(1)_release (' $(3)) -eq 1 ] \
+	    || { echo "formal: the module line of $(1) was not found in release 1.1"; exit 1; }
+endef
+
 include $(wildcard tests/formal/*/*.mk)
 
 .PHONY: mutant-proofs
