@@ -38,8 +38,8 @@ include tests/formal/formal.mk
 # Each level is rebuilt to GDS from the committed files, then the register
 # revision 2 ECO on the routed top, and each is judged whole, one run at a
 # time, partition first. The own checks follow, of release 1.0.1's top and
-# of the revised one. Every step runs even after a failure, and the target
-# fails if any step did.
+# of the revised one, and then the proofs too long for CI. Every step runs
+# even after a failure, and the target fails if any step did.
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
 signoff:
@@ -54,6 +54,7 @@ signoff:
 	$(MAKE) own-checks           || status=1; \
 	$(MAKE) power-checks         || status=1; \
 	$(MAKE) rev2-checks          || status=1; \
+	$(MAKE) long-proofs          || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

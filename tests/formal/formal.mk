@@ -1,8 +1,11 @@
 # ============================================================================
-# formal.mk : proofs of mutants that no port sequence shows
+# formal.mk : proof runs for CI and for sign-off
 # ============================================================================
 
-MUTANT_PROOFS := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/formal/*/*.mk))))
+# A proof that takes more than a minute adds its name to LONG_PROOFS in its
+# own .mk. Those run at sign-off, the others in CI.
+FORMAL_PROOFS := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/formal/*/*.mk))))
+LONG_PROOFS   :=
 
 # ----------------------------------------------------------------------------
 # Proof run
@@ -55,14 +58,24 @@ endef
 
 include $(wildcard tests/formal/*/*.mk)
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs long-proofs
 
-# Each proof must pass and its planted fault must fail it. Every one is run
-# even after a failure, and the target fails if any did not end as expected.
-mutant-proofs:
-	@[ -n "$(MUTANT_PROOFS)" ] || { echo "mutant-proofs: no proof in tests/formal"; exit 1; }
+MUTANT_PROOFS = $(filter-out $(LONG_PROOFS),$(FORMAL_PROOFS))
+
+# Each proof of $(1) must pass and its planted fault must fail it. Every one
+# is run even after a failure, and the target fails if any did not end as
+# expected.
+define formal_set
+	@[ -n "$(strip $(1))" ] || { echo "$@: no proof in tests/formal"; exit 1; }
 	@status=0; \
-	for name in $(MUTANT_PROOFS); do \
+	for name in $(1); do \
 	  $(MAKE) --no-print-directory formal-$$name formal-$$name-fault || status=1; \
 	done; \
 	exit $$status
+endef
+
+mutant-proofs:
+	$(call formal_set,$(MUTANT_PROOFS))
+
+long-proofs:
+	$(call formal_set,$(LONG_PROOFS))
