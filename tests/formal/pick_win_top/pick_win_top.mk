@@ -7,6 +7,9 @@ PICK_WIN_TOP_SBY := tests/formal/pick_win_top/pick_win_top.sby
 
 .PHONY: formal-pick_win_top formal-pick_win_top-fault
 
+# The induction takes five to six minutes
+LONG_PROOFS += pick_win_top
+
 formal-pick_win_top:
 	$(call formal_tasks,pick_win_top,$(PICK_WIN_TOP_DIR)/proof,1200,,$(PICK_WIN_TOP_SBY),proof cover,pass)
 
