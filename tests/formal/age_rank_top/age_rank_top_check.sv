@@ -133,12 +133,8 @@ module age_rank_top_check (
   // One winner, the oldest head
   // ---------------------------------------------------------------------------
 
-  // These read only the registers of the cycle. The induction step starts
-  // from any register contents that keep the credit count, so they are
-  // proved for every head buffer content, reachable or not, and the base
-  // case reaches the age state from reset through the ports.
-  // Each task checks one group, since the solver takes minutes on all of
-  // them at once.
+  // Each task checks one group, since the solver takes minutes on both at
+  // once
 `ifdef WINNER_CHECKS
   always @* begin
     if (!first_cycle && age_state) begin
