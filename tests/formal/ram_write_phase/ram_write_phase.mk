@@ -10,6 +10,9 @@ RAM_WRITE_PHASE_INVERTED := $(RAM_WRITE_PHASE_DIR)/inverted
 
 .PHONY: formal-ram_write_phase formal-ram_write_phase-fault
 
+# The source buffer's cover task takes about four minutes
+LONG_PROOFS += ram_write_phase
+
 # ----------------------------------------------------------------------------
 # Mutated copies
 # ----------------------------------------------------------------------------
