@@ -61,8 +61,9 @@ No.    Draw      Mutant                                       Answer
 
 ``make mutant-runs`` applies each test's mutant by hand (``tests/mutants/``)
 to a copy of ``rtl/`` and needs the named run to fail there and pass on the
-plain RTL. ``make mutant-proofs`` runs every proof in ``tests/formal/`` and
-its planted fault. Both are steps of ``make ci``.
+plain RTL. ``make mutant-proofs`` runs every proof in ``tests/formal/`` that
+takes under a minute, with its planted fault, and both are steps of ``make
+ci``. ``make long-proofs`` runs the others at sign-off.
 
 3. Tests
 ========
@@ -323,8 +324,9 @@ stop in the same way; no port sequence was tried for it.
     mutant srcbuf_bypass      mutant  +test=order              BENCH PASS
     mutant srcbuf_bypass: expected BENCH FAIL on the mutant RTL
 
-Every proof target has its planted fault, which ``make mutant-proofs`` runs
-and which must end in a failed assertion with a trace.
+Every proof target has its planted fault, which ``make mutant-proofs`` or
+``make long-proofs`` runs and which must end in a failed assertion with a
+trace.
 
 8. Bench changes
 ================

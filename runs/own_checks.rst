@@ -91,8 +91,9 @@ the new one::
     mutant srcbuf_bypass      mutant  +test=order              BENCH PASS
     mutant srcbuf_bypass: expected BENCH FAIL on the mutant RTL
 
-Each proof of ``make mutant-proofs`` runs a planted fault of its own, which
-must fail with a trace, on every run of the target (``runs/mutants.rst``).
+Each proof of ``make mutant-proofs`` and ``make long-proofs`` runs a planted
+fault of its own, which must fail with a trace, on every run of the target
+(``runs/mutants.rst``).
 
 3. Not failed
 =============

@@ -51,7 +51,7 @@ step rev2_function  rev2_function
 step rev2_formal    make rev2-formal rev2-formal-fault
 
 # Mutants that survived a draw: the bench against each one applied by hand,
-# and the proofs of those that no port sequence shows
+# and the proofs of under a minute, of those mutants and of the picks
 step mutant_runs    make mutant-runs
 step mutant_proofs  make mutant-proofs
 
