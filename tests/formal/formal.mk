@@ -1,8 +1,11 @@
 # ============================================================================
-# formal.mk : proofs of mutants that no port sequence shows
+# formal.mk : proof runs for CI and for sign-off
 # ============================================================================
 
-MUTANT_PROOFS := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/formal/*/*.mk))))
+# A proof that takes more than a minute adds its name to LONG_PROOFS in its
+# own .mk. Those run at sign-off, the others in CI.
+FORMAL_PROOFS := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/formal/*/*.mk))))
+LONG_PROOFS   :=
 
 # ----------------------------------------------------------------------------
 # Proof run
@@ -35,16 +38,44 @@ define formal_tasks
 	    [ $$verdict = $(7) ] || { tail -20 $(2).log; echo "formal-$(1): $(notdir $(2)) did not $(7)"; exit 1; }
 endef
 
+# ----------------------------------------------------------------------------
+# Release 1.1 copies
+# ----------------------------------------------------------------------------
+# Writes module $(1) of release 1.1, from the file $(2), to $(3) under the
+# name $(1)_release. The copy is taken from the history, so a clone that
+# lacks release 1.1 stops here instead of comparing with nothing.
+RELEASE_1_1 := bfa26082c25325a67021fea5ff9233f06a13d942
+
+define release_copy
+	@rm -f $(3)
+	@mkdir -p $(dir $(3))
+	@git cat-file -e $(RELEASE_1_1):$(2) 2> /dev/null \
+	    || { echo "formal: $(2) of release 1.1 (commit $(RELEASE_1_1)) is not in this clone"; exit 1; }
+	@git show $(RELEASE_1_1):$(2) | sed -e 's/^module $(1) (/module $(1)_release (/' > $(3)
+	@[ $$(grep -c '^module $(1)_release (' $(3)) -eq 1 ] \
+	    || { echo "formal: the module line of $(1) was not found in release 1.1"; exit 1; }
+endef
+
 include $(wildcard tests/formal/*/*.mk)
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs long-proofs
 
-# Each proof must pass and its planted fault must fail it. Every one is run
-# even after a failure, and the target fails if any did not end as expected.
-mutant-proofs:
-	@[ -n "$(MUTANT_PROOFS)" ] || { echo "mutant-proofs: no proof in tests/formal"; exit 1; }
+MUTANT_PROOFS = $(filter-out $(LONG_PROOFS),$(FORMAL_PROOFS))
+
+# Each proof of $(1) must pass and its planted fault must fail it. Every one
+# is run even after a failure, and the target fails if any did not end as
+# expected.
+define formal_set
+	@[ -n "$(strip $(1))" ] || { echo "$@: no proof in tests/formal"; exit 1; }
 	@status=0; \
-	for name in $(MUTANT_PROOFS); do \
+	for name in $(1); do \
 	  $(MAKE) --no-print-directory formal-$$name formal-$$name-fault || status=1; \
 	done; \
 	exit $$status
+endef
+
+mutant-proofs:
+	$(call formal_set,$(MUTANT_PROOFS))
+
+long-proofs:
+	$(call formal_set,$(LONG_PROOFS))
