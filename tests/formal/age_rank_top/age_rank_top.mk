@@ -24,7 +24,7 @@ formal-age_rank_top-fault:
 	@[ $$(diff $(AGE_RANK_TOP_RTL) $(AGE_RANK_TOP_DIR)/window_rtl/tcu_pick4.sv | grep -c '^>') -eq 1 ] \
 	    || { echo "formal-age_rank_top-fault: the age compare of tcu_pick4 was not found"; exit 1; }
 	$(call formal_tasks,age_rank_top,$(AGE_RANK_TOP_DIR)/fault,300,AGE_RANK_TOP_PICK=$(AGE_RANK_TOP_DIR)/window_rtl/tcu_pick4.sv,$(AGE_RANK_TOP_SBY),winner order,fail)
-	@grep -q "failed assertion age_rank_top_check.winner_when_held" $(AGE_RANK_TOP_DIR)/fault.log \
+	@grep -q "failed assertion age_rank_top_check.winner_when_offered" $(AGE_RANK_TOP_DIR)/fault.log \
 	    && [ -s $(AGE_RANK_TOP_DIR)/fault_winner/engine_0/trace.vcd ] \
 	    || { echo "formal-age_rank_top-fault: no trace of a pick without a winner was found"; exit 1; }
 	@grep -q "failed assertion .*oldest_first" $(AGE_RANK_TOP_DIR)/fault.log \

@@ -103,13 +103,16 @@ module age_rank_top_check (
   end
 
   // ---------------------------------------------------------------------------
-  // Heads and their ages
+  // Candidates and their ages
   // ---------------------------------------------------------------------------
 
-  // The age is taken with a subtractor here, unlike the rank of the RTL.
-  // ahead[p][q]: the head of partition p must win over the head of q.
+  // A partition offers its head, or its live key while its head buffer is
+  // empty, except in the cycle after an aged head. The age is taken with a
+  // subtractor here, unlike the rank of the RTL.
+  // ahead[p][q]: the candidate of partition p must win over that of q.
   logic [3:0]       head_valid;
-  logic [3:0][15:0] head_stamp;
+  logic [3:0]       offered;
+  logic [3:0][15:0] offer_stamp;
   logic [3:0][15:0] age;
   logic [3:0][3:0]  ahead;
   logic [3:0]       win;
@@ -118,9 +121,10 @@ module age_rank_top_check (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      head_valid[p] = u_pick.fill[p] != 3'd0;
-      head_stamp[p] = u_pick.entry[p][u_pick.read_index[p]][63:48];
-      age[p]        = pick_count - head_stamp[p];
+      head_valid[p]  = u_pick.fill[p] != 3'd0;
+      offered[p]     = head_valid[p] | (u_pick.key_live[p] & !age_event);
+      offer_stamp[p] = head_valid[p] ? u_pick.entry[p][u_pick.read_index[p]][63:48] : u_pick.key_stamp[p];
+      age[p]         = pick_count - offer_stamp[p];
     end
     for (int p = 0; p < 4; p++) begin
       for (int q = 0; q < 4; q++) begin
@@ -130,7 +134,7 @@ module age_rank_top_check (
   end
 
   // ---------------------------------------------------------------------------
-  // One winner, the oldest head
+  // One winner, the oldest candidate
   // ---------------------------------------------------------------------------
 
   // Each task checks one group, since the solver takes minutes on both at
@@ -138,10 +142,10 @@ module age_rank_top_check (
 `ifdef WINNER_CHECKS
   always @* begin
     if (!first_cycle && age_state) begin
-      keys_not_candidates : assert (u_pick.candidate_valid == head_valid);
-      winner_when_held    : assert ((win != '0) == (head_valid != '0));
+      candidates          : assert (u_pick.candidate_valid == offered);
+      winner_when_offered : assert ((win != '0) == (offered != '0));
       single_winner       : assert ((win & (win - 4'd1)) == '0);
-      winner_pops         : assert (u_pick.pop == (win & {4{room && !hold}}));
+      winner_pops         : assert (u_pick.pop == (win & head_valid & {4{room && !hold}}));
     end
   end
 `endif
@@ -151,7 +155,7 @@ module age_rank_top_check (
     for (genvar q = 0; q < 4; q++) begin : g_other
       if (q != p) begin : g_pair
         always @* begin
-          if (!first_cycle && age_state && win[p] && head_valid[q]) begin
+          if (!first_cycle && age_state && win[p] && offered[q]) begin
             oldest_first : assert (ahead[p][q]);
           end
         end
@@ -173,14 +177,16 @@ module age_rank_top_check (
   logic window_cycle;
 
   assign window_cycle = &head_valid[2:0]
-                        && earlier(head_stamp[0], head_stamp[1]) && earlier(head_stamp[1], head_stamp[2])
-                        && earlier(head_stamp[2], head_stamp[0]);
+                        && earlier(offer_stamp[0], offer_stamp[1]) && earlier(offer_stamp[1], offer_stamp[2])
+                        && earlier(offer_stamp[2], offer_stamp[0]);
 
   always @* begin
     if (!first_cycle && rst_n) begin
       window_cycle_popped : cover (age_state && window_cycle && u_pick.pop != '0);
-      live_key_passed     : cover (age_state && u_pick.key_live[3] && !head_valid[3]
+      live_key_passed     : cover (age_event && u_pick.key_live[3] && !head_valid[3]
                                    && u_pick.ahead[3][0] && u_pick.pop[0]);
+      live_key_waited     : cover (age_state && !age_event && u_pick.key_live[3] && !head_valid[3]
+                                   && head_valid[0] && win[3]);
       age_state_after     : cover (age_state && !age_event && head_valid != '0);
     end
   end

@@ -218,8 +218,10 @@ module pick_win_top_check (
   // 47 of its own pick, and every event that the top holds in the cycle the
   // key is ranked was popped at that pick or before. So a dropped key lies
   // 1 to 32767 counts past every held event, the range where the compare is
-  // exact, unless a held event is very old. In the age state the top ranks
-  // no key at all.
+  // exact, unless a held event is very old. In the cycle after an aged head
+  // the top ranks no key at all. Otherwise in the age state it ranks keys
+  // by age from its count, which the dropped key, 0 to 46 counts behind that
+  // count since both picks take one aligned count, does not pass.
   logic [3:0] dropped_above;
 
   always_comb begin
@@ -242,7 +244,8 @@ module pick_win_top_check (
   for (genvar p = 0; p < 4; p++) begin : g_drop
     always @* begin
       if (key_dropped[p]) begin
-        dropped_key_above_held : assume (dropped_above[p] || age_state);
+        dropped_key_above_held : assume ((dropped_above[p] && (!age_state || 16'(pick_count - dropped_stamp[p]) < 16'h8000))
+                                         || age_event);
       end
     end
   end
