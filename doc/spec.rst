@@ -159,12 +159,13 @@ Unit               Instances  Function                                          
                               eligibility, and the key of the last event to
                               leave staging
 ``tcu_pick8``      1          Eight-way pick-and-advance loop in one cycle (28      90
-                              pairwise window compares, select, pop), pick
-                              register and in-step key
+                              pairwise window compares, or age ranks in the age
+                              state, select, pop), pick register and in-step key
 ``tcu_outq``       1          Flop output queue of ``OUT_QUEUE_DEPTH`` entries,     1,180
                               output register, credits from the top
-``tcu_part_ctl``   1          Root clock gate, enable inputs, idle report,          63
-                              initial credit timer, age watch, status
+``tcu_part_ctl``   1          Root clock gate, enable inputs, idle report,          79
+                              initial credit timer, age watch, aligned count for
+                              the age rank, status
 =================  =========  ====================================================  ===========
 
 3.2 Top units
@@ -333,7 +334,8 @@ covers the credit link with resets, enables and discards. The other covers
 the pick pipelines cycle by cycle, with the source keys of section 4.2, the
 in-step key, idle partitions and the root gate, at two partitions of two
 sources with a small stamp window. Their findings are entered in the TCU
-design review.
+design review. The models leave out the age state, whose rank is proved on
+``tcu_pick8`` and ``tcu_pick4`` instead (section 6.3).
 
 5. Pipeline and throughput
 ==========================
@@ -901,14 +903,18 @@ path slack, macro power) are estimates.
 The RTL is frozen at the commit that gates the register files' clocks by
 their access enables. A later change to the RTL needs a reason from a
 report, a review or a failing test, named in its commit, and the layouts
-of every level are then rebuilt from it.
+of every level are then rebuilt from it. Release 1.2 changed the picks in
+the age state and the staging's eligibility in it, for the stop of the
+drain run and the rows of the TCU design review, section 2, and rebuilt
+both levels.
 
 15. Register revision 2
 =======================
 
 Revision 2 adds the ``FULL`` flag to ``STATUS`` and changes ``ID`` (TCU
 interface specification, section 5.2). It is made as a functional ECO of
-the routed top of release 1.0.1, and the partitions stay as released. The
+the routed top of the release that it revises (1.0.1, then 1.2), and the
+partitions stay as released. The
 frozen RTL and bench are kept, so that make rebuilds release 1.0.1 exactly,
 and the change is a pair of patches that make applies to a copy.
 

@@ -423,3 +423,48 @@ caught. The survivors left are those answered by proofs and arguments in
 sections 4 and 5. With the drain run's last phase in, the sign-off cannot
 draw at all, since a draw needs every run to pass with no mutant on
 (section 6).
+
+10. Draws of release 1.2
+========================
+
+Release 1.2 changes ``tcu_pick8``, ``tcu_pick4``, ``tcu_stage`` and
+``tcu_part_ctl`` (``age_pick.rst``), so the draws take new mutants. The
+draws of the clean rebuild of release 1.2 are listed below, from each run's
+``report.json``.
+
+==========  =======  =====================  ==================  =============
+Draw        Kind     Caught                 Proved equivalent   Survivors
+==========  =======  =====================  ==================  =============
+DRAWS
+==========  =======  =====================  ==================  =============
+
+The survivors and their answers are listed below.
+
+=====  ========  ===========================================  =====================================
+No.    Draw      Mutant                                       Answer
+=====  ========  ===========================================  =====================================
+7      tcu_part  ``tcu_clock_gate.sv:12``, a source buffer's  Proof on ``tcu_ram64x64``
+                 write gate enabled always                    (section 4.2)
+30     tcu_part  ``tcu_pick8.sv:84``, ``~offer_valid[5]``     Proofs on ``tcu_stage``, ``tcu_pick8``
+                 stuck at 0 in ``win[3]``                     and ``tcu_pick4`` outside the age
+                                                              state (section 4.3); the age state's
+                                                              proof fails on it
+14     tcu,      ``tcu_clock_gate.sv:12``, a source buffer's  Argument, its premise proved on
+       tcu_rev2  write gate on the inverted clock             ``tcu_srcbuf`` (section 5)
+29     tcu,      ``tcu_ingress.sv:39``, bit 14 of the         Proof on ``tcu_ingress``
+       tcu_rev2  difference in the late check                 (section 4.1)
+=====  ========  ===========================================  =====================================
+
+Survivor 28 of the first draw of the new RTL, the idle report without its
+held-event term, is caught by the idle run's phase of section 3.3. Survivor
+30 is survivor 27 of release 1.1 under a new number. Outside the age state
+the proofs of section 4.3 show it equal to the pick. In the age state a
+refilling source is no candidate, yet the mutant makes source 3 wait for
+source 5 whenever source 5's last key ranks older, so the pick can have an
+offer and no winner for the cycles of the refill. ``make formal-age_rank-fault``
+runs the ``age_rank`` proof's winner task on the mutated pick, and it fails
+on ``winner_when_offered`` with a trace. That input state, a refilling
+source whose last key is older than every head offered, is argued to be
+reachable after a stall, and was not shown from the ports. Its effect there
+is a delay of a cycle or two and a change of order among records that carry
+the ``AGE`` flag, which no port check can require.

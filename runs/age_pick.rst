@@ -1,0 +1,145 @@
+.. ============================================================================
+.. age_pick.rst : release 1.2, the picks in the age state
+.. ============================================================================
+
+==============================
+Release 1.2: age-state picks
+==============================
+
+1. Cause
+========
+
+Release 1.1's picks compared stamps in the 16-bit window of the TCU
+interface specification, section 7.2, in every state. Past 32,768 counts
+that compare is not transitive. Under a long export stall a partition can
+stage heads stamped about 22,000 counts apart around the window, each of
+which ranks below the next, so ``tcu_pick8`` finds no winner and never pops
+again (``mutants.rst``, section 6). The top's ``tcu_pick4`` stops the same
+way when such heads of three partitions sit in its head buffers. Both go
+against sections 8.3 (the merge never stops for age) and 4.3 (every credit
+comes back).
+
+2. Fix
+======
+
+The changes to the RTL are listed below. Outside the age state every pick
+is release 1.1's.
+
+=====================  ============================================================
+Unit                   Change
+=====================  ============================================================
+``tcu_pick8``          In the partition's age state, candidates of one class are
+                       ranked by the 17-bit number {S <= C, S} compared unsigned,
+                       C being the aligned count, which orders them by age
+                       (C - S) mod 65536, oldest first
+``tcu_part_ctl``       Register ``age_count`` holds C for the pick
+``tcu_pick4``          The same rank for heads and keys in the top's age state;
+                       keys are still dropped in the cycle after an aged head
+``tcu_stage``          In the partition's age state every staged entry counts as
+                       eligible, not only entries that arrive in it
+=====================  ============================================================
+
+The age state is a register at both levels, so it only selects between the
+window compare and the rank, which run side by side. The first version of
+the top dropped keys for the whole age state. The review of the change
+(TCU design review, rows A1 to A11) showed that this let young events of
+different partitions leave out of order for as long as traffic kept the
+state on, so the top went back to release 1.1's key drop. The review also
+found that an event staged more than 32,768 counts late waited about 32,500
+cycles, which the change of ``tcu_stage`` closes.
+
+3. Timing of the picks
+======================
+
+The worst setup paths into each pick's registers at SS were read by
+``scripts/pick_paths.tcl`` in OpenROAD from each level's final DEF and
+parasitics, before on release 1.1's layouts (runs P10 and T16, rebuilt at
+commit 4501ebc) and after on this release's.
+
+=============================================  ==========  ==========
+Path                                           Before      After
+=============================================  ==========  ==========
+Partition, into the pick register              +78.5 ps    +92.6 ps
+Partition, into the staging that the pop       +36.1 ps    +57.2 ps
+advances
+Top, into the pick registers                   +253.2 ps   +189.1 ps
+=============================================  ==========  ==========
+
+Both of the partition's paths gained margin, the loop into its staging
+from +36.1 to +57.2 ps. At the top the path runs from the head buffer's
+read index through the read mux, the compare and the select into the
+picked payload, and it lost 64 ps. The compare and select take 286 ps
+against 232 ps before: the flag S <= C and the select of the age rank
+follow the candidate mux in series there. The read mux took 32 ps more and
+the payload select 9 ps less, which is sizing. The pick keeps 189 ps, far
+from the top's limiting paths (+26.4 ps at sign-off, on the source links),
+but the loss was not fixed at its cause in this release. A fix would hold
+the flag of every head buffer entry and key in a register, loaded against
+the next cycle's count, so that only the select follows the compare.
+
+4. Tests and proofs
+===================
+
+Each new bench phase was seen failing on release 1.1's RTL or on a mutant
+applied by hand. The failing lines are listed below.
+
+Heads of partitions 0 to 3 around the window, 11,000, 22,000 and 44,000
+counts apart, with the link held past 65,536 counts (drain run), on release
+1.1::
+
+    ERROR 136160.825 ns: 160 records in 1000 export cycles after a stall past 65536 counts
+    ERROR 136160.825 ns: 567 events that arrived before the release still held 1512 cycles after it
+    ERROR 140787.333 ns: heads around the stamp window, stall past 65536 counts: 567 accepted events never left, the first src 27 stamp 00063e0a payload c2337b11d9c4
+    ERROR 140972.769 ns: heads around the stamp window, stall past 65536 counts: source 24 holds 0 credits at rest, 64 expected
+
+A scratch copy of the bench that read the top pick through the hierarchy
+showed four real heads, room in the export buffer and no winner. The
+mutant ``pick4_age_pair`` (the age rank of partitions 1 and 3 reversed)
+fails the same phase. A stall of 65,536 + 1,200 counts under full load of
+every source passes on both releases when run alone, so the stall past
+65,536 counts is checked in this shared phase.
+
+Heads 36,000 and 60,000 counts old beside a source that sends whenever it
+has a credit (age run), against the bound of section 8.3 (524 pops of the
+partition, plus the 291 records between a partition's pick and the link),
+on release 1.1::
+
+    ERROR 77294.592 ns: head 36000 counts old beside a busy source: 816 records of its partition left while the head of source 14 waited, at most 815 expected
+    ERROR 77294.592 ns: head 36000 counts old beside a busy source: 470 events of the partition that arrived later left before the head of source 14
+
+On this release each old head leaves after 283 records of its partition,
+and no later arrival leaves before it.
+
+Events stamped 32,770 to 32,794 counts before E of a change that enables
+their sources (drain run), the case of section 6.2 that survivor 0 left
+open, pass on release 1.1, whose ingress is unchanged. The mutant
+``ingress_far_change`` fails them::
+
+    ERROR 67920.075 ns: stamps over 32768 counts before E of an enabling change: 4 accepted events never left, the first src 30 stamp 00059554 payload 795f9397fb7b
+    ERROR 68120.055 ns: stamps over 32768 counts before E of an enabling change: DISCARDS 2596, expected 2592
+
+The proofs are listed below. Each has a planted fault that fails it with a
+trace.
+
+=====================  ==========================================================  =========
+Proof                  Claim                                                       Target
+=====================  ==========================================================  =========
+``age_rank``           ``tcu_pick8`` in the age state, every input free: one       CI
+                       winner whenever any offer, the oldest of its class
+``age_rank_top``       ``tcu_pick4`` from reset in the age state: the candidates   CI
+                       are the heads and the undropped keys, one of them wins,
+                       the oldest
+``release_pick``       ``tcu_pick8`` with the age state off equals release 1.1's   CI
+``release_pick_top``   ``tcu_pick4`` from reset with the age state off equals      sign-off
+                       release 1.1's in every output
+=====================  ==========================================================  =========
+
+The planted fault of ``age_rank`` and ``age_rank_top`` is the window compare
+kept in the age state, release 1.1's rule. The wait bound of section 8.3
+follows from the order that ``age_rank`` proves, since an eligible head
+loses only to an older one, and the bench checks it at the ports.
+
+5. Rebuild
+==========
+
+FIGURES
