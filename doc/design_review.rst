@@ -267,8 +267,8 @@ and the changed ones were also run side by side on random offers.
      - Medium
      - In the partition's age state, which such a head turns on, every
        staged entry counts as eligible (section 8.3).
-     - ``+test=enables`` or ``+test=age`` (event more than 32,768 counts
-       before E)
+     - A scratch simulation (one event 40,000 counts late into a quiet
+       partition), not in the bench
    * - A10
      - ``STATUS.IDLE`` of a partition reaches the register in the same
        cycle as its last record reaches the export buffer, so a read in
