@@ -118,6 +118,11 @@ open, pass on release 1.1, whose ingress is unchanged. The mutant
     ERROR 67920.075 ns: stamps over 32768 counts before E of an enabling change: 4 accepted events never left, the first src 30 stamp 00059554 payload 795f9397fb7b
     ERROR 68120.055 ns: stamps over 32768 counts before E of an enabling change: DISCARDS 2596, expected 2592
 
+The change of ``tcu_stage`` was seen in a scratch simulation only: one
+event 40,000 counts late into a quiet partition left 25,619 cycles later
+without the ``AGE`` flag on the first version of the change, and no bench
+phase holds the case.
+
 The proofs are listed below. Each has a planted fault that fails it with a
 trace.
 
