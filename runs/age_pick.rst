@@ -120,8 +120,10 @@ open, pass on release 1.1, whose ingress is unchanged. The mutant
 
 The change of ``tcu_stage`` was seen in a scratch simulation only: one
 event 40,000 counts late into a quiet partition left 25,619 cycles later
-without the ``AGE`` flag on the first version of the change, and no bench
-phase holds the case.
+without the ``AGE`` flag on the first version of the change. On this
+release the same scratch run exported it 380 ns after it was sent, with the
+``AGE`` flag and ``STATUS.AGE`` set. No bench phase holds the case, since
+the reference model has no rule yet for the flag of such an event.
 
 The proofs are listed below. Each has a planted fault that fails it with a
 trace.
