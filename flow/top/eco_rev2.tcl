@@ -275,6 +275,9 @@ detailed_placement
 # The new cells keep the sizes that synthesis gave them beside each other, so
 # the long nets that they drive here get buffers and sizes of their own. The
 # start cells are not touched, and no hold buffer serves as a repeater.
+# Timing is repaired only after routing, on extracted wires: on placement
+# estimates the repair chases ends that the change does not reach (scan
+# outputs 17 ps short there and met once routed) and adds a dozen buffers.
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -285,7 +288,6 @@ foreach inst [start_insts] {
 set_dont_use {HB*_ASAP7_75t_*}
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 20
 unset_dont_use {HB*xp67_ASAP7_75t_R}
 foreach inst $held {
     if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
@@ -383,8 +385,14 @@ foreach end $changed_ends {
 if {($setup_slack < $setup_margin || $hold_slack < $hold_margin) && ![info exists ::env(ECO_NO_REPAIR)]} {
     global_route -start_incremental
     set before [llength [$block getInsts]]
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    # Each repair runs only on its own miss, since the hold repair also pads
+    # ends that meet their margin.
+    if {$setup_slack < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    if {$hold_slack < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
     set held {}
     foreach inst [start_insts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
