@@ -34,9 +34,20 @@ P8    Scan ports 550 ps in func      final           --      --     --      --  
 P9    Source links 525 ps            timing only     +9.5    0      +11.4   --        0     3,049 um2
 P10   No hold margin on global       sign-off PASS   +17.0   0      +11.4   0         0     3,051 um2
       routes
+P11   Age-state picks (release 1.2)  sign-off PASS   +1.2    0      +12.2   0         0     3,063 um2
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 
-Run P10 is the partition's current layout, on the synthesized netlist of
+Run P11 is the partition of release 1.2, rebuilt with release 1.1's
+scripts and outline from the RTL whose picks rank by age in the age state
+(``age_pick.rst``). Its whole sign-off passed in the clean rebuild of
+commit 690d8f2, with a full-load power of 22.5 mW and a static drop of
+0.348% (limit 0.4%). Its setup slack fell from +17.0 to +1.2 ps. The worst
+setup path that the layout tool reports is a source-link input
+(``src_valid[4]`` into its ingress register) through a delay cell and three
+hold buffers, and the picks' own paths gained margin (``age_pick.rst``,
+section 3). Run P10 was the partition of releases 1.0 to 1.1.
+
+Run P10, on the synthesized netlist of
 the port budgets of the TCU specification, section 8.4, in the outline of
 the RTL freeze, with a full-load power of 22.5 mW and a static drop of
 0.215% (limit 0.4%). At release 1.0 its whole sign-off passed every check
@@ -70,7 +81,14 @@ T14   Partition P10                  final           -7.5    --     +10.2   --  
 T15   Low-threshold clock tree       sign-off        +22.2   0      +8.1    4         0     1,935 um2
 T16   Partition views timed one      sign-off PASS   +28.4   0      +9.1    --        0     1,938 um2
       input at a time
+T17   Age-state picks, partition     sign-off PASS   +26.4   0      +8.7    --        0     1,981 um2
+      P11 (release 1.2)
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+
+Run T17 is the top of release 1.2, with the partition of run P11, rebuilt
+with release 1.1's scripts and floorplan. Its whole sign-off passed in the
+clean rebuild of commit 690d8f2, with a full-load power of 115.7 mW and a
+static drop of 1.57% (limit 2.0%).
 
 Run T16 is the top of release 1.0.1, with the partition of run P10 and its
 views written again. Its whole sign-off passes every check, with a
