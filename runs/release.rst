@@ -301,3 +301,69 @@ among them::
 The release runs of the two tops were not made, because they read the
 partition's verdict in their levels check and fail the same four checks on
 the same run, so no release is possible until the pick is fixed.
+
+5. Release 1.2
+==============
+
+Release 1.2 fixes the stop of section 4.2: in the age state both picks rank
+their candidates by age, and every staged entry of a partition in its age
+state counts as eligible (``age_pick.rst``). Both levels were rebuilt from
+the new RTL with release 1.1's scripts, floorplans and outlines, and
+register revision 2 was made again as an ECO of the new top.
+
+5.1 Clean rebuild
+-----------------
+
+A clone of commit 690d8f2 with an empty ``build/`` ran ``make signoff``
+once, with the long proofs beside it. Its layouts are runs P11 and T17,
+and each equals, file for file, the layout that the working build made
+from the same commits. The partition and the top passed every check,
+each record check included::
+
+    SIGNOFF PASS tcu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tcu: 31 passed; not applicable: frozen, antenna, faults
+
+The whole run of the revised top failed its frozen check, and was stopped
+there::
+
+    FAIL  frozen       4 of 6 items passed, 158 s
+            fail placement: 7 changes: _05884_ (removed), _05885_ (removed), _05887_ (removed), _05888_ (removed), _05889_ (removed) and 2 more
+            fail listed: 7 frozen.except names that match no change: _06098_, _06100_, _06101_, _06102_, _06103_ and 2 more
+
+The cells that the ECO leaves without a load have other names on the
+rebuilt top, and ``signoff/tcu_rev2.toml`` still named those of release
+1.1's top. The ECO stage also added 41 cells against its goal of 38: on
+placement estimates its repair chased scan outputs that are met once
+routed, and the hold repair padded ends that met their margin. Commit
+9d14639 names the new cells in the exception list and repairs only a miss
+on extracted wires, each repair only on its own miss; the ECO then adds 30
+cells. Revision 2 was judged again on that commit (section 5.3).
+
+The own checks of release 1.2's top, from the same run, are listed below.
+All passed. The long proofs, run beside the rebuild, all passed and their
+planted faults failed.
+
+================================  ================================================
+Own check                         Result
+================================  ================================================
+Scan shift                        All 19 chains, 19,788 scan flops shifted
+Reset from X                      2,018 samples known, RTL and netlists
+SLVT share                        10.1% of 102,480 cells
+Floorplan rules                   17 of 17 at the top, 53 of 53 in the partition
+Flat timing, func                 Setup +28.5 ps at SS, hold +8.7 ps at FF
+                                  (+12.2 ps inside the partitions)
+Flat timing, shift                19,824 of 19,824 registers clocked at SS and
+                                  FF; scan segments through partition pins
+                                  hold +117.0 ps at SS, +60.7 ps at FF
+Skew through the hierarchy        28.8 ps at SS, 22.4 ps at FF
+Power ratios                      Idle 8.8%, quarter rate 38.5% of 39.33 mW
+IR maps at 1.25 x full load       1.91% VDD, 2.15% VSS, both levels summed
+================================  ================================================
+
+The quarter-rate ratio moved from 38.7% to 38.5%, so its margin grew from
+1.3 to 1.5 points: full-load standard-cell power rose from 39.18 to
+39.33 mW on the rebuilt layouts and the quarter-rate figure stayed at
+15.1 mW. The cause of the small shifts was not analysed further. The
+own checks of the revised top, which the same run began on the ECO that
+commit 9d14639 replaced, were stopped and run again on the new ECO
+(section 5.3).
