@@ -168,3 +168,48 @@ Hold inside the partitions is unchanged and was timed again only by the
 flat check. The partitions' views are release 1.0.1's. The ECO's own
 repair stage, which would add buffers where the extracted layout misses a
 margin, did not run, since no margin was missed.
+
+6. Release 1.2
+==============
+
+Release 1.2 rebuilt the top (run T17), so the ECO was derived again on its
+routed database as run E2. The patches of ``eco/rev2/`` still apply to the
+new RTL and bench, with line offsets. The derivation found the same four
+changed inputs, one new register and 24 new cells, and the same old bit 11
+of the read mux, which on T17 is 7 cells of other names, left without a
+load and removed.
+
+On T17 the repair of the new nets on placement estimates chased ends that
+the change does not reach: scan outputs 17 ps short on the estimates and
+met once routed. It added 11 buffers, the hold repair padded 27 ends that
+met their margin with 20 more, and the ECO came to 41 cells against its
+goal of 38. The stage now repairs only after routing, on extracted wires,
+and each repair only on its own miss. The changes are listed below.
+
+=================================  =====  ==================================================
+Change                             Cells  Reason
+=================================  =====  ==================================================
+Register ``u_regs.full_flag``      1      New register, as in E1
+Cells copied from the revised      24     ``ID`` bits 0 and 1, ``STATUS`` bit 11 of the read
+netlist                                   mux, ``FULL``'s set, clear and empty terms
+Slew buffers on the new nets       5      Added by the design repair of the new nets
+Old read mux bit 11                -7     Left without a load, removed
+=================================  =====  ==================================================
+
+After routing, ``cfg_rdata[1]`` missed setup by 65.8 ps on a long new net.
+The repair on extracted wires closed it by upsizing one cell, and added
+none, and the stage then read +17.6 ps of setup and +9.5 ps of hold over
+the whole top. The inputs that the change reached had the slack listed
+below before that repair, from the ECO stage's own timing, the worst of SS
+and FF.
+
+=====================================  ==========  ==========
+Input                                  Setup       Hold
+=====================================  ==========  ==========
+``u_regs.full_flag`` D                 +148.0 ps   +54.7 ps
+``u_regs.cfg_rdata[0]`` D              +238.0 ps   +79.7 ps
+``u_regs.cfg_rdata[1]`` D              -65.8 ps    +119.7 ps
+``u_regs.cfg_rdata[11]`` D             +169.7 ps   +60.9 ps
+=====================================  ==========  ==========
+
+E2_RESULTS
