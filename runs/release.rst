@@ -367,3 +367,47 @@ The quarter-rate ratio moved from 38.7% to 38.5%, so its margin grew from
 own checks of the revised top, which the same run began on the ECO that
 commit 9d14639 replaced, were stopped and run again on the new ECO
 (section 5.3).
+
+5.2 Views
+---------
+
+``make views-check`` on the same build read both tops' timing views back
+against their layouts::
+
+    view_check: PASS, largest difference 1.2 ps against a limit of 5.0 ps
+    view_check: PASS, largest difference 1.1 ps against a limit of 5.0 ps
+
+The first line is release 1.2's top, the second the revised top after
+commit 9d14639. Each corner's view of both levels is written in a session
+of its own, as it was before.
+
+5.3 Revised top
+---------------
+
+The build was brought to commit 70cf4f9, which holds the fixed ECO stage,
+the new exception list and the revised top's record, and ``make
+rev2-layout`` made the ECO again on run T17 (run E2). Its layout equals the
+one that the working build made from the same commits. The proof of
+``FULL`` and the own checks of the revised top, run by hand as ``make
+rev2-checks`` runs them, all passed. The power checks read the parasitics,
+power and IR results of a sign-off run of those three checks alone, since
+the whole run of section 5.1 had stopped.
+
+================================  ================================================
+Own check                         Result
+================================  ================================================
+Proof of ``FULL``                 Passed, its planted fault failed
+Scan shift                        All 19 chains, 19,789 scan flops shifted
+Reset from X                      2,018 samples known, patched RTL and netlists
+SLVT share                        10.1% of 102,503 cells
+Floorplan rules                   17 of 17 at the top, 53 of 53 in the partition
+Flat timing, func                 Setup +28.4 ps at SS, hold +8.7 ps at FF
+Flat timing, shift                19,825 of 19,825 registers clocked at SS and
+                                  FF; scan segments hold +117.0 ps at SS,
+                                  +60.7 ps at FF
+Skew through the hierarchy        28.8 ps at SS, 22.4 ps at FF
+Power ratios                      Idle 8.8%, quarter rate 38.5% of 39.34 mW
+IR maps at 1.25 x full load       1.91% VDD, 2.15% VSS, both levels summed
+================================  ================================================
+
+REL_RUNS
