@@ -149,4 +149,22 @@ loses only to an older one, and the bench checks it at the ports.
 5. Rebuild
 ==========
 
-FIGURES
+Both levels were rebuilt from the new RTL with release 1.1's scripts,
+floorplans and outlines (runs P11 and T17, ``release.rst``, section 5). The
+figures before and after are listed below, from the whole sign-off runs of
+release 1.1's clean rebuild and of this one.
+
+==========================  ===============  ===============  ===============  ===============
+Figure                      P10              P11              T16              T17
+==========================  ===============  ===============  ===============  ===============
+Setup at SS                 +17.0 ps         +1.2 ps          +28.4 ps         +26.4 ps
+Hold at FF                  +11.4 ps         +12.2 ps         +9.1 ps          +8.7 ps
+Synthesized cells           17,333           17,554           8,817            8,931
+Placed cells                22,220           21,920           14,579           14,800
+Cell area                   3,050.8 um2      3,063.4 um2      1,938.5 um2      1,981.1 um2
+Power at full load          22.52 mW         22.55 mW         115.55 mW        115.71 mW
+==========================  ===============  ===============  ===============  ===============
+
+The partition's setup slack fell on a source-link input path, not in the
+pick (section 3). Power rests on the register files' typical-only views and
+is an estimate.
