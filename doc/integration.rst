@@ -38,26 +38,24 @@ Export clock   ``exp_clk``  800 MHz     Asynchronous to ``clk``
 =============  ===========  ==========  ===========================================
 
 The insertion delays from each clock port to the mean arrival at the flops
-are listed below, from the sign-off of run T16, for the trace clock counting
+are listed below, from the sign-off of run T17, for the trace clock counting
 the partitions' own trees as their views give them. The port budgets of
 section 4 count from these arrivals.
 
 =============  ==========  ==========  ==========
 Clock          SS          TT          FF
 =============  ==========  ==========  ==========
-``clk``        403 ps      295 ps      232 ps
-``exp_clk``    179 ps      131 ps      104 ps
+``clk``        386 ps      284 ps      225 ps
+``exp_clk``    196 ps      143 ps      114 ps
 =============  ==========  ==========  ==========
 
-The insertion files of the hand-off views give 386, 283 and 223 ps for
-``clk`` and 172, 126 and 100 ps for ``exp_clk``, from the layout flow's own
+The insertion files of the hand-off views give 369, 271 and 216 ps for
+``clk`` and 189, 139 and 110 ps for ``exp_clk``, from the layout flow's own
 extraction of the same layout. Flat over both levels (own check ``make
-check-skew`` on runs P10 and T16), the trace clock reaches its 19,293 flops
-with a mean insertion of 397 ps at SS and 233 ps at FF, and within 33.7 ps
-at SS and 22.8 ps at FF, against a limit of 100 ps. The top's own flops lie
-within 18.3 and 19.8 ps, and each partition's within 24.6 and 18.9 ps. The
-partitions' mean arrival lies 7.0 ps ahead of the top's at SS and 0.9 ps
-behind it at FF.
+check-skew`` on runs P11 and T17), the trace clock reaches its 19,357 flops
+with a mean insertion of 382 ps at SS and 225 ps at FF, and within 28.8 ps
+at SS and 22.4 ps at FF, against a limit of 100 ps. The top's own flops lie
+within 18.9 and 20.3 ps, and each partition's within 23.3 and 18.3 ps.
 
 Both clocks must run whenever either reset is asserted, and in scan shift
 both run at 100 MHz. The resets are listed below. Each is asserted low and
@@ -118,9 +116,9 @@ that the chip takes outside the block, so the block meets the rest of the
 cycle less the clock's uncertainty.
 
 =============================  ==============  ===========  ===========  ==================
-Ports                          Clock           ``func``     ``shift``    Worst setup, T16
+Ports                          Clock           ``func``     ``shift``    Worst setup, T17
 =============================  ==============  ===========  ===========  ==================
-Source links, in and out       ``clk``         455 ps       2.5 ns       +28.4 ps
+Source links, in and out       ``clk``         455 ps       2.5 ns       +26.4 ps
 ``sync_count``                 ``clk``         500 ps       2.5 ns
 Register port, in and out      ``clk``         410 ps       2.5 ns
 Export link, in and out        ``exp_clk``     500 ps       2.5 ns
@@ -132,10 +130,10 @@ Scan ports                     ``clk``,        450 ps,      2.5 ns
 The resets ``rst_n`` and ``exp_rst_n`` are bounded at 500 ps from their
 clock's edge to the first synchronizer stage, with no hold check.
 
-The top's worst setup slack of run T16 (+28.4 ps at SS) lies on the
-source links, and its worst hold slack is +9.1 ps at FF. The block's
-timing view, read back at SS and FF (``make views-check`` on run T16),
-times every port group within 0.7 ps of the block's own timing on its
+The top's worst setup slack of run T17 (+26.4 ps at SS) lies on the
+source links, and its worst hold slack is +8.7 ps at FF. The block's
+timing view, read back at SS and FF (``make views-check`` on run T17),
+times every port group within 1.2 ps of the block's own timing on its
 layout, against the check's limit of 5 ps. The views of both levels time
 the inputs of a gate that share a net one at a time, as the sign-off's
 timer does. The view's delay arcs carry no derate, so the chip's own 5%
@@ -224,7 +222,7 @@ export buffer in the east column. The IR analysis takes each bump as points
 every 2 um along the M9 straps of its net under a 16 um pad.
 
 The static drop is listed below. The figures at full load are the
-sign-off's (runs T16 and P10), and those at 1.25 times full load come from
+sign-off's (runs T17 and P11), and those at 1.25 times full load come from
 the own check ``make check-ir-maps`` on the same layouts, which scales the
 sign-off's drop maps and adds the two levels. The worst drop of the top lies
 over the partitions next to the vertical channel, at (186, 140) um on
@@ -233,11 +231,11 @@ over the partitions next to the vertical channel, at (186, 140) um on
 =====================  ===================  ==============  ==============
 Level                  Limit                VDD             VSS
 =====================  ===================  ==============  ==============
-Top, full load         2.0%                 --              1.56%
-Partition, full load   0.4%                 --              0.22%
-Top, 1.25 x            2.5%                 1.47%           1.95%
-Partition, 1.25 x      0.5%                 0.27%           0.23%
-Both, 1.25 x           3.0%                 1.74%           2.19%
+Top, full load         2.0%                 --              1.57%
+Partition, full load   0.4%                 0.35%           --
+Top, 1.25 x            2.5%                 1.47%           1.96%
+Partition, 1.25 x      0.5%                 0.43%           0.20%
+Both, 1.25 x           3.0%                 1.91%           2.15%
 =====================  ===================  ==============  ==============
 
 The sign-off reports the worse rail of each level at full load. Maps of
@@ -247,8 +245,8 @@ both rails at both levels are in ``doc/ir/``.
 ========
 
 Full load has all sources bursting and the export link draining
-(``+test=workload``). The sign-off's power at full load is 115.6 mW for the
-block (run T16), of which each partition takes 22.5 mW (run P10). The
+(``+test=workload``). The sign-off's power at full load is 115.7 mW for the
+block (run T17), of which each partition takes 22.5 mW (run P11). The
 register files count as the specification states them, 1.5 mW for each
 ``fakeregfile_64x64`` and 2.5 mW for each ``fakeregfile_128x64``, 58 mW in
 all, on top of what their Liberty gives.
@@ -256,18 +254,18 @@ all, on top of what their Liberty gives.
 The unit is on each part but used only by testers, so its standard-cell
 power with tracing off matters most. The standard-cell power of the routed
 block at TT is listed below for the three bench runs, from ``make
-check-power-ratios`` on runs P10 and T16 with seed 1.
+check-power-ratios`` on runs P11 and T17 with seed 1.
 
 =================  ========================  ============  =======  =======
 Case               Run                       Cells         Ratio    Limit
 =================  ========================  ============  =======  =======
-Full load          ``+test=workload``        39.18 mW      100%
-Tracing off        ``+test=idle``            3.56 mW       9.1%     15%
-Quarter rate       ``+test=quarter_rate``    15.18 mW      38.7%    40%
+Full load          ``+test=workload``        39.33 mW      100%
+Tracing off        ``+test=idle``            3.45 mW       8.8%     15%
+Quarter rate       ``+test=quarter_rate``    15.14 mW      38.5%    40%
 =================  ========================  ============  =======  =======
 
-With tracing off, 40% of the standard-cell power is in the clock tree up to
-the root gates, 14% in the register block, 12% in the ungated ingress
+With tracing off, 37% of the standard-cell power is in the clock tree up to
+the root gates, 14% in the register block, 13% in the ungated ingress
 flip-flops and logic, 12% in the export side, 9% in the count register and
 its copies, and the rest in other logic. The windows, the share of pins
 annotated and the method are given in the TCU specification, section 11.
@@ -277,15 +275,15 @@ annotated and the method are given in the TCU specification, section 11.
 
 Scan is mux-D with 19 chains on ``scan_in`` and ``scan_out`` and one
 ``scan_en``. The chains are listed below, from the own scan shift check on
-the final netlists of runs P10 and T16, which shifted all 19,724 scan flops.
+the final netlists of runs P11 and T17, which shifted all 19,788 scan flops.
 The scan flops have only an inverted output, so a chain with an odd number
 of stages inverts.
 
 ===========  ===========  =====================  ==========  ==========
 Chains       Clock        Registers              Length      Inverting
 ===========  ===========  =====================  ==========  ==========
-0 to 15      ``clk``      Partitions, 4 each     1,075 or    3 of 4
-                                                 1,076
+0 to 15      ``clk``      Partitions, 4 each     1,079 or    3 of 4
+                                                 1,080
 16           ``clk``      Top                    1,044       no
 17           ``clk``      Top                    1,045       yes
 18           ``exp_clk``  Top, export side       431         yes
@@ -293,7 +291,7 @@ Chains       Clock        Registers              Length      Inverting
 
 In register revision 2 the ``FULL`` register joins chain 17 ahead of
 ``u_regs.age_flag``, which then holds 1,046 flops and does not invert; the
-check shifted all 19,725 scan flops of that revision.
+check shifted all 19,789 scan flops of that revision (run E2).
 
 Shift runs at 100 MHz on both clocks with a 2.5 ns budget on the scan
 ports. ``scan_en`` must be 0 in functional mode and is held at 1 during
@@ -305,8 +303,8 @@ their test enable, so every register file is clocked on every shift edge.
 
 ``make views`` builds the views listed below under ``build/handoff/`` from
 a clean checkout: ``tcu_part/`` for the partition, ``tcu/`` for the top of
-release 1.0.1 (register revision 1) and ``tcu_rev2/`` for the top of
-release 1.1 (register revision 2). Both tops have the same cell name, pins
+release 1.2 with register revision 1, and ``tcu_rev2/`` for its register
+revision 2 top. Both tops have the same cell name, pins
 and outline, and take the same partition views. Each timing view is
 written in a session of its own corner, from constraints without drivers.
 
