@@ -26,19 +26,20 @@ registers is specified in the TCU interface specification.
 
 The unit is built as two levels, listed below. Partition ``u_partN``
 serves sources 8N to 8N+7. The cell counts are those of the final layouts
-(runs P10 and T16), against the plan's estimates.
+of release 1.2 (runs P11 and T17), against the plan's estimates.
 
 =========  ============  ==========================  ========  ===========  ======  ========================================
 Level      Module        Instances                   Estimate  Synthesized  Placed  Macros
 =========  ============  ==========================  ========  ===========  ======  ========================================
-Partition  ``tcu_part``  ``u_part0`` to ``u_part3``  22,000    17,333       22,220  8 ``fakeregfile_64x64``
-Top        ``tcu``       1                           14,000    8,817        14,579  4 ``fakeregfile_128x64``, 4 ``tcu_part``
+Partition  ``tcu_part``  ``u_part0`` to ``u_part3``  22,000    17,554       21,920  8 ``fakeregfile_64x64``
+Top        ``tcu``       1                           14,000    8,931        14,800  4 ``fakeregfile_128x64``, 4 ``tcu_part``
 =========  ============  ==========================  ========  ===========  ======  ========================================
 
-The unit has 103,459 placed cells (36,799 unique), against the plan's
-102,000, and 36 SRAM macros. The top's own logic synthesizes to 8,817
-cells, and port buffers, the clock tree and timing repair add 5,762 in
-layout, so its placed count lies 4% over the estimate, and the unit's 1%.
+The unit has 102,480 placed cells (36,720 unique), against the plan's
+102,000, and 36 SRAM macros. The top's own logic synthesizes to 8,931
+cells, and port buffers, the clock tree and timing repair add 5,869 in
+layout, so its placed count lies 6% over the estimate, and the unit's
+0.5%.
 The specification's cell ceilings are twice the estimates, 44,000 for the
 partition and 28,000 for the top's own logic.
 
