@@ -542,7 +542,8 @@ the core area, with fill and decap left out. The first estimate was
 gave a core of about 118 x 84 um. The routed cell area of the frozen RTL
 set the outline. The final layout of run P10 holds 3,050.8 um2 of cells,
 48.4 um2 of taps and 1,872.6 um2 of macros in a core of 9,238.0 um2, which
-is 53.8%. Routing uses M1 to M6.
+is 53.8%, and run P11 of release 1.2 holds 3,063.4 um2 of cells in the
+same outline, 54.0%. Routing uses M1 to M6.
 
 7.2 Placement
 -------------
@@ -810,36 +811,36 @@ block toggle. With one partition at a quarter rate, three partitions and
 their macros are gated. Both ratios are measured on the routed design with
 the activity of the named runs.
 
-The measured ratios are listed below, from the final layouts of runs P10
-and T16 (``make check-power-ratios``). Each run of the bench is simulated on
+The measured ratios are listed below, from the final layouts of release
+1.2, runs P11 and T17 (``make check-power-ratios``). Each run of the bench is simulated on
 the final netlists of both levels in Verilator with seed 1, and its
 activity over the window that the run prints is annotated onto the netlists
 with their extracted parasitics. Power is that of the standard cells alone
-at TT (0.7 V, 25 C), with the register files left out, and 98.9% of the
+at TT (0.7 V, 25 C), with the register files left out, and 99.0% of the
 pins are annotated in each run.
 
 =================  ========================  ================  ============  =======  =======
 Case               Run                       Window            Cells         Ratio    Limit
 =================  ========================  ================  ============  =======  =======
-Full load          ``+test=workload``        114 to 11,695 ns  39.18 mW      100%
-Tracing off        ``+test=idle``            38 to 7,310 ns    3.56 mW       9.1%     15%
-Quarter rate       ``+test=quarter_rate``    114 to 7,386 ns   15.18 mW      38.7%    40%
+Full load          ``+test=workload``        114 to 11,695 ns  39.33 mW      100%
+Tracing off        ``+test=idle``            38 to 7,310 ns    3.45 mW       8.8%     15%
+Quarter rate       ``+test=quarter_rate``    114 to 7,386 ns   15.14 mW      38.5%    40%
 =================  ========================  ================  ============  =======  =======
 
-The quarter-rate ratio has a margin of 1.3 points, or 0.5 mW. With tracing
+The quarter-rate ratio has a margin of 1.5 points, or 0.6 mW. With tracing
 off the standard-cell power divides as listed below (``make
 check-power-ratios``, ``scripts/power_breakdown.py``).
 
 ====================================  ========  ========
 Group                                 Power     Share
 ====================================  ========  ========
-Clock tree and clock gates            1.42 mW   39.8%
-Register block                        0.49 mW   13.9%
-Ingress flip-flops and logic          0.44 mW   12.3%
-Export buffer and stage               0.42 mW   11.9%
-Count register and its copies         0.32 mW   8.9%
-Partition control                     0.05 mW   1.5%
-Other logic                           0.42 mW   11.7%
+Clock tree and clock gates            1.28 mW   37.2%
+Register block                        0.49 mW   14.3%
+Ingress flip-flops and logic          0.43 mW   12.6%
+Export buffer and stage               0.42 mW   12.2%
+Count register and its copies         0.31 mW   9.1%
+Partition control                     0.06 mW   1.7%
+Other logic                           0.45 mW   12.9%
 ====================================  ========  ========
 
 
