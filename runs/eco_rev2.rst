@@ -212,4 +212,17 @@ Input                                  Setup       Hold
 ``u_regs.cfg_rdata[11]`` D             +169.7 ps   +60.9 ps
 =====================================  ==========  ==========
 
-E2_RESULTS
+The revised top's release run on the same build (``release.rst``, section
+5.4) kept the pins, their order, the outline, the placement of every start
+cell (the 7 removed cells excepted) and the clock tree (the new register
+excepted), and met each goal of the ECO::
+
+    PASS  frozen       6 of 6 items passed, 208 s
+            note: placement: frozen.except allows 7 changes
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  equiv        6 of 6 items passed, 193 s
+    PASS  goals        6 of 6 items passed, 0 s
+
+A sign-off run of size, placement, routing and slack on the same layout
+read +25.5 ps of setup at SS and +8.7 ps of hold at FF, against +26.4 and
++8.7 ps for run T17.

@@ -430,8 +430,9 @@ draw at all, since a draw needs every run to pass with no mutant on
 Release 1.2 changes ``tcu_pick8``, ``tcu_pick4``, ``tcu_stage`` and
 ``tcu_part_ctl`` (``age_pick.rst``), so the draws take new mutants. The
 draws of the clean rebuild of release 1.2 (commit 690d8f2) are listed
-below, from each run's ``report.json``, and the revised top's from its run
-on the same build (``release.rst``, section 5).
+below, from each run's ``report.json``, and the revised top's from the
+``mutants.csv`` of its release run on the same build (``release.rst``,
+section 5).
 
 ==========  =======  =====================  ==================  =============
 Draw        Kind     Caught                 Proved equivalent   Survivors
@@ -440,7 +441,8 @@ tcu_part    all      28 of 30 (93.3%)       2                   7, 30
 tcu_part    control  20 of 20 (100%)        0                   none
 tcu         all      28 of 30 (93.3%)       0                   14, 29
 tcu         control  20 of 20 (100%)        1                   none
-REV2_DRAW
+tcu_rev2    all      28 of 30 (93.3%)       0                   14, 29
+tcu_rev2    control  20 of 20 (100%)        1                   none
 ==========  =======  =====================  ==================  =============
 
 The survivors and their answers are listed below.

@@ -410,4 +410,32 @@ Power ratios                      Idle 8.8%, quarter rate 38.5% of 39.34 mW
 IR maps at 1.25 x full load       1.91% VDD, 2.15% VSS, both levels summed
 ================================  ================================================
 
-REL_RUNS
+5.4 Release runs
+----------------
+
+``signoff run signoff/NAME.toml --release`` was then run on the same build,
+one run at a time, the partition first. The partition and the top passed,
+each with its fault entries and its record check::
+
+    PASS  faults       3 of 3 items passed, 116 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tcu_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  faults       4 of 4 items passed, 2573 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tcu: 32 passed; not applicable: frozen, antenna
+
+The top's run began at commit 690d8f2, and the build was brought to commit
+70cf4f9 while it ran, a change of the revised top's files alone. The
+revised top's release run, at commit 70cf4f9, passed every check that it
+reached but one::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tcu_part: no run of its own has judged this GDS; see 'signoff help levels'
+
+Making the ECO again, with ``THREADS=4`` where the rebuild had used 8, had
+rebuilt the partition from its synthesis on, since the layout tool's thread
+count enters every stage's stamp. The partition's DEF came out the same
+byte for byte, but its GDS was written again and differs from the file
+that the partition's run judged. The run was stopped before its fault entries and its record check,
+which therefore did not run, so the revised top has no release verdict at
+this commit. PARTRERUN
