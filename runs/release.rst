@@ -436,6 +436,12 @@ Making the ECO again, with ``THREADS=4`` where the rebuild had used 8, had
 rebuilt the partition from its synthesis on, since the layout tool's thread
 count enters every stage's stamp. The partition's DEF came out the same
 byte for byte, but its GDS was written again and differs from the file
-that the partition's run judged. The run was stopped before its fault entries and its record check,
+that the partition's run judged. ``make views-check``, also run with
+``THREADS=4``, then wrote the top's GDS again at 04:37, after the top's
+release run had judged its layout in DRC, LVS and levels; the top's DEF
+and netlist stayed the files of the rebuild. Neither level's layout
+changed, but the GDS files now in the build are not the ones that the
+release runs read, and the thread count of every make on a sign-off build
+has to stay the rebuild's. The run was stopped before its fault entries and its record check,
 which therefore did not run, so the revised top has no release verdict at
 this commit. PARTRERUN
