@@ -101,14 +101,19 @@ Run numbers follow the sections of ``top.rst``; run T5 was taken back.
 3. Register revision 2
 ======================
 
-The revised top's run is listed below. It is an ECO of run T16's routed
-database (``eco_rev2.rst``).
+The revised top's runs are listed below. Run E1 is an ECO of run T16's
+routed database and run E2 of run T17's (``eco_rev2.rst``). Run E2's
+release run passed every check that it reached but levels, which failed on
+a partition GDS written again after the partition's run (``release.rst``,
+section 5.4).
 
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 Run   Change                         Stage reached   WNS     TNS    Hold    Overflow  DRC   Cell area
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 E1    STATUS.FULL and ID, ECO of     sign-off PASS   +28.3   0      +9.1    --        0     1,941 um2
       T16
+E2    The same ECO on T17, repair    release, all    +25.5   0      +8.7    --        0     1,983 um2
+      after routing only             but levels
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 
 4. Margins
