@@ -444,4 +444,11 @@ changed, but the GDS files now in the build are not the ones that the
 release runs read, and the thread count of every make on a sign-off build
 has to stay the rebuild's. The run was stopped before its fault entries and its record check,
 which therefore did not run, so the revised top has no release verdict at
-this commit. PARTRERUN
+this commit. A whole run of the partition on the
+build as it now stands passed again, and judged its new GDS, after which
+the revised top's levels check passed on its own::
+
+    SIGNOFF PASS tcu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed, 17 s
+
+The revised top's release run with its fault entries was not made again.
