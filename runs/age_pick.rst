@@ -68,14 +68,42 @@ Top, into the pick registers                   +253.2 ps   +189.1 ps
 Both of the partition's paths gained margin, the loop into its staging
 from +36.1 to +57.2 ps. At the top the path runs from the head buffer's
 read index through the read mux, the compare and the select into the
-picked payload, and it lost 64 ps. The compare and select take 286 ps
-against 232 ps before: the flag S <= C and the select of the age rank
-follow the candidate mux in series there. The read mux took 32 ps more and
-the payload select 9 ps less, which is sizing. The pick keeps 189 ps, far
-from the top's limiting paths (+26.4 ps at sign-off, on the source links),
-but the loss was not fixed at its cause in this release. A fix would hold
-the flag of every head buffer entry and key in a register, loaded against
-the next cycle's count, so that only the select follows the compare.
+picked payload, and it read 64 ps less than on release 1.1's layout.
+
+3.1 Cause of the top's difference
+---------------------------------
+
+To tell the pick's RTL from the layout around it, the top was laid out
+again with only ``tcu_pick4`` changed. Each layout below ran ``make
+top-layout`` with ``THREADS=8`` on a copy of the partition of the clean
+rebuild of commit e44c86e (``release.rst``, section 5.5; run P11), with this release's
+scripts, floorplan and constraints, and each was read by
+``scripts/pick_paths.tcl`` as above. They are scratch layouts, not signed
+off.
+
+==============================================  ========  ===========  ========
+``tcu_pick4`` laid out                          Slack     Data path    Launch
+                                                                       clock
+==============================================  ========  ===========  ========
+This release (run T17)                          +189.1    636.6 ps     414.2 ps
+Release 1.1's unit (commit bfa2608)             +158.9    668.5 ps     433.3 ps
+Age flags in registers, loaded against the      +163.5    674.0 ps     434.9 ps
+next cycle's count
+Those flags, and one subtraction a pair whose   +184.3    637.9 ps     429.0 ps
+bit 15 gives the window compare and bit 16 the
+age order
+==============================================  ========  ===========  ========
+
+Release 1.1's own unit, laid out beside this release's partition and
+scripts, keeps 30 ps less than this release's. The 64 ps between runs T16
+and T17 therefore does not come from the age rule: it is how synthesis,
+placement and repair size a path that keeps 160 to 250 ps of slack, which
+repair leaves alone, on a top whose partition and other units changed. The
+two variants that take the compare with the count off the path, proposed
+in the first version of this record, gave no margin over the release, so
+neither was taken and the RTL stays as it is. The pick keeps +189.1 ps at
+sign-off, far from the top's limiting paths (+26.4 ps, on the source
+links).
 
 4. Tests and proofs
 ===================
