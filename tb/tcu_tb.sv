@@ -1660,6 +1660,7 @@ module tcu_tb;
     end
 
     heads_wait_phase();
+    far_late_phase();
   endtask
 
   // Wait bound of an eligible head in the age state, in pops of its
@@ -1726,6 +1727,134 @@ module tcu_tb;
     model.age_drained();
     reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
     expect_age = 0;
+  endtask
+
+  // An event more than 32768 counts late reads as not yet due in the stamp
+  // window, so only its partition's age state lets it leave. The bound
+  // covers the two cycles that the age state takes to make it eligible, the
+  // latency budget of 12 trace and 5 export cycles, and the records of busy
+  // sources ahead of it in the export buffer, fewer than 100 here.
+  localparam int FAR_LATENESS = 40000;
+  localparam int FAR_WAIT     = 200;
+
+  // Present one event FAR_LATENESS counts late and return its record as
+  // taken at the link
+  task automatic far_late_event(int number, string what, output logic [127:0] data);
+    event_t item;
+    longint waited = 0;
+
+    data = '0;
+    model.captured.delete();
+    model.capture = 1;
+    source[number].retire_aged(FAR_LATENESS);
+    while (model.pending[number].size() == 0 && waited < 8) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.pending[number].size() == 0) begin
+      error($sformatf("%s: the event of source %0d was not presented", what, number));
+      return;
+    end
+    item = model.pending[number][0];
+
+    waited = 0;
+    while (model.pending[number].size() > 0 && waited < FAR_WAIT) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.pending[number].size() > 0) begin
+      error($sformatf("%s: no record %0d cycles after the event arrived, %0d counts late: %s", what, waited,
+                      FAR_LATENESS, show_event(item)));
+      return;
+    end
+    note($sformatf("%s: record taken %0d cycles after the event arrived", what, waited));
+
+    // full retirement count
+    foreach (model.captured[k]) begin
+      if (model.captured[k][84:80] == 5'(number) && model.captured[k][47:0] == item.payload) begin
+        data = model.captured[k];
+      end
+    end
+    if (data[79:48] != item.stamp) begin
+      error($sformatf("%s: full stamp %08h, expected %08h: %s", what, data[79:48], item.stamp, show_record(data)));
+    end
+    if (source[number].credits != INITIAL_CREDIT) begin
+      error($sformatf("%s: source %0d holds %0d credits after its record left", what, number,
+                      source[number].credits));
+    end
+  endtask
+
+  // Settle, then look for a second record of the event
+  task automatic far_late_rest(int number, logic [127:0] data, string what);
+    int copies = 0;
+
+    expect_age = 1;
+    settle(what);
+    foreach (model.captured[k]) begin
+      if (model.captured[k][84:80] == 5'(number) && model.captured[k][47:0] == data[47:0]) begin
+        copies++;
+      end
+    end
+    if (copies != 1) begin
+      error($sformatf("%s: %0d records of the event at rest, 1 expected", what, copies));
+    end
+    model.capture = 0;
+    model.age_drained();
+    reg_expect(REG_LATE_SOURCES, '0, ALL_SOURCES, what);
+    reg_write(REG_STATUS, 32'd1 << STATUS_AGE);
+    expect_age = 0;
+    model.age_restart();
+  endtask
+
+  // One event far late into a quiet partition of an idle unit, then beside a
+  // busy source of its own partition and beside a busy partition. The event
+  // is more than 16384 counts old when it reaches the top, so its own record
+  // is written in the age state and carries the AGE flag.
+  task automatic far_late_phase();
+    logic [127:0] data;
+    string        what;
+
+    model.age_restart();
+    wait_change_closed();
+    enable(32'd1 << 18);
+    wait_change_closed();
+
+    // flags of the earlier late events
+    reg_write(REG_STATUS, (32'd1 << STATUS_LATE) | (32'd1 << STATUS_AGE));
+    reg_write(REG_LATE_SOURCES, ALL_SOURCES);
+    model.late_seen    = 0;
+    model.late_sources = '0;
+    reg_expect(REG_STATUS, '0, (32'd1 << STATUS_LATE) | (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE),
+               "before the far late events");
+
+    // quiet partition
+    what = "far late event into a quiet partition";
+    far_late_event(18, what, data);
+    reg_expect(REG_STATUS, 32'd1 << STATUS_AGE,
+               (32'd1 << STATUS_LATE) | (32'd1 << STATUS_AGE) | (32'd1 << STATUS_AGE_STATE), what);
+    reg_expect(REG_LATE_SOURCES, '0, ALL_SOURCES, what);
+    far_late_rest(18, data, what);
+
+    // Source 22 sends in every cycle, and partition 0's events wait 48
+    // counts each, so that the unit never empties and the age state lasts
+    // until the settle. A gap in the traffic would end it early.
+    what = "far late event beside a busy source";
+    enable(32'd1 << 21 | 32'd1 << 22);
+    wait_change_closed();
+    source[22].steady(1024, 0, 0);
+    cycles(150);
+    far_late_event(21, what, data);
+    cycles(100);
+    far_late_rest(21, data, what);
+
+    what = "far late event beside a busy partition";
+    enable(partition_mask(0) | 32'd1 << 26);
+    wait_change_closed();
+    steady(partition_mask(0), 64, 0, 0);
+    cycles(150);
+    far_late_event(26, what, data);
+    cycles(100);
+    far_late_rest(26, data, what);
   endtask
 
   // Register map, access rules and status flags
