@@ -267,8 +267,9 @@ and the changed ones were also run side by side on random offers.
      - Medium
      - In the partition's age state, which such a head turns on, every
        staged entry counts as eligible (section 8.3).
-     - A scratch simulation (one event 40,000 counts late into a quiet
-       partition), not in the bench
+     - ``+test=age`` (last phase, one event 40,000 counts late into a
+       quiet partition, beside a busy source and beside a busy partition),
+       mutant ``stage_late_eligible``
    * - A10
      - ``STATUS.IDLE`` of a partition reaches the register in the same
        cycle as its last record reaches the export buffer, so a read in
