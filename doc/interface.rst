@@ -138,7 +138,9 @@ An event more than 16384 counts late starts its partition's age state
 (section 8.3) without the unit's. Until a head at the top reaches 16384
 counts, that partition's records leave without the ``AGE`` flag and may
 leave out of order, and the top's pick may wait for the partition's key
-until the top's age state begins.
+until the top's age state begins. The late event itself is older than
+16384 counts when it reaches the top, so its own record carries the
+``AGE`` flag.
 
 5. Register port
 ================

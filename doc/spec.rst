@@ -505,8 +505,10 @@ every entry in its staging counts as eligible. An entry that waited
 in a buffer through a long stall, or that arrived more than 32,768 counts
 late, would otherwise fall outside the window and stop its source. The
 order in this state is not guaranteed. Its records carry the ``AGE`` flag,
-except where an event more than 16,384 counts late starts the partition's
-age state alone (TCU interface specification, section 4.4).
+except that the other records of a partition whose age state was started
+by an event more than 16,384 counts late can leave without it until the
+top's age state begins. That event's own record carries the flag (TCU
+interface specification, section 4.4).
 
 In the age state both picks rank their candidates by age instead of by the
 window compare, which three stamps spread around the window can turn into

@@ -146,12 +146,22 @@ open, pass on release 1.1, whose ingress is unchanged. The mutant
     ERROR 67920.075 ns: stamps over 32768 counts before E of an enabling change: 4 accepted events never left, the first src 30 stamp 00059554 payload 795f9397fb7b
     ERROR 68120.055 ns: stamps over 32768 counts before E of an enabling change: DISCARDS 2596, expected 2592
 
-The change of ``tcu_stage`` was seen in a scratch simulation only: one
+The change of ``tcu_stage`` was first seen in a scratch simulation: one
 event 40,000 counts late into a quiet partition left 25,619 cycles later
-without the ``AGE`` flag on the first version of the change. On this
-release the same scratch run exported it 380 ns after it was sent, with the
-``AGE`` flag and ``STATUS.AGE`` set. No bench phase holds the case, since
-the reference model has no rule yet for the flag of such an event.
+without the ``AGE`` flag on the first version of the change. The last phase
+of the age run now holds the case. It sends such an event into a quiet
+partition, beside a busy source of the same partition and beside a busy
+partition, and checks that its record leaves within 200 cycles, once, with
+its full stamp and the ``AGE`` flag, that ``LATE`` and ``LATE_SOURCES`` stay
+clear and that its credit comes back. On this release the records were
+taken 17, 55 and 17 cycles after the event arrived. The mutant
+``stage_late_eligible``, which drops the age state's term from the staging
+entries' eligibility, fails it::
+
+    ERROR 78375.393 ns: far late event into a quiet partition: no record 200 cycles after the event arrived, 40000 counts late: src 18 stamp 0005b11e payload de524feb73ec
+    ERROR 78382.665 ns: far late event into a quiet partition: register 008 reads 000005b2, expected 00000004 under mask 0000000d
+    ERROR 81118.755 ns: far late event into a quiet partition: 1 accepted events never left, the first src 18 stamp 0005b11e payload de524feb73ec
+    BENCH FAIL: 18 errors
 
 The proofs are listed below. Each has a planted fault that fails it with a
 trace.
