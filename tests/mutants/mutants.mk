@@ -54,11 +54,8 @@ $(foreach name,$(MUTANT_NAMES),$(eval $(call mutant_rules,$(name))))
 # Every mutant
 # ----------------------------------------------------------------------------
 # Each mutant is tried even after a failure, and the target fails if any was
-# not caught.
+# not caught. Three run side by side, each with its own output kept together.
 mutant-runs: bench-build
 	@[ -n "$(MUTANT_NAMES)" ] || { echo "mutant-runs: no patch in tests/mutants"; exit 1; }
-	@status=0; \
-	for name in $(MUTANT_NAMES); do \
-	  $(MAKE) --no-print-directory $(MUTANT_DIR)/$$name/result || status=1; \
-	done; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target \
+	    $(foreach name,$(MUTANT_NAMES),$(MUTANT_DIR)/$(name)/result)
