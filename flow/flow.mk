@@ -35,6 +35,8 @@ $(PART_DIR)/route.stamp:     $(PART_DIR)/cts.odb       flow/route.tcl     $(LAYO
 $(PART_DIR)/eco.stamp:       $(PART_DIR)/route.odb     flow/eco.tcl       $(LAYOUT_SCRIPTS)
 $(PART_DIR)/finish.stamp:    $(PART_DIR)/eco.odb       flow/finish.tcl    $(LAYOUT_SCRIPTS)
 $(PART_DIR)/views.stamp:     $(PART_DIR)/eco.odb       flow/views.tcl     $(LAYOUT_SCRIPTS) $(VIEW_HOOKS)
+$(PART_DIR)/gds.stamp:       $(PART_DIR)/final/tcu_part.def flow/gds.py
+$(PART_DIR)/picture.stamp:   $(PART_DIR)/final/tcu_part.def flow/picture.tcl flow/overlay.py flow/settings.tcl
 
 $(PART_DIR)/%.stamp: FORCE
 	@mkdir -p $(@D)
@@ -67,9 +69,9 @@ part-layout:    part-final part-views part-picture
 # no layout in the kit and stay as empty cells.
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 
-$(PART_DIR)/final/tcu_part.gds: $(PART_DIR)/final/tcu_part.def flow/gds.py
+$(PART_DIR)/final/tcu_part.gds: $(PART_DIR)/gds.stamp
 	@echo "layout: tcu_part gds"
-	@klayout -zz -r flow/gds.py -rd design=tcu_part -rd def_file=$< -rd out=$@ \
+	@klayout -zz -r flow/gds.py -rd design=tcu_part -rd def_file=$(PART_DIR)/final/tcu_part.def -rd out=$@ \
 	    -rd tech=$(ASAP7_DIR)/KLayout/asap7.lyt \
 	    -rd lefs="$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeregfile_64x64.lef" \
 	    -rd layouts="$(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
@@ -80,7 +82,7 @@ $(PART_DIR)/final/tcu_part.gds: $(PART_DIR)/final/tcu_part.def flow/gds.py
 # layout, KLayout lays one over the other
 part-picture: $(PART_DIR)/tcu_part_final.png
 
-$(PART_DIR)/tcu_part_final.png: $(PART_DIR)/final/tcu_part.def flow/picture.tcl flow/overlay.py flow/settings.tcl
+$(PART_DIR)/tcu_part_final.png: $(PART_DIR)/picture.stamp
 	@echo "layout: tcu_part picture"
 	@BUILD_DIR=$(PART_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 	    > $(PART_DIR)/picture.log 2>&1 || { tail -20 $(PART_DIR)/picture.log; rm -f $@; exit 1; }
