@@ -212,8 +212,9 @@ Input                                  Setup       Hold
 ``u_regs.cfg_rdata[11]`` D             +169.7 ps   +60.9 ps
 =====================================  ==========  ==========
 
-The revised top's release run on the same build (``release.rst``, section
-5.4) kept the pins, their order, the outline, the placement of every start
+The revised top's release runs (``release.rst``, sections 5.4 and 5.6,
+the second with SIGNOFF PASS on the clean rebuild of commit e44c86e) kept
+the pins, their order, the outline, the placement of every start
 cell (the 7 removed cells excepted) and the clock tree (the new register
 excepted), and met each goal of the ECO::
 

@@ -452,3 +452,109 @@ the revised top's levels check passed on its own::
     PASS  levels       1 of 1 items passed, 17 s
 
 The revised top's release run with its fault entries was not made again.
+
+5.5 Second clean rebuild
+------------------------
+
+A clone of commit e44c86e with an empty ``build/`` ran ``make signoff``
+once, in 146 minutes, with exit status 0 and the long proofs beside it.
+Its layouts equal, file for file, those of runs P11, T17 and E2 (DEFs and
+netlists of the three configurations compared), so the figures of runs.rst
+stand. All three whole runs passed, each record check included::
+
+    SIGNOFF PASS tcu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tcu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS tcu_rev2: 32 passed; not applicable: antenna, faults
+
+Every own check passed, with the figures listed below for both tops.
+
+================================  ========================  ========================
+Own check                         Release 1.2's top         Revised top
+================================  ========================  ========================
+Proof of ``FULL``                 --                        Passed
+Scan shift, flops shifted         19,788 in 19 chains       19,789 in 19 chains
+Reset from X                      2,018 samples known,      2,018 samples known,
+                                  RTL and netlists          patched RTL and netlists
+SLVT share                        10.1% of 102,480 cells    10.1% of 102,503 cells
+Floorplan rules                   17 of 17, and 53 of 53    17 of 17, and 53 of 53
+                                  in the partition          in the partition
+Flat timing, func                 +28.5 ps SS, +8.7 ps FF   +28.4 ps SS, +8.7 ps FF
+Flat timing, shift                19,824 registers          19,825 registers
+                                  clocked; scan segments    clocked; scan segments
+                                  hold +117.0 / +60.7 ps    hold +117.0 / +60.7 ps
+Skew through the hierarchy        28.8 ps SS, 22.4 ps FF    28.8 ps SS, 22.4 ps FF
+Power ratios                      8.8% and 38.5% of         8.8% and 38.5% of
+                                  39.33 mW                  39.34 mW
+IR maps at 1.25 x full load       1.91% VDD, 2.15% VSS      1.91% VDD, 2.15% VSS
+================================  ========================  ========================
+
+The long proofs (``pick_win_top``, ``ram_write_phase``,
+``release_pick_top``) passed, and each planted fault failed.
+
+5.6 Release runs
+----------------
+
+The commits after e44c86e add the age run's phase for an event 40,000
+counts late with its hand mutant (``age_pick.rst``, section 4), run the
+hand mutants three at a time, and change documents. None is an input of a
+layout stage. ``signoff run signoff/NAME.toml --release`` was run from a
+clone of commit 744bf52 on the build of section 5.5, one run at a time, the
+partition first, so the release runs judged the new bench phase as well::
+
+    PASS  faults       3 of 3 items passed, 127 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tcu_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  faults       4 of 4 items passed, 2463 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tcu: 32 passed; not applicable: frozen, antenna
+    PASS  faults       4 of 4 items passed, 2067 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tcu_rev2: 33 passed; not applicable: antenna
+
+The three runs took 25, 69 and 65 minutes. The revised top's frozen,
+equivalence, goals and levels checks passed as in ``eco_rev2.rst``.
+
+Every record check passed against ``runs/signoff.csv``, so nothing was
+recorded again. The mutant draws of the top and the revised top left
+survivors 14 and 29, as before (``mutants.rst``).
+
+5.7 Views
+---------
+
+``make views-check`` was run on the same build after the release runs,
+from the same clone of commit 744bf52, and read both tops' timing views
+back against their layouts::
+
+    view_check: PASS, largest difference 1.2 ps against a limit of 5.0 ps
+    view_check: PASS, largest difference 1.1 ps against a limit of 5.0 ps
+
+The same make wrote the GDS files of all three configurations again, from
+unchanged DEFs. The partition's GDS rule took its DEF and script by date,
+and in the fresh clone the script was newer than the build, so the
+partition's GDS was written again; the tops' GDS stages, which follow
+content, then followed the partition's new file. KLayout writes the date
+into every GDS file, so the new files differ from those that the release
+runs judged. Read record by record with the dates of the library and cell
+records set to zero (a short script, not part of the project), each new
+file equals the file that the build of sections 5.1 and 5.3 wrote from the
+same DEFs, so the writer repeats itself but for the dates. The judged
+files themselves were overwritten and could not be compared.
+
+The partition's whole run was made again on the new files, and the tops'
+DRC, LVS and levels checks were run alone on theirs. Below, the
+partition's verdict is followed by the LVS, levels and DRC lines of
+``tcu`` and then ``tcu_rev2`` for each check::
+
+    SIGNOFF PASS tcu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lvs          7 of 7 items passed, 482 s
+    PASS  lvs          7 of 7 items passed, 485 s
+    PASS  levels       1 of 1 items passed, 18 s
+    PASS  levels       1 of 1 items passed, 18 s
+    PASS  drc          3 of 3 items passed, 2152 s
+    PASS  drc          3 of 3 items passed, 2150 s
+
+Commit cc44b51 makes the partition's GDS and picture follow content like
+every other stage, so that a make on another clone of the same commits
+leaves them alone. The release verdicts above stand for the files that
+they judged. The hand-off views under ``build/handoff`` hold the new GDS
+files.

@@ -39,8 +39,9 @@ P11   Age-state picks (release 1.2)  sign-off PASS   +1.2    0      +12.2   0   
 
 Run P11 is the partition of release 1.2, rebuilt with release 1.1's
 scripts and outline from the RTL whose picks rank by age in the age state
-(``age_pick.rst``). Its whole sign-off passed in the clean rebuild of
-commit 690d8f2, with a full-load power of 22.5 mW and a static drop of
+(``age_pick.rst``). Its whole sign-off passed in the clean rebuilds of
+commits 690d8f2 and e44c86e, which made the same layout, with a full-load
+power of 22.5 mW and a static drop of
 0.348% (limit 0.4%). Its setup slack fell from +17.0 to +1.2 ps. The worst
 setup path that the layout tool reports is a source-link input
 (``src_valid[4]`` into its ingress register) through a delay cell and three
@@ -87,7 +88,8 @@ T17   Age-state picks, partition     sign-off PASS   +26.4   0      +8.7    --  
 
 Run T17 is the top of release 1.2, with the partition of run P11, rebuilt
 with release 1.1's scripts and floorplan. Its whole sign-off passed in the
-clean rebuild of commit 690d8f2, with a full-load power of 115.7 mW and a
+clean rebuilds of commits 690d8f2 and e44c86e, which made the same layout,
+with a full-load power of 115.7 mW and a
 static drop of 1.57% (limit 2.0%).
 
 Run T16 is the top of release 1.0.1, with the partition of run P10 and its
@@ -103,17 +105,19 @@ Run numbers follow the sections of ``top.rst``; run T5 was taken back.
 
 The revised top's runs are listed below. Run E1 is an ECO of run T16's
 routed database and run E2 of run T17's (``eco_rev2.rst``). Run E2's
-release run passed every check that it reached but levels, which failed on
-a partition GDS written again after the partition's run (``release.rst``,
-section 5.4).
+first release run passed every check that it reached but levels, which
+failed on a partition GDS written again after the partition's run
+(``release.rst``, section 5.4). The clean rebuild of commit e44c86e made
+the same layout, whose whole run and release run then passed
+(``release.rst``, sections 5.5 and 5.6).
 
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 Run   Change                         Stage reached   WNS     TNS    Hold    Overflow  DRC   Cell area
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 E1    STATUS.FULL and ID, ECO of     sign-off PASS   +28.3   0      +9.1    --        0     1,941 um2
       T16
-E2    The same ECO on T17, repair    release, all    +25.5   0      +8.7    --        0     1,983 um2
-      after routing only             but levels
+E2    The same ECO on T17, repair    sign-off PASS   +25.5   0      +8.7    --        0     1,983 um2
+      after routing only
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 
 4. Margins
