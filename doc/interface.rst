@@ -214,7 +214,7 @@ Bit    Name            Access  Rev   Set when
 1      ``ORDER``       RW1C    1, 2  A record's key was lower than the key of the record before it
 2      ``AGE``         RW1C    1, 2  A held event reached an age of 16384 counts
 3      ``AGE_STATE``   RO      1, 2  Records are being flagged for age (section 8.3)
-7:4    ``IDLE``        RO      1, 2  Bit N: partition N reports idle
+7:4    ``IDLE``        RO      1, 2  Bit N: partition N reports idle and none of its records is on the way to the export buffer
 8      ``EMPTY``       RO      1, 2  The export buffer is empty, as seen from the trace clock side
 9      ``CHANGING``    RO      1, 2  An enable change is open (section 6.2)
 10     ``READY``       RO      1, 2  All initial credits have been returned
@@ -241,6 +241,32 @@ merge stops once the buffer is full, and ``FULL`` is set.
 
 ``RECORDS`` and ``DISCARDS`` count modulo 2^32 and return their value in the
 cycle in which the read is performed.
+
+``IDLE`` and ``EMPTY`` together tell software that a run's stream is
+complete. Bit N of ``IDLE`` reads 1 when partition N is idle (section 11.2)
+and none of the records taken from it is between the top's pick and the
+export buffer. ``EMPTY`` reads 1 when every record written into the export
+buffer has been read from it toward the export link, as the trace clock
+side sees it, and while the trace side sees the export domain in reset.
+
+A read performed in trace cycle r (the cycle before ``cfg_ack`` rises) that
+returns ``IDLE`` at 0xF and ``EMPTY`` at 1 shows that every event that a
+source link transferred before cycle r and that the unit accepted has left
+the export buffer, or was lost in it or in the export link stage by an
+export reset. At the ports this means the following for those events:
+
+* at most three of their records are transferred at the export link after
+  cycle r, since the export link stage holds no more, and
+* none of their records is transferred after the next rise of
+  ``exp_rst_n`` that follows cycle r.
+
+A reset of the trace domain loses every held event (section 10.2), and a
+read after it reports only the events accepted since. A reset of the
+export domain keeps the records between the pick and the buffer, and their
+partitions read 0 in ``IDLE`` until each record has been written into the
+buffer after the reset. A partition that an enable change disables reads 1
+only once the change has closed and its last accepted event is in the
+export buffer.
 
 5.3 Accesses that meet
 ----------------------

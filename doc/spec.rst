@@ -299,7 +299,18 @@ the merge.
 The idle report must reach ``STATUS.IDLE`` later than the last record
 popped from that partition reaches the export buffer. A read that finds
 ``IDLE`` at 0xF and ``EMPTY`` at 1 then shows that all accepted events have
-left the export buffer.
+left the export buffer (TCU interface specification, section 5.2).
+
+The partition's report reaches the top's idle register three cycles after
+the top pops its last event, which is the cycle in which that event's
+record is in the formatter register and is written into the buffer. An
+export reset holds the record in the pick, transport or formatter register
+for as long as it lasts. ``STATUS.IDLE`` therefore shows, for each
+partition, the registered report masked by the partitions of the records
+in those three registers. Each register marks its record's partition from
+bits 4:3 of its source number while its valid flag is set. The record's
+write moves ``EMPTY`` to 0 at the next edge, so in no cycle are both the
+record uncounted by ``EMPTY`` and its partition shown idle.
 
 4.6 Enable changes
 ------------------

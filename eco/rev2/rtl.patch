@@ -17,7 +17,7 @@ diff -ru a/rtl/top/tcu.sv b/rtl/top/tcu.sv
      .busy            (pick_busy)
    );
  
-@@ -347,6 +349,8 @@
+@@ -350,6 +352,8 @@
      .age_event        (age_event),
      .order_event      (order_event),
      .record_write     (record_write),
@@ -37,7 +37,7 @@ diff -ru a/rtl/top/tcu_pick4.sv b/rtl/top/tcu_pick4.sv
    output logic             busy
  );
  
-@@ -218,6 +219,9 @@
+@@ -233,6 +234,9 @@
      end
    end
  
@@ -50,7 +50,7 @@ diff -ru a/rtl/top/tcu_pick4.sv b/rtl/top/tcu_pick4.sv
 diff -ru a/rtl/top/tcu_regs.sv b/rtl/top/tcu_regs.sv
 --- a/rtl/top/tcu_regs.sv
 +++ b/rtl/top/tcu_regs.sv
-@@ -31,6 +31,8 @@
+@@ -32,6 +32,8 @@
    input  logic        age_event,
    input  logic        order_event,
    input  logic        record_write,
@@ -59,7 +59,7 @@ diff -ru a/rtl/top/tcu_regs.sv b/rtl/top/tcu_regs.sv
  
    // Enables to the partitions
    output logic [31:0] ctl_enable,
-@@ -52,7 +54,7 @@
+@@ -53,7 +55,7 @@
    localparam logic [9:0]  WORD_COUNT        = 10'h006;
    localparam logic [9:0]  WORD_CHANGE_COUNT = 10'h007;
  
@@ -68,7 +68,7 @@ diff -ru a/rtl/top/tcu_regs.sv b/rtl/top/tcu_regs.sv
  
    // The access is performed one cycle before cfg_ack rises, when the count
    // at the port is eight ahead of format_count. E is that count plus 16.
-@@ -181,24 +183,37 @@
+@@ -182,24 +184,37 @@
    logic        late_flag;
    logic        order_flag;
    logic        age_flag;
@@ -106,12 +106,12 @@ diff -ru a/rtl/top/tcu_regs.sv b/rtl/top/tcu_regs.sv
        late_sources <= (late_sources & ~late_clear) | late_q;
      end
    end
-@@ -244,7 +259,7 @@
+@@ -251,7 +266,7 @@
+   // specification, section 4.5)
+   assign idle_report = part_idle & ~record_parts;
  
-   logic [31:0] status;
- 
--  assign status = {21'd0, ready, change_open, buffer_empty, part_idle, age_state, age_flag, order_flag, late_flag};
-+  assign status = {20'd0, full_flag, ready, change_open, buffer_empty, part_idle, age_state, age_flag, order_flag, late_flag};
+-  assign status = {21'd0, ready, change_open, buffer_empty, idle_report, age_state, age_flag, order_flag, late_flag};
++  assign status = {20'd0, full_flag, ready, change_open, buffer_empty, idle_report, age_state, age_flag, order_flag, late_flag};
  
    always_comb begin
      case (word_q)

@@ -261,6 +261,7 @@ module tcu (
   logic         record_write;
   logic [127:0] record;
   logic         order_event;
+  logic [3:0]   record_parts;
 
   tcu_format u_format (
     .clk             (merge_clk),
@@ -276,7 +277,8 @@ module tcu (
     .format_valid    (format_valid),
     .record_write    (record_write),
     .record          (record),
-    .order_event     (order_event)
+    .order_event     (order_event),
+    .record_parts    (record_parts)
   );
 
   // ---------------------------------------------------------------------------
@@ -342,6 +344,7 @@ module tcu (
     .sts_late         (sts_late),
     .sts_discard      (sts_discard),
     .part_idle        (part_idle),
+    .record_parts     (record_parts),
     .buffer_empty     (buffer_empty),
     .age_state        (age_state),
     .age_event        (age_event),

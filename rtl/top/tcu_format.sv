@@ -22,7 +22,10 @@ module tcu_format (
   output logic         format_valid,
   output logic         record_write,
   output logic [127:0] record,
-  output logic         order_event
+  output logic         order_event,
+
+  // Partitions with a record between the pick and the export buffer
+  output logic [3:0]   record_parts
 );
 
   localparam logic [31:0] HEADER = 32'h5443_5552;
@@ -79,6 +82,27 @@ module tcu_format (
       format_source  <= transport_source;
       format_stamp   <= {stamp_high, transport_stamp};
       format_payload <= transport_payload;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Records on their way
+  // ---------------------------------------------------------------------------
+
+  // A partition's idle report must not reach STATUS before its last record
+  // is in the export buffer, so each register from the pick to the buffer's
+  // write marks the partition of the record that it holds. The marks follow
+  // the valid flags, which the hold of an export reset keeps.
+  always_comb begin
+    record_parts = '0;
+    if (pick_valid) begin
+      record_parts[pick_source[4:3]] = 1'b1;
+    end
+    if (transport_valid) begin
+      record_parts[transport_source[4:3]] = 1'b1;
+    end
+    if (format_valid) begin
+      record_parts[format_source[4:3]] = 1'b1;
     end
   end
 

@@ -24,6 +24,7 @@ module tcu_regs (
   input  logic [31:0] sts_late,
   input  logic [31:0] sts_discard,
   input  logic [3:0]  part_idle,
+  input  logic [3:0]  record_parts,
 
   // Merge status
   input  logic        buffer_empty,
@@ -243,8 +244,14 @@ module tcu_regs (
   // ---------------------------------------------------------------------------
 
   logic [31:0] status;
+  logic [3:0]  idle_report;
 
-  assign status = {21'd0, ready, change_open, buffer_empty, part_idle, age_state, age_flag, order_flag, late_flag};
+  // A partition reads idle once its idle report has arrived and none of its
+  // records is still on the way from the pick to the export buffer (TCU
+  // specification, section 4.5)
+  assign idle_report = part_idle & ~record_parts;
+
+  assign status = {21'd0, ready, change_open, buffer_empty, idle_report, age_state, age_flag, order_flag, late_flag};
 
   always_comb begin
     case (word_q)
