@@ -152,7 +152,16 @@ cycles after an earlier write. ``CHANGE_COUNT`` then gives
 the effective count E. Events stamped from E on follow the new setting, and
 earlier ones the old setting. To end a trace, write 0 to ``ENABLE`` and
 read ``STATUS`` until ``CHANGING`` is 0, ``IDLE`` is 0xF and ``EMPTY`` is 1.
-All accepted events have then left the export buffer.
+Every event accepted before that read has then left the export buffer, and
+at most three of their records still wait at the export link, or the
+events were lost in the buffer by an export reset. The reading can be
+trusted in any cycle, during and after an export reset too: a partition
+whose record an export reset holds before the buffer reads 0 in ``IDLE``
+until the record is written. A trace reset loses every held event, and a
+read after it speaks only for the events accepted since (TCU interface
+specification, section 5.2). Releases before 1.3 can show the reading one
+cycle early, and during an export reset with a record held; on them, read
+it again after the export domain has left reset.
 
 ``STATUS.LATE``, ``ORDER`` and ``AGE`` are sticky and cleared by writing 1.
 Register revision 2 adds ``STATUS.FULL``, sticky in the same way, which is
@@ -348,11 +357,7 @@ DRC                                    The kit's deck judged 111 of 551 windows 
 LVS                                    Metal and vias traced to the cells' pins; no device level
                                        deck exists for the kit.
 Same-cycle register cases              Not reachable from the ports and not checked by the bench
-                                       (TCU interface specification, section 5.3).
+                                       (TCU interface specification, section 5.3). Proved on the
+                                       register block alone.
 Glitch power                           Left out: the activity comes from a run without cell delays.
-Idle report                            ``STATUS.IDLE`` of a partition can read 1 in the cycle in which
-                                       its last record enters the export buffer, and while an export
-                                       reset holds a popped record after the pick. To end a trace,
-                                       read them again a few cycles later with the export domain out
-                                       of reset. Found in a scratch simulation, not in the bench.
 =====================================  ===========================================================

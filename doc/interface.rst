@@ -243,9 +243,10 @@ merge stops once the buffer is full, and ``FULL`` is set.
 cycle in which the read is performed.
 
 ``IDLE`` and ``EMPTY`` together tell software that a run's stream is
-complete. Bit N of ``IDLE`` reads 1 when partition N is idle (section 11.2)
-and none of the records taken from it is between the top's pick and the
-export buffer. ``EMPTY`` reads 1 when every record written into the export
+complete. Bit N of ``IDLE`` reads 1 when the top has registered partition
+N's idle report (section 11.2) and none of the records taken from that
+partition is between the top's pick and the export buffer. The report lags
+the partition's state by two cycles. ``EMPTY`` reads 1 when every record written into the export
 buffer has been read from it toward the export link, as the trace clock
 side sees it, and while the trace side sees the export domain in reset.
 
@@ -256,7 +257,8 @@ the export buffer, or was lost in it or in the export link stage by an
 export reset. At the ports this means the following for those events:
 
 * at most three of their records are transferred at the export link after
-  cycle r, since the export link stage holds no more, and
+  cycle r, since the export buffer's read register and the export link
+  stage hold no more together, and
 * none of their records is transferred after the next rise of
   ``exp_rst_n`` that follows cycle r.
 
@@ -265,8 +267,11 @@ read after it reports only the events accepted since. A reset of the
 export domain keeps the records between the pick and the buffer, and their
 partitions read 0 in ``IDLE`` until each record has been written into the
 buffer after the reset. A partition that an enable change disables reads 1
-only once the change has closed and its last accepted event is in the
-export buffer.
+only once the change has closed and its last accepted event has been
+written into the export buffer. The guarantee holds from release 1.3.
+Earlier builds report the same ``ID`` values and can show ``IDLE`` at 0xF
+and ``EMPTY`` at 1 in the cycle in which a partition's last record is
+written, and while an export reset holds a record before the buffer.
 
 5.3 Accesses that meet
 ----------------------

@@ -187,7 +187,7 @@ Unit               Function                                                     
                    age state
 ``tcu_expbuf``     Export buffer control, Gray pointers across clocks, four             72
                    ``fakeregfile_128x64``
-``tcu_export``     Export link stage with a skid entry, which keeps a record on         270
+``tcu_export``     Export link stage with two skid entries, which keeps a record on         270
                    offer through a trace reset until it is transferred
 ``tcu_regs``       Register block on the request and acknowledge port, ``ctl_``         306
                    registers and ``sts_`` capture
@@ -301,16 +301,19 @@ popped from that partition reaches the export buffer. A read that finds
 ``IDLE`` at 0xF and ``EMPTY`` at 1 then shows that all accepted events have
 left the export buffer (TCU interface specification, section 5.2).
 
-The partition's report reaches the top's idle register three cycles after
-the top pops its last event, which is the cycle in which that event's
-record is in the formatter register and is written into the buffer. An
-export reset holds the record in the pick, transport or formatter register
-for as long as it lasts. ``STATUS.IDLE`` therefore shows, for each
-partition, the registered report masked by the partitions of the records
-in those three registers. Each register marks its record's partition from
-bits 4:3 of its source number while its valid flag is set. The record's
-write moves ``EMPTY`` to 0 at the next edge, so in no cycle are both the
-record uncounted by ``EMPTY`` and its partition shown idle.
+The top pops a partition's last event at edge k, which loads the pick
+register and ``mrg_credit``. The partition counts the credit and registers
+its idle report at k + 1, and the top's idle register loads the report at
+k + 2, the edge at which the record enters the formatter register. The
+record is written into the buffer at k + 3. An export reset holds the
+record in the pick, transport or formatter register for as long as it
+lasts. ``STATUS.IDLE`` therefore shows, for each partition, the registered
+report masked by the partitions of the records in those three registers.
+Each register marks its record's partition from bits 4:3 of its source
+number while its valid flag is set. ``EMPTY`` compares the Gray-coded write
+pointer, which is loaded at the write edge, with the read pointer
+synchronized from the export side, so it falls at the edge at which the
+record is written. In no cycle is a record then counted by neither field.
 
 4.6 Enable changes
 ------------------
@@ -472,8 +475,8 @@ Output queues, pick and output registers       4 x (24 + 2)                   10
 Top head buffers                               4 x 4                          16
 Top pick, transport and formatter registers    3                              3
 Export buffer                                  256                            256
-Export stage and skid entry                    2                              2
-Total                                          N                              2,557
+Export read register, stage and skid entries   At most 3 together             3
+Total                                          N                              2,558
 =============================================  =============================  ========
 
 An event with stamp S has arrived by S + 48, as have the events that leave
@@ -481,14 +484,14 @@ ahead of it, which have lower stamps. From then on at most N records leave
 before its own, and it reaches the formatter at most 9 cycles after it
 leaves its partition's head buffer. If the link accepts r records per trace
 cycle, the event's age at the formatter is at most 48 + 9 + N / r counts.
-Keeping this below 2^14 = 16,384 needs r >= 2,557 / 16,327 = 0.157 records
+Keeping this below 2^14 = 16,384 needs r >= 2,558 / 16,327 = 0.157 records
 per trace cycle, which is 0.215 records per export cycle, or one record in
 4.6 export cycles.
 
 The receiver must therefore accept on average at least one record in four
 export cycles, over any interval of 16,384 trace cycles (at least 2,979
 records). At that rate r is 0.182, the oldest event is at most
-57 + 2,557 / 0.182 = 14,121 counts old, and 2,263 counts are left.
+57 + 2,558 / 0.182 = 14,126 counts old, and 2,258 counts are left.
 
 6.3 Age state and stamp reconstruction
 --------------------------------------
@@ -921,17 +924,19 @@ report, a review or a failing test, named in its commit, and the layouts
 of every level are then rebuilt from it. Release 1.2 changed the picks in
 the age state and the staging's eligibility in it, for the stop of the
 drain run and the rows of the TCU design review, section 2, and rebuilt
-both levels.
+both levels. Release 1.3 changed the idle report of ``STATUS`` for rows A10
+and A11 of that review, in the top only, and rebuilt the top and its
+revision.
 
 15. Register revision 2
 =======================
 
 Revision 2 adds the ``FULL`` flag to ``STATUS`` and changes ``ID`` (TCU
 interface specification, section 5.2). It is made as a functional ECO of
-the routed top of the release that it revises (1.0.1, then 1.2), and the
-partitions stay as released. The
-frozen RTL and bench are kept, so that make rebuilds release 1.0.1 exactly,
-and the change is a pair of patches that make applies to a copy.
+the routed top of the release that it revises (1.0.1, then 1.2 and 1.3),
+and the partitions stay as released. The release's RTL and bench are kept,
+and the change is a pair of patches that make applies to a copy, so one
+checkout rebuilds both the release and its revision.
 
 The flag takes one register on the trace clock in the register block. Its
 set term is the OR of the four head-buffer fill counts of the four-way
