@@ -56,21 +56,39 @@ if {$level eq "part"} {
         }
     }
 }
+# At the top the idle report's path ends in bits 7:4 of the register
+# port's read data, where STATUS.IDLE is read. It is reported from every
+# register, and from the idle report and the pipeline registers that mask it.
+set everything [all_registers]
 if {$level eq "part"} {
-    set groups [list "into the pick register" $pick \
-                     "into the staging" [get_cells -quiet {g_source*.u_stage.*}]]
+    set groups [list "into the pick register" $everything $pick \
+                     "into the staging" $everything [get_cells -quiet {g_source*.u_stage.*}]]
 } else {
-    set groups [list "into the pick register" $pick]
+    set idle_bits {}
+    foreach cell [get_cells -quiet {u_regs.cfg_rdata*}] {
+        if {[regexp {cfg_rdata\\?\[([4-7])\\?\]} [get_full_name $cell]]} {
+            lappend idle_bits $cell
+        }
+    }
+    set idle_sources {}
+    foreach cell $everything {
+        if {[regexp {^u_pick/(part_idle|pick_valid|pick_source)|^u_format\.(transport|format)_(valid|source)} [get_full_name $cell]]} {
+            lappend idle_sources $cell
+        }
+    }
+    set groups [list "into the pick register" $everything $pick \
+                     "into the read data of STATUS.IDLE" $everything $idle_bits \
+                     "from the idle report into STATUS.IDLE" $idle_sources $idle_bits]
 }
 
-foreach {name to} $groups {
-    if {[llength $to] == 0} {
+foreach {name from to} $groups {
+    if {[llength $from] == 0 || [llength $to] == 0} {
         error "pick_paths: no register for the group $name"
     }
-    set path [find_timing_paths -from [all_registers] -to $to -path_delay max -group_path_count 1]
+    set path [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
     if {[llength $path] == 0} {
         error "pick_paths: no path for the group $name"
     }
     puts [format "pick_paths: %s: slack %.1f ps" $name [get_property $path slack]]
-    report_checks -from [all_registers] -to $to -path_delay max -format full -digits 1
+    report_checks -from $from -to $to -path_delay max -format full -digits 1
 }
