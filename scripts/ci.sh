@@ -8,9 +8,7 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 LOGS=build/ci
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=()
+rm -f "$LOGS"/*.result
 
 step() {
     local name=$1
@@ -18,11 +16,10 @@ step() {
     local started=$SECONDS
     echo "=== $name"
     if "$@" >"$LOGS/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo passed > "$LOGS/$name.result"
         echo "--- $name passed ($((SECONDS - started)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo failed > "$LOGS/$name.result"
         echo "--- $name FAILED ($((SECONDS - started)) s); last lines of $LOGS/$name.log:"
         tail -n 40 "$LOGS/$name.log"
     fi
@@ -38,6 +35,17 @@ signoff_early() {
     signoff run "signoff/$level.toml" -j "$THREADS" --early "$database" --out "build/ci/signoff_${level}_early"
 }
 
+# Mutants that survived a draw: the bench against each one applied by hand,
+# and the proofs of under a minute, of those mutants and of the picks. They
+# need no layout, so they run beside the other steps, with their output
+# printed after them.
+mutant_lane() {
+    step mutant_runs    make mutant-runs
+    step mutant_proofs  make mutant-proofs
+}
+mutant_lane > "$LOGS/mutant_lane.out" 2>&1 &
+lane=$!
+
 # Function: design, bench, coverage and mutants
 step top_function   signoff_only tcu lock,design,bench,coverage,mutants
 step part_function  signoff_only tcu_part lock,design,bench
@@ -49,11 +57,6 @@ rev2_function() {
 }
 step rev2_function  rev2_function
 step rev2_formal    make rev2-formal rev2-formal-fault
-
-# Mutants that survived a draw: the bench against each one applied by hand,
-# and the proofs of under a minute, of those mutants and of the picks
-step mutant_runs    make mutant-runs
-step mutant_proofs  make mutant-proofs
 
 # Partition flow through global placement
 step part_flow      make part-place THREADS="$THREADS"
@@ -67,9 +70,24 @@ step top_synth      make top-synth THREADS="$THREADS"
 step part_early     signoff_early tcu_part build/tcu_part/place.def
 step top_early      signoff_early tcu build/tcu/synth.v
 
+wait $lane
+cat "$LOGS/mutant_lane.out"
+
+# Verdict
+steps=(top_function part_function rev2_function rev2_formal mutant_runs mutant_proofs
+       part_flow part_floorplan part_equiv top_synth part_early top_early)
+passed=0
+failures=()
+for name in "${steps[@]}"; do
+    if [ "$(cat "$LOGS/$name.result" 2>/dev/null)" = passed ]; then
+        passed=$((passed + 1))
+    else
+        failures+=("$name")
+    fi
+done
 echo
-if ((failed)); then
+if ((${#failures[@]})); then
     echo "failed: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
-((failed == 0))
+echo "$passed passed, ${#failures[@]} failed"
+((${#failures[@]} == 0))
