@@ -36,9 +36,10 @@ module idle_report_check (
   // ---------------------------------------------------------------------------
 
   // Wired as in the top, with merge_clk taken as the trace clock. The export
-  // buffer is left out. Its room and empty flag are free inputs, and so is
-  // hold, the export reset seen from the trace side, so the property covers
-  // every buffer state and every export reset.
+  // buffer is left out and its room and empty flag are free inputs, as is
+  // hold, the export reset seen from the trace side. The property then holds
+  // for every buffer state and every export reset, which is stronger than
+  // with the buffer in place.
   logic [3:0]   mrg_credit;
   logic         pick_valid;
   logic [4:0]   pick_source;
@@ -207,7 +208,7 @@ module idle_report_check (
     end
   end
 
-  // Each IDLE bit alone clears its own partition's events
+  // Each IDLE bit against its own partition's events
   logic [3:0] part_records;
 
   always_comb begin
