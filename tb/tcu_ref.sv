@@ -173,6 +173,9 @@ package tcu_ref_pkg;
     // count at the transfer of the record being checked
     logic [31:0] record_count;
 
+    // arrival cycle of the event that the last record stood for, or -1
+    longint taken_arrival;
+
     // Records of one partition that leave after an event of one of its
     // sources arrives and before that event, and those among them that
     // arrived later than it
@@ -198,6 +201,7 @@ package tcu_ref_pkg;
       resync_source   = '0;
       resync_lost     = 0;
       record_count    = '0;
+      taken_arrival   = -1;
       watch(-1);
     endfunction
 
@@ -430,7 +434,8 @@ package tcu_ref_pkg;
       bit      expected_order;
       bit      known;
 
-      record_count = count;
+      record_count  = count;
+      taken_arrival = -1;
       check_format(data);
       if (capture) begin
         captured.push_back(data);
@@ -440,6 +445,7 @@ package tcu_ref_pkg;
       if (offer_start < old_until) begin
         source = exact_order ? lowest(old_pending) : record.source;
         if (source >= 0 && old_pending[source].size() > 0 && same_event(record, old_pending[source][0])) begin
+          taken_arrival = old_pending[source][0].arrival;
           void'(old_pending[source].pop_front());
           exported_total++;
           return;
@@ -533,6 +539,7 @@ package tcu_ref_pkg;
         end
       end
 
+      taken_arrival = pending[source][0].arrival;
       void'(pending[source].pop_front());
       exported++;
       exported_total++;

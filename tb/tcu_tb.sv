@@ -225,6 +225,9 @@ module tcu_tb;
         end else if (!reset_since_req && at - req_rise_cycle < 2) begin
           error($sformatf("cfg_ack rose %0d cycles after cfg_req, at least 2 are due", at - req_rise_cycle));
         end
+        if (cfg_req && !cfg_write && cfg_addr[11:2] == REG_STATUS[11:2]) begin
+          status_read(at - 1, count - 1, cfg_rdata);
+        end
         if (cfg_req && cfg_write && cfg_addr[11:2] == REG_ENABLE[11:2]) begin
           enable_acknowledged(count, at);
         end
@@ -264,6 +267,144 @@ module tcu_tb;
     end
     void'(model.enable_change(count, cfg_wdata));
   endfunction
+
+  // ==========================================================================
+  // Idle report at the ports
+  // ==========================================================================
+
+  // A read in cycle r that shows every partition idle and the export buffer
+  // empty leaves at most LINK_STAGE of the events accepted before r to be
+  // transferred, and none of them after the next rise of exp_rst_n.
+  localparam int LINK_STAGE = 3;
+
+  typedef struct {
+    longint performed;
+    int     taken;
+    bit     reset_rose;
+  } idle_claim_t;
+
+  idle_claim_t idle_claims[$];
+  longint      status_performed[$];
+  realtime     transfer_time[$];
+  longint      transfer_arrival[$];
+  realtime     exp_rise_time = 0.0;
+
+  function automatic int held_before(longint performed);
+    int total = model.pending_before(performed);
+    if ($realtime < model.old_until) begin
+      for (int i = 0; i < SOURCES; i++) begin
+        foreach (model.old_pending[i][k]) begin
+          if (model.old_pending[i][k].arrival < performed) begin
+            total++;
+          end
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  // Sources that surely take part in the ordering at a count: those that
+  // the last change enabled, once it has reached the partitions at E, and
+  // those that it disabled, until it closes
+  function automatic logic [31:0] taking_part(logic [31:0] count);
+    logic [31:0] sources = '0;
+    int          last = model.changes.size() - 1;
+    if (last >= 0) begin
+      if ($signed(count - model.changes[last].effective) >= 0) begin
+        sources |= model.changes[last].enables;
+      end
+      if (last > 0 && $signed(count - (model.changes[last].effective + CHANGE_OPEN)) < 0) begin
+        sources |= model.changes[last - 1].enables;
+      end
+    end
+    return sources;
+  endfunction
+
+  function automatic void status_read(longint performed, logic [31:0] count, logic [31:0] value);
+    logic [31:0] sources = taking_part(count);
+    idle_claim_t claim;
+    int          held;
+
+    status_performed.push_back(performed);
+    if (status_performed.size() > 256) begin
+      void'(status_performed.pop_front());
+    end
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (value[STATUS_IDLE + p] && sources[8 * p +: 8] != '0) begin
+        error($sformatf("STATUS %08h read in cycle %0d: partition %0d idle with sources %02h taking part", value,
+                        performed, p, sources[8 * p +: 8]));
+      end
+    end
+    if (value[STATUS_IDLE +: PARTITIONS] != '1 || !value[STATUS_EMPTY]) begin
+      return;
+    end
+
+    // transfers since the end of cycle r, seen before this acknowledge
+    claim.performed  = performed;
+    claim.taken      = 0;
+    claim.reset_rose = exp_rise_time > sampled_edge;
+    foreach (transfer_time[k]) begin
+      if (transfer_time[k] > sampled_edge && transfer_arrival[k] >= 0 && transfer_arrival[k] < performed) begin
+        claim.taken++;
+        if (claim.reset_rose && transfer_time[k] > exp_rise_time) begin
+          error($sformatf("STATUS %08h read in cycle %0d, and a record of an event accepted before it was taken after exp_rst_n rose",
+                          value, performed));
+        end
+      end
+    end
+    if (claim.taken > LINK_STAGE) begin
+      error($sformatf("STATUS %08h read in cycle %0d, and %0d records of events accepted before it were taken since",
+                      value, performed, claim.taken));
+    end
+    held = model.pending_before(performed);
+    if (held > LINK_STAGE) begin
+      note($sformatf("STATUS %08h read in cycle %0d with %0d accepted events not yet taken", value, performed,
+                     held));
+    end
+    if (held > 0) begin
+      idle_claims.push_back(claim);
+    end
+  endfunction
+
+  // Called for each record taken at the export link
+  function automatic void idle_taken(longint arrival);
+    transfer_time.push_back($realtime);
+    transfer_arrival.push_back(arrival);
+    if (transfer_time.size() > 8) begin
+      void'(transfer_time.pop_front());
+      void'(transfer_arrival.pop_front());
+    end
+    if (idle_claims.size() == 0 || arrival < 0) begin
+      return;
+    end
+
+    foreach (idle_claims[k]) begin
+      if (arrival < idle_claims[k].performed) begin
+        idle_claims[k].taken++;
+        if (idle_claims[k].taken > LINK_STAGE) begin
+          error($sformatf("record %0d of events accepted before cycle %0d taken, where STATUS read IDLE 0xF and EMPTY 1",
+                          idle_claims[k].taken, idle_claims[k].performed));
+        end
+        if (idle_claims[k].reset_rose) begin
+          error($sformatf("record of an event accepted before cycle %0d taken after exp_rst_n rose, where STATUS read IDLE 0xF and EMPTY 1",
+                          idle_claims[k].performed));
+        end
+      end
+    end
+    for (int k = idle_claims.size() - 1; k >= 0; k--) begin
+      if (held_before(idle_claims[k].performed) == 0) begin
+        idle_claims.delete(k);
+      end
+    end
+  endfunction
+
+  always @(posedge exp_rst_n) begin
+    exp_rise_time = $realtime;
+    foreach (idle_claims[k]) begin
+      idle_claims[k].reset_rose = 1;
+    end
+  end
 
   always @(negedge rst_n) begin
     if (trace_judge) begin
@@ -352,6 +493,7 @@ module tcu_tb;
       offer_broken = 0;
       if (valid && ready && exp_rst_n) begin
         model.record_out(data, offer_start, sync_count);
+        idle_taken(model.taken_arrival);
         offer_previous = offer_last;
         offer_last     = offer_start;
         transfers++;
