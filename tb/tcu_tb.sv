@@ -949,6 +949,8 @@ module tcu_tb;
 
     idle_at_close();
     settle("late events at a change close");
+
+    idle_last_record();
   endtask
 
   // A source sends a late event in the last count of the change that
@@ -993,6 +995,278 @@ module tcu_tb;
         end
       end
     end
+  endtask
+
+  // ==========================================================================
+  // Idle report sweeps
+  // ==========================================================================
+
+  // The late event of a run is on the link in the cycle after its anchor.
+  // The export resets of HOLD_FIRST to HOLD_LAST start on the cycle of its
+  // arrival and reach past the cycle in which its record is written.
+  localparam int LAST_FIRST   = 4;
+  localparam int LAST_WINDOW  = 36;
+  localparam int LAST_RELEASE = 16;
+  localparam int HOLD_LEAD    = 12;
+  localparam int HOLD_FIRST   = 13;
+  localparam int HOLD_LAST    = 20;
+  localparam int HOLD_WINDOW  = 64;
+  localparam int SWEEP_TRIES  = 10;
+
+  task automatic status_reads(longint end_cycle);
+    logic [31:0] value;
+    while (cycle < end_cycle) begin
+      reg_access(1'b0, REG_STATUS, '0, value, 1'b1);
+    end
+  endtask
+
+  // Offsets from the anchor at which reads were performed since the last call
+  function automatic void mark_reads(longint anchor, ref bit swept[]);
+    foreach (status_performed[k]) begin
+      longint offset = status_performed[k] - anchor;
+      if (offset >= 0 && offset < swept.size()) begin
+        swept[offset] = 1'b1;
+      end
+    end
+    status_performed.delete();
+  endfunction
+
+  function automatic int unswept(bit swept[], int first);
+    int missing = 0;
+    for (int k = first; k < swept.size(); k++) begin
+      missing += swept[k] ? 0 : 1;
+    end
+    return missing;
+  endfunction
+
+  task automatic wait_count(logic [31:0] target, string what);
+    while ($signed(sync_count - target) < 0) begin
+      cycles(1);
+    end
+    if (sync_count != target) begin
+      error($sformatf("%s: count %08h passed, the run starts at %08h", what, sync_count, target));
+    end
+  endtask
+
+  // Sources of the mask send after a change enables them, then a change
+  // disables every source. The event stamped E - 1 that a source of the
+  // last partition sends at count E + 63 is its partition's last, so the
+  // partition's idle report follows that event's way to the export buffer.
+  // Returns the cycle in which the late event is retired.
+  task automatic last_event_setup(int number, logic [31:0] others, int lead, string what, output longint anchor);
+    logic [31:0] effective;
+    enable(others | (32'd1 << number));
+    if (others != '0) begin
+      wait_count(model.last_effective() + 2, what);
+      for (int i = 0; i < SOURCES; i++) begin
+        if (others[i]) begin
+          source[i].retire_now(1, 0);
+        end
+      end
+    end
+    enable('0);
+    effective = model.last_effective();
+    wait_count(effective + CHANGE_OPEN - 2 - lead, what);
+    anchor = cycle + lead;
+  endtask
+
+  // With the link held low, three records of the other partitions fill the
+  // export stage and leave the buffer empty, so that a read that shows every
+  // partition idle with the last record short of the buffer leaves four
+  // records to be taken. The link is released at a fixed cycle.
+  task automatic last_record_run(int number, int delay, output longint anchor);
+    logic [31:0] others = '0;
+    logic [31:0] value;
+    string       what = $sformatf("last record of source %0d", number);
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (p != number / 8) begin
+        others |= 32'd1 << (8 * p + (number + 3 * p) % 8);
+      end
+    end
+    ready_mode = READY_LOW;
+    last_event_setup(number, others, 30, what, anchor);
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_IDLE +: PARTITIONS] != '0 || !value[STATUS_EMPTY] || model.pending_count() != LINK_STAGE) begin
+      error($sformatf("%s: STATUS %08h with %0d records held at the link, the export stage full expected", what,
+                      value, model.pending_count()));
+    end
+    while (cycle < anchor) begin
+      cycles(1);
+    end
+
+    source[number].retire_aged(CHANGE_OPEN);
+    status_performed.delete();
+    fork
+      begin
+        cycles(LAST_RELEASE);
+        ready_mode = READY_ALWAYS;
+      end
+      begin
+        cycles(delay);
+        status_reads(anchor + LAST_WINDOW);
+      end
+    join
+    if (model.pending_count() > 0) begin
+      error($sformatf("%s: %0d records not taken %0d cycles after the late event", what, model.pending_count(),
+                      LAST_WINDOW));
+    end
+  endtask
+
+  // The last record of each partition from the top's pick to the link,
+  // with a read performed in each cycle of its way, a cycle later each run
+  task automatic idle_last_record();
+    longint anchor;
+    bit     swept[];
+    int     runs;
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int number = 8 * p + (5 * p + 2) % 8;
+      swept = new[LAST_WINDOW];
+      runs  = 0;
+      while (unswept(swept, LAST_FIRST) > 0 && runs < SWEEP_TRIES) begin
+        last_record_run(number, runs, anchor);
+        mark_reads(anchor, swept);
+        runs++;
+      end
+      if (unswept(swept, LAST_FIRST) > 0) begin
+        error($sformatf("last record of partition %0d: %0d cycles of its way without a read", p,
+                        unswept(swept, LAST_FIRST)));
+      end
+      note($sformatf("last record of partition %0d: reads in cycles %0d to %0d after the late event, %0d runs", p,
+                     LAST_FIRST, LAST_WINDOW - 1, runs));
+    end
+    settle("last record of each partition");
+  endtask
+
+  // An export reset of the minimum length asserted a given number of cycles
+  // after the start, the last event sent HOLD_LEAD cycles after the start.
+  // Returns the start cycle and whether the record was taken.
+  task automatic held_record_run(int number, int assert_at, int delay, output longint anchor, output bit kept);
+    logic [31:0] written;
+    longint start;
+    int     waited = 0;
+
+    ready_mode = READY_ALWAYS;
+    last_event_setup(number, '0, HOLD_LEAD, $sformatf("record of source %0d held by an export reset", number),
+                     anchor);
+    start = cycle;
+    status_performed.delete();
+    fork
+      begin
+        cycles(assert_at);
+        export_reset();
+      end
+      begin
+        cycles(HOLD_LEAD);
+        source[number].retire_aged(CHANGE_OPEN);
+      end
+      begin
+        cycles(delay);
+        status_reads(start + HOLD_WINDOW);
+      end
+    join
+    anchor = start;
+    while (model.pending[number].size() > 0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+
+    // A record lost to the reset must have been written into the buffer
+    kept = model.pending[number].size() == 0;
+    if (!kept) begin
+      void'(model.pending[number].pop_front());
+      model.lost++;
+    end
+    reg_read(REG_RECORDS, written);
+    if (written != 32'(model.exported + model.lost)) begin
+      error($sformatf("export reset at cycle %0d: RECORDS %0d, %0d expected, record of source %0d %s", assert_at,
+                      written, model.exported + model.lost, number, kept ? "taken" : "not taken"));
+      model.lost = longint'(written) - model.exported;
+    end
+  endtask
+
+  // A record held in the registers after the top's pick by an export reset,
+  // asserted at each cycle of its way to the buffer, with a read performed
+  // in each cycle during and after the reset. The partitions take turns.
+  // The early resets hold the record and the late ones find it in the
+  // buffer, where it is lost.
+  task automatic idle_held_record();
+    longint anchor;
+    bit     swept[];
+    bit     kept;
+    int     runs;
+    string  outcome = "";
+
+    for (int assert_at = HOLD_FIRST; assert_at <= HOLD_LAST; assert_at++) begin
+      int number = 8 * (assert_at % PARTITIONS) + (3 * assert_at + 6) % 8;
+      bit taken  = 1;
+      swept = new[HOLD_WINDOW];
+      runs  = 0;
+      while (unswept(swept, assert_at) > 0 && runs < SWEEP_TRIES) begin
+        held_record_run(number, assert_at, runs, anchor, kept);
+        mark_reads(anchor, swept);
+        taken &= kept;
+        runs++;
+      end
+      if (unswept(swept, assert_at) > 0) begin
+        error($sformatf("export reset at cycle %0d: %0d cycles without a read", assert_at,
+                        unswept(swept, assert_at)));
+      end
+      outcome = {outcome, taken ? "T" : "L"};
+    end
+    note($sformatf("export reset at cycles %0d to %0d, record taken (T) or lost (L): %s", HOLD_FIRST, HOLD_LAST,
+                   outcome));
+    if (outcome[0] != "T" || outcome[HOLD_LAST - HOLD_FIRST] != "L") begin
+      error("the export resets did not sweep the record's write into the buffer");
+    end
+    settle("records held by an export reset");
+  endtask
+
+  // A trace reset on the last record's way, two cycles later each round,
+  // with a read in the first cycle after it ends and reads after that. The
+  // first last record after the reset follows, its reads a cycle later each
+  // round, until they have met every cycle of its way. The partitions take
+  // turns.
+  task automatic idle_trace_reset();
+    longint      anchor;
+    logic [31:0] value;
+    bit          swept[] = new[LAST_WINDOW];
+    int          round = 0;
+
+    while (unswept(swept, LAST_FIRST) > 0 && round < SWEEP_TRIES) begin
+      int          p      = round % PARTITIONS;
+      int          number = 8 * p + (7 * round + 4) % 8;
+      logic [31:0] others = '0;
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (q != p) begin
+          others |= 32'd1 << (8 * q + (number + q) % 8);
+        end
+      end
+
+      ready_mode = READY_LOW;
+      last_event_setup(number, others, 30, $sformatf("trace reset on the way of source %0d", number), anchor);
+      while (cycle < anchor) begin
+        cycles(1);
+      end
+      source[number].retire_aged(CHANGE_OPEN);
+      cycles(1 + 2 * (round % 4));
+      trace_reset();
+      reg_access(1'b0, REG_STATUS, '0, value, 1'b1);
+      ready_mode = READY_ALWAYS;
+      status_reads(cycle + 40);
+
+      last_record_run(number, round, anchor);
+      mark_reads(anchor, swept);
+      round++;
+    end
+    if (unswept(swept, LAST_FIRST) > 0) begin
+      error($sformatf("last records after a trace reset: %0d cycles of their way without a read",
+                      unswept(swept, LAST_FIRST)));
+    end
+    note($sformatf("last records after a trace reset: reads in cycles %0d to %0d after the late event, %0d rounds",
+                   LAST_FIRST, LAST_WINDOW - 1, round));
+    settle("trace resets on the last record's way");
   endtask
 
   // One partition at a quarter of the merge rate
@@ -1138,6 +1412,9 @@ module tcu_tb;
     both_resets();
     cycles(300);
     settle("reset with tracing off");
+
+    idle_trace_reset();
+    idle_held_record();
   endtask
 
   // Enable changes against the partitions' clock gates and credits
