@@ -225,6 +225,9 @@ module tcu_tb;
         end else if (!reset_since_req && at - req_rise_cycle < 2) begin
           error($sformatf("cfg_ack rose %0d cycles after cfg_req, at least 2 are due", at - req_rise_cycle));
         end
+        if (cfg_req && !cfg_write && cfg_addr[11:2] == REG_STATUS[11:2]) begin
+          status_read(at - 1, count - 1, cfg_rdata);
+        end
         if (cfg_req && cfg_write && cfg_addr[11:2] == REG_ENABLE[11:2]) begin
           enable_acknowledged(count, at);
         end
@@ -264,6 +267,144 @@ module tcu_tb;
     end
     void'(model.enable_change(count, cfg_wdata));
   endfunction
+
+  // ==========================================================================
+  // Idle report at the ports
+  // ==========================================================================
+
+  // A read in cycle r that shows every partition idle and the export buffer
+  // empty leaves at most LINK_STAGE of the events accepted before r to be
+  // transferred, and none of them after the next rise of exp_rst_n.
+  localparam int LINK_STAGE = 3;
+
+  typedef struct {
+    longint performed;
+    int     taken;
+    bit     reset_rose;
+  } idle_claim_t;
+
+  idle_claim_t idle_claims[$];
+  longint      status_performed[$];
+  realtime     transfer_time[$];
+  longint      transfer_arrival[$];
+  realtime     exp_rise_time = 0.0;
+
+  function automatic int held_before(longint performed);
+    int total = model.pending_before(performed);
+    if ($realtime < model.old_until) begin
+      for (int i = 0; i < SOURCES; i++) begin
+        foreach (model.old_pending[i][k]) begin
+          if (model.old_pending[i][k].arrival < performed) begin
+            total++;
+          end
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  // Sources that surely take part in the ordering at a count: those that
+  // the last change enabled, once it has reached the partitions at E, and
+  // those that it disabled, until it closes
+  function automatic logic [31:0] taking_part(logic [31:0] count);
+    logic [31:0] sources = '0;
+    int          last = model.changes.size() - 1;
+    if (last >= 0) begin
+      if ($signed(count - model.changes[last].effective) >= 0) begin
+        sources |= model.changes[last].enables;
+      end
+      if (last > 0 && $signed(count - (model.changes[last].effective + CHANGE_OPEN)) < 0) begin
+        sources |= model.changes[last - 1].enables;
+      end
+    end
+    return sources;
+  endfunction
+
+  function automatic void status_read(longint performed, logic [31:0] count, logic [31:0] value);
+    logic [31:0] sources = taking_part(count);
+    idle_claim_t claim;
+    int          held;
+
+    status_performed.push_back(performed);
+    if (status_performed.size() > 256) begin
+      void'(status_performed.pop_front());
+    end
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (value[STATUS_IDLE + p] && sources[8 * p +: 8] != '0) begin
+        error($sformatf("STATUS %08h read in cycle %0d: partition %0d idle with sources %02h taking part", value,
+                        performed, p, sources[8 * p +: 8]));
+      end
+    end
+    if (value[STATUS_IDLE +: PARTITIONS] != '1 || !value[STATUS_EMPTY]) begin
+      return;
+    end
+
+    // transfers since the end of cycle r, seen before this acknowledge
+    claim.performed  = performed;
+    claim.taken      = 0;
+    claim.reset_rose = exp_rise_time > sampled_edge;
+    foreach (transfer_time[k]) begin
+      if (transfer_time[k] > sampled_edge && transfer_arrival[k] >= 0 && transfer_arrival[k] < performed) begin
+        claim.taken++;
+        if (claim.reset_rose && transfer_time[k] > exp_rise_time) begin
+          error($sformatf("STATUS %08h read in cycle %0d, and a record of an event accepted before it was taken after exp_rst_n rose",
+                          value, performed));
+        end
+      end
+    end
+    if (claim.taken > LINK_STAGE) begin
+      error($sformatf("STATUS %08h read in cycle %0d, and %0d records of events accepted before it were taken since",
+                      value, performed, claim.taken));
+    end
+    held = model.pending_before(performed);
+    if (held > LINK_STAGE) begin
+      note($sformatf("STATUS %08h read in cycle %0d with %0d accepted events not yet taken", value, performed,
+                     held));
+    end
+    if (held > 0) begin
+      idle_claims.push_back(claim);
+    end
+  endfunction
+
+  // Called for each record taken at the export link
+  function automatic void idle_taken(longint arrival);
+    transfer_time.push_back($realtime);
+    transfer_arrival.push_back(arrival);
+    if (transfer_time.size() > 8) begin
+      void'(transfer_time.pop_front());
+      void'(transfer_arrival.pop_front());
+    end
+    if (idle_claims.size() == 0 || arrival < 0) begin
+      return;
+    end
+
+    foreach (idle_claims[k]) begin
+      if (arrival < idle_claims[k].performed) begin
+        idle_claims[k].taken++;
+        if (idle_claims[k].taken > LINK_STAGE) begin
+          error($sformatf("record %0d of events accepted before cycle %0d taken, where STATUS read IDLE 0xF and EMPTY 1",
+                          idle_claims[k].taken, idle_claims[k].performed));
+        end
+        if (idle_claims[k].reset_rose) begin
+          error($sformatf("record of an event accepted before cycle %0d taken after exp_rst_n rose, where STATUS read IDLE 0xF and EMPTY 1",
+                          idle_claims[k].performed));
+        end
+      end
+    end
+    for (int k = idle_claims.size() - 1; k >= 0; k--) begin
+      if (held_before(idle_claims[k].performed) == 0) begin
+        idle_claims.delete(k);
+      end
+    end
+  endfunction
+
+  always @(posedge exp_rst_n) begin
+    exp_rise_time = $realtime;
+    foreach (idle_claims[k]) begin
+      idle_claims[k].reset_rose = 1;
+    end
+  end
 
   always @(negedge rst_n) begin
     if (trace_judge) begin
@@ -352,6 +493,7 @@ module tcu_tb;
       offer_broken = 0;
       if (valid && ready && exp_rst_n) begin
         model.record_out(data, offer_start, sync_count);
+        idle_taken(model.taken_arrival);
         offer_previous = offer_last;
         offer_last     = offer_start;
         transfers++;
@@ -807,6 +949,8 @@ module tcu_tb;
 
     idle_at_close();
     settle("late events at a change close");
+
+    idle_last_record();
   endtask
 
   // A source sends a late event in the last count of the change that
@@ -851,6 +995,278 @@ module tcu_tb;
         end
       end
     end
+  endtask
+
+  // ==========================================================================
+  // Idle report sweeps
+  // ==========================================================================
+
+  // The late event of a run is on the link in the cycle after its anchor.
+  // The export resets of HOLD_FIRST to HOLD_LAST start on the cycle of its
+  // arrival and reach past the cycle in which its record is written.
+  localparam int LAST_FIRST   = 4;
+  localparam int LAST_WINDOW  = 36;
+  localparam int LAST_RELEASE = 16;
+  localparam int HOLD_LEAD    = 12;
+  localparam int HOLD_FIRST   = 13;
+  localparam int HOLD_LAST    = 20;
+  localparam int HOLD_WINDOW  = 64;
+  localparam int SWEEP_TRIES  = 10;
+
+  task automatic status_reads(longint end_cycle);
+    logic [31:0] value;
+    while (cycle < end_cycle) begin
+      reg_access(1'b0, REG_STATUS, '0, value, 1'b1);
+    end
+  endtask
+
+  // Offsets from the anchor at which reads were performed since the last call
+  function automatic void mark_reads(longint anchor, ref bit swept[]);
+    foreach (status_performed[k]) begin
+      longint offset = status_performed[k] - anchor;
+      if (offset >= 0 && offset < swept.size()) begin
+        swept[offset] = 1'b1;
+      end
+    end
+    status_performed.delete();
+  endfunction
+
+  function automatic int unswept(bit swept[], int first);
+    int missing = 0;
+    for (int k = first; k < swept.size(); k++) begin
+      missing += swept[k] ? 0 : 1;
+    end
+    return missing;
+  endfunction
+
+  task automatic wait_count(logic [31:0] target, string what);
+    while ($signed(sync_count - target) < 0) begin
+      cycles(1);
+    end
+    if (sync_count != target) begin
+      error($sformatf("%s: count %08h passed, the run starts at %08h", what, sync_count, target));
+    end
+  endtask
+
+  // Sources of the mask send after a change enables them, then a change
+  // disables every source. The event stamped E - 1 that a source of the
+  // last partition sends at count E + 63 is its partition's last, so the
+  // partition's idle report follows that event's way to the export buffer.
+  // Returns the cycle in which the late event is retired.
+  task automatic last_event_setup(int number, logic [31:0] others, int lead, string what, output longint anchor);
+    logic [31:0] effective;
+    enable(others | (32'd1 << number));
+    if (others != '0) begin
+      wait_count(model.last_effective() + 2, what);
+      for (int i = 0; i < SOURCES; i++) begin
+        if (others[i]) begin
+          source[i].retire_now(1, 0);
+        end
+      end
+    end
+    enable('0);
+    effective = model.last_effective();
+    wait_count(effective + CHANGE_OPEN - 2 - lead, what);
+    anchor = cycle + lead;
+  endtask
+
+  // With the link held low, three records of the other partitions fill the
+  // export stage and leave the buffer empty, so that a read that shows every
+  // partition idle with the last record short of the buffer leaves four
+  // records to be taken. The link is released at a fixed cycle.
+  task automatic last_record_run(int number, int delay, output longint anchor);
+    logic [31:0] others = '0;
+    logic [31:0] value;
+    string       what = $sformatf("last record of source %0d", number);
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (p != number / 8) begin
+        others |= 32'd1 << (8 * p + (number + 3 * p) % 8);
+      end
+    end
+    ready_mode = READY_LOW;
+    last_event_setup(number, others, 30, what, anchor);
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_IDLE +: PARTITIONS] != '0 || !value[STATUS_EMPTY] || model.pending_count() != LINK_STAGE) begin
+      error($sformatf("%s: STATUS %08h with %0d records held at the link, the export stage full expected", what,
+                      value, model.pending_count()));
+    end
+    while (cycle < anchor) begin
+      cycles(1);
+    end
+
+    source[number].retire_aged(CHANGE_OPEN);
+    status_performed.delete();
+    fork
+      begin
+        cycles(LAST_RELEASE);
+        ready_mode = READY_ALWAYS;
+      end
+      begin
+        cycles(delay);
+        status_reads(anchor + LAST_WINDOW);
+      end
+    join
+    if (model.pending_count() > 0) begin
+      error($sformatf("%s: %0d records not taken %0d cycles after the late event", what, model.pending_count(),
+                      LAST_WINDOW));
+    end
+  endtask
+
+  // The last record of each partition from the top's pick to the link,
+  // with a read performed in each cycle of its way, a cycle later each run
+  task automatic idle_last_record();
+    longint anchor;
+    bit     swept[];
+    int     runs;
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int number = 8 * p + (5 * p + 2) % 8;
+      swept = new[LAST_WINDOW];
+      runs  = 0;
+      while (unswept(swept, LAST_FIRST) > 0 && runs < SWEEP_TRIES) begin
+        last_record_run(number, runs, anchor);
+        mark_reads(anchor, swept);
+        runs++;
+      end
+      if (unswept(swept, LAST_FIRST) > 0) begin
+        error($sformatf("last record of partition %0d: %0d cycles of its way without a read", p,
+                        unswept(swept, LAST_FIRST)));
+      end
+      note($sformatf("last record of partition %0d: reads in cycles %0d to %0d after the late event, %0d runs", p,
+                     LAST_FIRST, LAST_WINDOW - 1, runs));
+    end
+    settle("last record of each partition");
+  endtask
+
+  // An export reset of the minimum length asserted a given number of cycles
+  // after the start, the last event sent HOLD_LEAD cycles after the start.
+  // Returns the start cycle and whether the record was taken.
+  task automatic held_record_run(int number, int assert_at, int delay, output longint anchor, output bit kept);
+    logic [31:0] written;
+    longint start;
+    int     waited = 0;
+
+    ready_mode = READY_ALWAYS;
+    last_event_setup(number, '0, HOLD_LEAD, $sformatf("record of source %0d held by an export reset", number),
+                     anchor);
+    start = cycle;
+    status_performed.delete();
+    fork
+      begin
+        cycles(assert_at);
+        export_reset();
+      end
+      begin
+        cycles(HOLD_LEAD);
+        source[number].retire_aged(CHANGE_OPEN);
+      end
+      begin
+        cycles(delay);
+        status_reads(start + HOLD_WINDOW);
+      end
+    join
+    anchor = start;
+    while (model.pending[number].size() > 0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+
+    // A record lost to the reset must have been written into the buffer
+    kept = model.pending[number].size() == 0;
+    if (!kept) begin
+      void'(model.pending[number].pop_front());
+      model.lost++;
+    end
+    reg_read(REG_RECORDS, written);
+    if (written != 32'(model.exported + model.lost)) begin
+      error($sformatf("export reset at cycle %0d: RECORDS %0d, %0d expected, record of source %0d %s", assert_at,
+                      written, model.exported + model.lost, number, kept ? "taken" : "not taken"));
+      model.lost = longint'(written) - model.exported;
+    end
+  endtask
+
+  // A record held in the registers after the top's pick by an export reset,
+  // asserted at each cycle of its way to the buffer, with a read performed
+  // in each cycle during and after the reset. The partitions take turns.
+  // The early resets hold the record and the late ones find it in the
+  // buffer, where it is lost.
+  task automatic idle_held_record();
+    longint anchor;
+    bit     swept[];
+    bit     kept;
+    int     runs;
+    string  outcome = "";
+
+    for (int assert_at = HOLD_FIRST; assert_at <= HOLD_LAST; assert_at++) begin
+      int number = 8 * (assert_at % PARTITIONS) + (3 * assert_at + 6) % 8;
+      bit taken  = 1;
+      swept = new[HOLD_WINDOW];
+      runs  = 0;
+      while (unswept(swept, assert_at) > 0 && runs < SWEEP_TRIES) begin
+        held_record_run(number, assert_at, runs, anchor, kept);
+        mark_reads(anchor, swept);
+        taken &= kept;
+        runs++;
+      end
+      if (unswept(swept, assert_at) > 0) begin
+        error($sformatf("export reset at cycle %0d: %0d cycles without a read", assert_at,
+                        unswept(swept, assert_at)));
+      end
+      outcome = {outcome, taken ? "T" : "L"};
+    end
+    note($sformatf("export reset at cycles %0d to %0d, record taken (T) or lost (L): %s", HOLD_FIRST, HOLD_LAST,
+                   outcome));
+    if (outcome[0] != "T" || outcome[HOLD_LAST - HOLD_FIRST] != "L") begin
+      error("the export resets did not sweep the record's write into the buffer");
+    end
+    settle("records held by an export reset");
+  endtask
+
+  // A trace reset on the last record's way, two cycles later each round,
+  // with a read in the first cycle after it ends and reads after that. The
+  // first last record after the reset follows, its reads a cycle later each
+  // round, until they have met every cycle of its way. The partitions take
+  // turns.
+  task automatic idle_trace_reset();
+    longint      anchor;
+    logic [31:0] value;
+    bit          swept[] = new[LAST_WINDOW];
+    int          round = 0;
+
+    while (unswept(swept, LAST_FIRST) > 0 && round < SWEEP_TRIES) begin
+      int          p      = round % PARTITIONS;
+      int          number = 8 * p + (7 * round + 4) % 8;
+      logic [31:0] others = '0;
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (q != p) begin
+          others |= 32'd1 << (8 * q + (number + q) % 8);
+        end
+      end
+
+      ready_mode = READY_LOW;
+      last_event_setup(number, others, 30, $sformatf("trace reset on the way of source %0d", number), anchor);
+      while (cycle < anchor) begin
+        cycles(1);
+      end
+      source[number].retire_aged(CHANGE_OPEN);
+      cycles(1 + 2 * (round % 4));
+      trace_reset();
+      reg_access(1'b0, REG_STATUS, '0, value, 1'b1);
+      ready_mode = READY_ALWAYS;
+      status_reads(cycle + 40);
+
+      last_record_run(number, round, anchor);
+      mark_reads(anchor, swept);
+      round++;
+    end
+    if (unswept(swept, LAST_FIRST) > 0) begin
+      error($sformatf("last records after a trace reset: %0d cycles of their way without a read",
+                      unswept(swept, LAST_FIRST)));
+    end
+    note($sformatf("last records after a trace reset: reads in cycles %0d to %0d after the late event, %0d rounds",
+                   LAST_FIRST, LAST_WINDOW - 1, round));
+    settle("trace resets on the last record's way");
   endtask
 
   // One partition at a quarter of the merge rate
@@ -996,6 +1412,9 @@ module tcu_tb;
     both_resets();
     cycles(300);
     settle("reset with tracing off");
+
+    idle_trace_reset();
+    idle_held_record();
   endtask
 
   // Enable changes against the partitions' clock gates and credits
