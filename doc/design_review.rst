@@ -276,23 +276,113 @@ and the changed ones were also run side by side on random offers.
        that cycle finds ``IDLE`` at 0xF and ``EMPTY`` at 1 with the record
        not yet in the buffer (TCU specification, section 4.5).
      - Low
-     - Open. Found in a scratch bench, not in the bench.
-     - Not run
+     - ``STATUS.IDLE`` masks each partition's registered report with the
+       partitions of the records in the pick, transport and formatter
+       registers (release 1.3, TCU specification, section 4.5).
+     - ``+test=idle`` (phase ``idle_last_record``), proof
+       ``idle_report``, mutant ``format_idle_write``
    * - A11
      - A record that the top has popped and an export reset holds in the
        registers after the pick no longer counts for the idle report, so
        ``IDLE`` at 0xF and ``EMPTY`` at 1 can be read while the event is
        still to be exported.
      - Low
-     - Open. Found in a scratch bench, not in the bench.
-     - Not run
+     - As A10. The masks follow the valid flags, which the export reset's
+       hold keeps.
+     - ``+test=resets`` (phase ``idle_held_record``), proof
+       ``idle_report``, mutants ``format_idle_pick`` and
+       ``format_idle_transport``
 
 Cases that showed no fault: heads held past 65,536 counts (ranked by age
 modulo 65,536, and they leave), an export reset and an enable change in the
 age state, the age state ending with one event left, and every cycle
 outside the age state, where both picks are release 1.1's.
 
-3. Model results
+3. Review of the idle report
+============================
+
+Release 1.3 changes the idle report of ``STATUS`` for rows A10 and A11.
+The change was reviewed on its own, from the interface specification, the
+specification and the RTL change alone, by working cases cycle by cycle
+through it: each register after the top's pick, the write into the buffer
+and the crossing, an export reset asserted and ended in each of those
+cycles, a trace reset and the partitions' later reset, an enable change
+that disables a partition that holds events, the partition's root gate,
+records of two partitions back to back, unreset registers and the read's
+sampling cycle. None showed a fault in the changed RTL. The findings on
+the rest are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Release 1.2 builds report the same ``ID`` values as release 1.3, so
+       a read of ``ID`` cannot tell software whether the idle guarantee
+       holds.
+     - Low
+     - The interface specification, section 5.2, says that the guarantee
+       holds from release 1.3 and how earlier builds differ. ``ID`` names
+       the register revision, which the change leaves as it is.
+     - Documents
+   * - B2
+     - If ``EMPTY`` fell one edge after the write, a read in the cycle
+       after the formatter's mark clears would find ``IDLE`` at 0xF and
+       ``EMPTY`` at 1 with the record in the buffer.
+     - None
+     - Not a fault: ``EMPTY`` compares the Gray write pointer, which is
+       loaded at the write edge. The specification, section 4.5, now
+       says so.
+     - ``+test=idle`` (phase ``idle_last_record``, reads in every cycle
+       with the export stage full)
+   * - B3
+     - The specification, section 4.5, gave the report's arrival in cycles
+       after the pop that did not match the credit loop's edges of
+       section 5.3.
+     - Low
+     - Restated in edges: pop at k, report at the top at k + 2 with the
+       record in the formatter, write at k + 3.
+     - Documents
+   * - B4
+     - Section 6.2 counted two places past the export buffer. The read
+       register, the stage and its skid entries hold up to three.
+     - Low
+     - N is 2,558, and the drain bound is unchanged to three digits. The
+       interface specification's guarantee allows three records after the
+       read.
+     - ``+test=idle`` (export stage full in ``idle_last_record``)
+   * - B5
+     - The interface specification said that ``IDLE`` reads 1 when a
+       partition is idle, where the top shows its registered report, and
+       that a disabled partition's last event "is in" the buffer where it
+       may already have left.
+     - Low
+     - Reworded.
+     - Documents
+   * - B6
+     - Register revision 2's patch rewrites the status line that the
+       change rewrites, and the specification, section 15, still said that
+       make rebuilds release 1.0.1 exactly.
+     - Low
+     - The patch was made again on the new line. Section 15 says that one
+       checkout rebuilds the release and its revision.
+     - CI (``make rev2-sources`` applies the patch with no fuzz)
+   * - B7
+     - A write pointer that left reset one cycle after the merge's hold
+       would drop the first record written after an export reset.
+     - None
+     - Not a fault: the export reset drives both from one synchronized
+       signal. The trace reset's later pointer release ends before an
+       event can be accepted.
+     - ``+test=resets`` (phases ``idle_held_record`` and
+       ``idle_trace_reset``)
+
+4. Model results
 ================
 
 The credit link model and the pick pipeline model found no fault in the
