@@ -51,7 +51,8 @@
     "files": [
       "tb/tcu_ref.sv",
       "tb/tcu_source.sv",
-      "tb/tcu_tb.sv"
+      "tb/tcu_tb.sv",
+      "tb/tcu_gate_checks.sv"
     ],
     "inc": [],
     "seconds": 40,

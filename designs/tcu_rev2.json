@@ -51,7 +51,8 @@
     "files": [
       "build/rev2/tb/tcu_ref.sv",
       "build/rev2/tb/tcu_source.sv",
-      "build/rev2/tb/tcu_tb.sv"
+      "build/rev2/tb/tcu_tb.sv",
+      "tb/tcu_gate_checks.sv"
     ],
     "inc": [],
     "seconds": 40,
