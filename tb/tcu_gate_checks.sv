@@ -8,6 +8,9 @@
 
 package tcu_gate_checks_pkg;
 
+  // Source buffer wrappers seen, which exist in the RTL alone
+  int rtl_units = 0;
+
   // The simulator stops at the first $error, so the bench's verdict line is
   // printed ahead of it for the run scripts
   function automatic void gate_error(string message);
@@ -90,6 +93,12 @@ module tcu_part_gate_checks
       end
     end else begin
       reset_low = 0;
+    end
+
+    // Reset forces the gate open, so in the RTL the gated clock has run by
+    // the release. A renamed net would leave every check here silent.
+    if (judged && in_reset && rst_n === 1'b1 && rtl_units > 0 && gated_edges == 0) begin
+      gate_error($sformatf("%m: gated_clk never ran through a reset, so the bind is not connected"));
     end
 
     if (judged && gated_edges > 0 && rst_n === 1'b1 && !in_reset) begin
@@ -205,6 +214,10 @@ module tcu_ram_gate_checks
   logic [5:0]  address;
   logic [63:0] expected;
 
+  initial begin
+    rtl_units++;
+  end
+
   always @(posedge clk) begin
     if (pending && read_data !== expected) begin
       gate_error($sformatf("%m: read of entry %0d returned %016h, %016h was written: stale word", address, read_data, expected));
@@ -258,6 +271,9 @@ module tcu_merge_gate_checks
   always @(negedge clk) begin
     ticked     = merge_edges != merge_seen;
     merge_seen = merge_edges;
+    if (trace_rst_n === 1'b1 && reset_low >= 4 && rtl_units > 0 && merge_edges == 0) begin
+      gate_error($sformatf("%m: merge_clk never ran through a reset, so the bind is not connected"));
+    end
     if (trace_rst_n !== 1'b1) begin
       reset_low++;
       judged        = judged || (reset_low >= 4 && merge_edges > 0);
