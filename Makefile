@@ -30,6 +30,7 @@ include scripts/pictures.mk
 include eco/rev2/rev2.mk
 include eco/rev2/formal/formal.mk
 include tests/mutants/mutants.mk
+include tests/faults/gating/gating.mk
 include tests/formal/formal.mk
 
 # ----------------------------------------------------------------------------
