@@ -208,8 +208,8 @@ run 9.4 s and the age run 7.3 s).
 
 The hand mutants take their bench from the same list of files, so
 ``make mutant-runs BUILD=/work/wt/gate22/build BENCH_JOBS=1`` was run again.
-It caught all six, each with the bench's own errors ahead of any gate
-check, and ended with exit 0.
+It caught all six by the bench's own checks, with no gate check firing in
+their runs, and ended with exit 0.
 
 4. Misses and limits
 ====================
