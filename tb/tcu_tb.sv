@@ -163,6 +163,7 @@ module tcu_tb;
         end
       end
     end
+    idle_links(low);
 
     // source link models
     valid_next = '0;
@@ -266,6 +267,7 @@ module tcu_tb;
       end
     end
     void'(model.enable_change(count, cfg_wdata));
+    idle_enables(cfg_wdata);
   endfunction
 
   // ==========================================================================
@@ -277,8 +279,31 @@ module tcu_tb;
   // transferred, and none of them after the next rise of exp_rst_n.
   localparam int LINK_STAGE = 3;
 
+  // The idle report shows the partition as it was two cycles earlier, and a
+  // partition holds an event from the cycle after its transfer on the link.
+  localparam int IDLE_LAG = 2;
+
+  // Each bit of IDLE is also judged on its own. A bit at 1 with EMPTY at 1
+  // in cycle r claims that every event of its partition that arrived before
+  // r - IDLE_LAG is written and has been read from the buffer toward the
+  // link. Its record must then be among the first LINK_STAGE records taken
+  // after r of events of any partition that arrived before r - IDLE_LAG,
+  // and must not be taken after a later rise of exp_rst_n. A bit that has
+  // read 1 must stay 1 while its partition has no source enabled and no
+  // event on its links.
+  //
+  // The reads below are left free, since the ports do not decide them:
+  //   - reads with EMPTY at 0, because the cycle in which a record is written
+  //     cannot then be bounded from the ports
+  //   - events that arrived in the last IDLE_LAG cycles before the read
+  //   - records lost to an export reset
+  //   - a bit after an event on its links, an enable change that enables one
+  //     of its sources or a trace reset, until it reads 1 again with no event
+  //     in the IDLE_LAG cycles before
   typedef struct {
     longint performed;
+    longint accepted;
+    int     partition;
     int     taken;
     bit     reset_rose;
   } idle_claim_t;
@@ -287,14 +312,29 @@ module tcu_tb;
   longint      status_performed[$];
   realtime     transfer_time[$];
   longint      transfer_arrival[$];
+  int          transfer_partition[$];
   realtime     exp_rise_time = 0.0;
 
-  function automatic int held_before(longint performed);
-    int total = model.pending_before(performed);
-    if ($realtime < model.old_until) begin
-      for (int i = 0; i < SOURCES; i++) begin
+  longint idle_since [PARTITIONS] = '{default: -1};
+  longint link_last  [PARTITIONS] = '{default: -1};
+  longint idle_bits_held          = 0;
+  longint idle_bits_claimed       = 0;
+
+  // Events of a partition, or of all for -1, accepted before a cycle and not taken
+  function automatic int held_before(longint accepted, int partition = -1);
+    int total = 0;
+    for (int i = 0; i < SOURCES; i++) begin
+      if (partition >= 0 && i / 8 != partition) begin
+        continue;
+      end
+      foreach (model.pending[i][k]) begin
+        if (model.pending[i][k].arrival < accepted) begin
+          total++;
+        end
+      end
+      if ($realtime < model.old_until) begin
         foreach (model.old_pending[i][k]) begin
-          if (model.old_pending[i][k].arrival < performed) begin
+          if (model.old_pending[i][k].arrival < accepted) begin
             total++;
           end
         end
@@ -320,9 +360,77 @@ module tcu_tb;
     return sources;
   endfunction
 
+  // Called in each trace cycle
+  function automatic void idle_links(bit low);
+    for (int i = 0; i < SOURCES; i++) begin
+      if (src_valid[i]) begin
+        link_last[i / 8]  = cycle - 1;
+        idle_since[i / 8] = -1;
+      end
+    end
+    if (low) begin
+      idle_since = '{default: -1};
+    end
+  endfunction
+
+  // Called at the acknowledge of each ENABLE write
+  function automatic void idle_enables(logic [31:0] enables);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (enables[8 * p +: 8] != '0) begin
+        idle_since[p] = -1;
+      end
+    end
+  endfunction
+
+  // One record taken after the claim's read
+  function automatic idle_claim_t claim_record(idle_claim_t claim, longint arrival, int partition, realtime taken_at);
+    string where;
+    if (arrival < 0 || arrival >= claim.accepted) begin
+      return claim;
+    end
+    claim.taken++;
+    if (claim.partition >= 0 && partition != claim.partition) begin
+      return claim;
+    end
+
+    if (claim.partition < 0) begin
+      where = "where STATUS read IDLE 0xF and EMPTY 1";
+    end else begin
+      where = $sformatf("of partition %0d, whose IDLE bit read 1 with EMPTY 1 in cycle %0d", claim.partition,
+                        claim.performed);
+    end
+    if (claim.taken > LINK_STAGE) begin
+      error($sformatf("record %0d of events accepted before cycle %0d taken, %s", claim.taken, claim.accepted,
+                      where));
+    end
+    if (claim.reset_rose && taken_at > exp_rise_time) begin
+      error($sformatf("record of an event accepted before cycle %0d taken after exp_rst_n rose, %s",
+                      claim.accepted, where));
+    end
+    return claim;
+  endfunction
+
+  // A claim on the events accepted before a cycle, with the transfers since the
+  // end of cycle r that came before this acknowledge
+  function automatic void open_claim(longint performed, longint accepted, int partition);
+    idle_claim_t claim;
+    claim.performed  = performed;
+    claim.accepted   = accepted;
+    claim.partition  = partition;
+    claim.taken      = 0;
+    claim.reset_rose = exp_rise_time > sampled_edge;
+    foreach (transfer_time[k]) begin
+      if (transfer_time[k] > sampled_edge) begin
+        claim = claim_record(claim, transfer_arrival[k], transfer_partition[k], transfer_time[k]);
+      end
+    end
+    if (held_before(accepted, partition) > 0) begin
+      idle_claims.push_back(claim);
+    end
+  endfunction
+
   function automatic void status_read(longint performed, logic [31:0] count, logic [31:0] value);
     logic [31:0] sources = taking_part(count);
-    idle_claim_t claim;
     int          held;
 
     status_performed.push_back(performed);
@@ -330,70 +438,63 @@ module tcu_tb;
       void'(status_performed.pop_front());
     end
 
+    // each bit on its own
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (value[STATUS_IDLE + p] && sources[8 * p +: 8] != '0) begin
+      bit idle = value[STATUS_IDLE + p];
+      if (idle && sources[8 * p +: 8] != '0) begin
         error($sformatf("STATUS %08h read in cycle %0d: partition %0d idle with sources %02h taking part", value,
                         performed, p, sources[8 * p +: 8]));
       end
-    end
-    if (value[STATUS_IDLE +: PARTITIONS] != '1 || !value[STATUS_EMPTY]) begin
-      return;
-    end
 
-    // transfers since the end of cycle r, seen before this acknowledge
-    claim.performed  = performed;
-    claim.taken      = 0;
-    claim.reset_rose = exp_rise_time > sampled_edge;
-    foreach (transfer_time[k]) begin
-      if (transfer_time[k] > sampled_edge && transfer_arrival[k] >= 0 && transfer_arrival[k] < performed) begin
-        claim.taken++;
-        if (claim.reset_rose && transfer_time[k] > exp_rise_time) begin
-          error($sformatf("STATUS %08h read in cycle %0d, and a record of an event accepted before it was taken after exp_rst_n rose",
-                          value, performed));
+      if (idle_since[p] >= 0) begin
+        idle_bits_held++;
+        if (!idle) begin
+          error($sformatf("STATUS %08h read in cycle %0d: partition %0d not idle, where it read idle in cycle %0d and has had no event or enabled source since",
+                          value, performed, p, idle_since[p]));
+          idle_since[p] = -1;
         end
+      end else if (idle && sources[8 * p +: 8] == '0 && model.enables[8 * p +: 8] == '0
+                   && link_last[p] < performed - IDLE_LAG) begin
+        idle_since[p] = performed;
+      end
+
+      if (idle && value[STATUS_EMPTY] && held_before(performed - IDLE_LAG, p) > 0) begin
+        idle_bits_claimed++;
+        open_claim(performed, performed - IDLE_LAG, p);
       end
     end
-    if (claim.taken > LINK_STAGE) begin
-      error($sformatf("STATUS %08h read in cycle %0d, and %0d records of events accepted before it were taken since",
-                      value, performed, claim.taken));
+
+    // all bits together
+    if (value[STATUS_IDLE +: PARTITIONS] != '1 || !value[STATUS_EMPTY]) begin
+      return;
     end
     held = model.pending_before(performed);
     if (held > LINK_STAGE) begin
       note($sformatf("STATUS %08h read in cycle %0d with %0d accepted events not yet taken", value, performed,
                      held));
     end
-    if (held > 0) begin
-      idle_claims.push_back(claim);
-    end
+    open_claim(performed, performed, -1);
   endfunction
 
   // Called for each record taken at the export link
-  function automatic void idle_taken(longint arrival);
+  function automatic void idle_taken(longint arrival, int partition);
     transfer_time.push_back($realtime);
     transfer_arrival.push_back(arrival);
+    transfer_partition.push_back(partition);
     if (transfer_time.size() > 8) begin
       void'(transfer_time.pop_front());
       void'(transfer_arrival.pop_front());
+      void'(transfer_partition.pop_front());
     end
     if (idle_claims.size() == 0 || arrival < 0) begin
       return;
     end
 
     foreach (idle_claims[k]) begin
-      if (arrival < idle_claims[k].performed) begin
-        idle_claims[k].taken++;
-        if (idle_claims[k].taken > LINK_STAGE) begin
-          error($sformatf("record %0d of events accepted before cycle %0d taken, where STATUS read IDLE 0xF and EMPTY 1",
-                          idle_claims[k].taken, idle_claims[k].performed));
-        end
-        if (idle_claims[k].reset_rose) begin
-          error($sformatf("record of an event accepted before cycle %0d taken after exp_rst_n rose, where STATUS read IDLE 0xF and EMPTY 1",
-                          idle_claims[k].performed));
-        end
-      end
+      idle_claims[k] = claim_record(idle_claims[k], arrival, partition, $realtime);
     end
     for (int k = idle_claims.size() - 1; k >= 0; k--) begin
-      if (held_before(idle_claims[k].performed) == 0) begin
+      if (held_before(idle_claims[k].accepted, idle_claims[k].partition) == 0) begin
         idle_claims.delete(k);
       end
     end
@@ -493,7 +594,7 @@ module tcu_tb;
       offer_broken = 0;
       if (valid && ready && exp_rst_n) begin
         model.record_out(data, offer_start, sync_count);
-        idle_taken(model.taken_arrival);
+        idle_taken(model.taken_arrival, int'(data[84:83]));
         offer_previous = offer_last;
         offer_last     = offer_start;
         transfers++;
@@ -2449,6 +2550,8 @@ module tcu_tb;
       default:        error($sformatf("unknown test %s", test));
     endcase
 
+    note($sformatf("IDLE bits judged one by one: %0d held at 1 by an earlier read, %0d claims on records",
+                   idle_bits_held, idle_bits_claimed));
     $display("records taken %0d, trace cycles %0d", model.exported_total, cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
