@@ -44,28 +44,28 @@ existing phase ``idle_at_close``. Since the register port is a four-phase
 transfer, each phase repeats its scenario with the reads a cycle later each
 time and fails if a cycle of the window was met by no read.
 
-=====================  ==============  ==================================================================
-Phase                  Run             Scenario and checks
-=====================  ==============  ==================================================================
-``idle_last_record``   ``test_idle``   For each partition in turn, one record of each other partition
-                                       is held in the export stage with ``exp_ready`` low, which is
-                                       checked by a read (``EMPTY`` at 1, three records held). The link
-                                       is released 16 cycles after the late event, and reads meet
-                                       every cycle from 4 to 35 after it, from the top's pick to the
-                                       transfer. Six runs per partition.
-``idle_held_record``   ``test_resets`` An export reset of 16 export cycles is asserted 13 to 20 cycles
-                                       after the start, the late event leaving 13 cycles after it, and
-                                       reads meet every cycle from the assertion to 63 cycles after
-                                       the start. The partitions take turns. A record not taken must
-                                       have been counted in ``RECORDS``, and the sweep must find the
-                                       record taken at its first step and lost in the buffer at its
-                                       last. Six runs per step.
-``idle_trace_reset``   ``test_resets`` A trace reset cuts the last record's way 1, 3, 5 or 7 cycles
-                                       after the late event, a read is requested in the first cycle
-                                       after the reset ends and reads follow for 40 cycles. The first
-                                       last record after the reset is then swept as in
-                                       ``idle_last_record``, one run per round. Six rounds.
-=====================  ==============  ==================================================================
+=====================  ===============  ==================================================================
+Phase                  Run              Scenario and checks
+=====================  ===============  ==================================================================
+``idle_last_record``   ``test_idle``    For each partition in turn, one record of each other partition
+                                        is held in the export stage with ``exp_ready`` low, which is
+                                        checked by a read (``EMPTY`` at 1, three records held). The link
+                                        is released 16 cycles after the late event, and reads meet
+                                        every cycle from 4 to 35 after it, from the top's pick to the
+                                        transfer. Six runs per partition.
+``idle_held_record``   ``test_resets``  An export reset of 16 export cycles is asserted 13 to 20 cycles
+                                        after the start, the late event leaving 13 cycles after it, and
+                                        reads meet every cycle from the assertion to 63 cycles after
+                                        the start. The partitions take turns. A record not taken must
+                                        have been counted in ``RECORDS``, and the sweep must find the
+                                        record taken at its first step and lost in the buffer at its
+                                        last. Six runs per step.
+``idle_trace_reset``   ``test_resets``  A trace reset cuts the last record's way 1, 3, 5 or 7 cycles
+                                        after the late event, a read is requested in the first cycle
+                                        after the reset ends and reads follow for 40 cycles. The first
+                                        last record after the reset is then swept as in
+                                        ``idle_last_record``, one run per round. Six rounds.
+=====================  ===============  ==================================================================
 
 The export resets of ``idle_held_record`` gave the outcomes below in the
 run of seed 1 (T taken after the reset, L lost in the buffer).
@@ -167,7 +167,126 @@ Register revision 2's sources were made again (every hunk of its bench
 patch applies unchanged, at offsets), and its bench, built from them with
 the same runs, passed all twelve.
 
-4. Weaknesses
+4. Each bit of IDLE
+===================
+
+4.1 Check
+---------
+
+The check of section 2.1 judges ``IDLE`` only in a read that shows all four
+bits at 1. The hand mutant ``format_idle_part``, in which the formatter
+register marks its record's partition from source bits 3:2 instead of 4:3,
+passed every run. The last record of partition 1, 2 or 3 then clears
+another partition's bit and leaves its own at 1, so no read in the sweep
+window shows 0xF.
+
+The register monitor now also judges each bit of ``IDLE`` on its own, in
+every ``STATUS`` read of every run, by the two rules below. The TCU
+interface specification, section 5.2, defines the bit and the two-cycle lag
+of the idle report. The bench takes an event as held by its partition from
+the cycle after its transfer on the link, so the events that arrived more
+than two cycles before the read's perform cycle r are judged.
+
+==========================  ==========================================================================
+Reads judged                Rule
+==========================  ==========================================================================
+Bit N at 1 and ``EMPTY``    Every event of partition N that arrived before r - 2 has been written into
+at 1                        the buffer and read from it toward the link. Its record must be among the
+                            first three records taken after r of events that arrived before r - 2,
+                            and must not be taken after a later rise of ``exp_rst_n``.
+Bit N after a read that     The bit must stay 1 while no source of partition N is enabled and no event
+showed it at 1              is on its links. The earlier read counts only if no event was on the
+                            partition's links in the two cycles before it.
+==========================  ==========================================================================
+
+The first rule judges a record that is still between the top's pick and the
+buffer when it leaves. In ``idle_last_record`` the three records ahead of it
+fill the export stage, and in ``idle_held_record`` it leaves after the
+export reset. The second rule judges a bit that falls for a partition that
+is idle with nothing on the way, as the other partitions are in
+``idle_held_record``.
+
+The reads below are left free, since the ports do not decide them:
+
+* reads with ``EMPTY`` at 0, because the cycle in which a record is written
+  cannot then be bounded from the ports,
+* events that arrived in the two cycles before the read,
+* records lost to an export reset, which never leave, and
+* a bit after an event on its partition's links, an enable change that
+  enables one of its sources or a trace reset, until it reads 1 again with
+  no event in the two cycles before.
+
+Each run ends with a note of the bit reads judged by each rule. The runs
+that judged any are listed below, and the other six judged none.
+
+==================  =====================  ==================
+Run                 Bits held at 1         Claims on records
+==================  =====================  ==================
+``test=idle``       496                    60
+``test=resets``     1984                   120
+``test=registers``  47                     0
+``test=age``        18                     0
+``test=enables``    7                      0
+``test=drain``      4                      0
+==================  =====================  ==================
+
+4.2 Mutants
+-----------
+
+``format_idle_part`` now fails ``test=idle``, once for each of the
+partitions 1, 2 and 3. The source swept in partition 0 is source 2, whose
+bits 3:2 still give partition 0. The first lines are listed below.
+
+.. code-block:: text
+
+   mutant format_idle_part   mutant  +test=idle               BENCH FAIL: 3 errors
+       ERROR 15088.275 ns: record 4 of events accepted before cycle 16584 taken, of partition 1, whose IDLE bit read 1 with EMPTY 1 in cycle 16586
+       ERROR 16187.025 ns: record 4 of events accepted before cycle 17793 taken, of partition 2, whose IDLE bit read 1 with EMPTY 1 in cycle 17795
+
+The mutant also fails ``test=resets`` (22 errors), where both rules fire,
+for example:
+
+.. code-block:: text
+
+   ERROR 11370.226 ns: STATUS 00000571 read in cycle 12507: partition 3 not idle, where it read idle in cycle 12032 and has had no event or enabled source since
+
+The four idle mutants of ``tests/mutants/`` gave the results below. Each
+run passed on the plain RTL.
+
+=========================  ====================  =====================================
+Mutant                     Run                   Mutant result
+=========================  ====================  =====================================
+``format_idle_part``       ``test=idle``         BENCH FAIL, 3 errors
+``format_idle_pick``       ``test=resets``       BENCH FAIL, 20 errors
+``format_idle_transport``  ``test=resets``       BENCH FAIL, stopped after 40 errors
+``format_idle_write``      ``test=idle``         BENCH FAIL, 8 errors
+=========================  ====================  =====================================
+
+4.3 Run times
+-------------
+
+Every run of ``make bench BENCH_JOBS=4`` passed with the check. The CPU
+times are compared below with a run of the same machine just before the
+change. The machine was loaded by other work during both. An earlier run
+of the same check gave a sum of 21.3 s, so the differences lie within the
+spread between runs.
+
+==================  ==========  ==========
+Run                 Before      After
+==================  ==========  ==========
+``test=idle``       1.13 s      1.04 s
+``test=resets``     1.93 s      1.81 s
+``test=enables``    1.81 s      2.30 s
+``test=drain``      8.50 s      8.34 s
+``test=age``        6.19 s      5.24 s
+Sum of twelve       23.2 s      22.4 s
+==================  ==========  ==========
+
+Register revision 2's sources were made again (every hunk of its bench
+patch applies unchanged, at offsets), and its bench, built from them with
+the same runs, passed all twelve.
+
+5. Weaknesses
 =============
 
 * A claim is judged only by the records that leave. A record lost to a
@@ -181,9 +300,18 @@ the same runs, passed all twelve.
   was not made a phase. Its last record then always meets a buffer that is
   not empty, so the hazard cannot be reached that way and release 1.2 would
   pass it.
-* Whether one partition's bit of ``IDLE`` is early cannot be seen at the
-  ports while another partition is busy, since the guarantee needs all four
-  bits at 1. Only the rule of section 2.1 on partitions that take part is
-  checked then.
+* An early bit of ``IDLE`` is seen only in a read with ``EMPTY`` at 1 and
+  only once its record leaves (section 4). A record lost to an export reset
+  or a read with ``EMPTY`` at 0 leaves the bit unjudged.
+* The two-cycle margin of section 4 takes the partition to hold an event
+  from the cycle after its transfer, which the interface specification does
+  not state. It matters only for an event that arrives while no source of
+  its partition takes part, that is a late event.
+* The second rule of section 4 trusts the earlier read. When that read was
+  wrong, as with ``format_idle_transport``, the error names the later read
+  that is right.
+* ``format_idle_part`` is caught in ``test=idle`` only for partitions 1 to
+  3, since the source swept in partition 0 gives the same partition from
+  either pair of bits.
 * The README and rows A10 and A11 of the TCU design review still call both
   faults open and not in the bench, and they are not updated here.
