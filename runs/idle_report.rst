@@ -119,8 +119,12 @@ Proof ``idle_report``        ``IDLE`` 0xF and ``EMPTY`` 1 hold no     Release 1.
                              buffer's write, with hold free
 Proof ``regs_meet``          Same-cycle register cases of the         One planted fault for each family
                              interface specification, section 5.3
-Mutants ``format_idle_*``    Each changed line of the mask            Caught, except ``format_idle_part``
-                                                                      before the per-bit check
+Per-bit ``IDLE`` check       Each bit at every ``STATUS`` read: a 1   Mutant ``format_idle_part``
+                             with ``EMPTY`` at 1 covers that
+                             partition's events, and a 1 stays while
+                             the partition stays quiet
+Mutants ``format_idle_*``    Each changed line of the mask            All four caught by the idle and
+                                                                      resets runs
 ===========================  =======================================  ======================================
 
 6. Open
