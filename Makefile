@@ -39,16 +39,16 @@ include tests/formal/formal.mk
 # Each level is rebuilt to GDS from the committed files, then the register
 # revision 2 ECO on the routed top, and each is judged whole, one run at a
 # time, partition first. The own checks follow, of the released top and of
-# the revised one. The proofs too long for CI and the bench's clock gate
-# faults need no layout, so they run beside the rest, with their log in
-# $(BUILD)/long_proofs.log. Every step runs even after a failure, and the
-# target fails if any step did.
+# the revised one. The proofs too long for CI, the project's bench with its
+# clock gate checks and their faults need no layout, so they run beside the
+# rest, with their log in $(BUILD)/long_proofs.log. Every step runs even
+# after a failure, and the target fails if any step did.
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
 signoff:
 	@status=0; \
 	mkdir -p $(BUILD); \
-	{ $(MAKE) -k long-proofs bench-gating-faults BENCH_JOBS=2; } > $(BUILD)/long_proofs.log 2>&1 & proofs=$$!; \
+	{ $(MAKE) -k long-proofs bench bench-gating-faults BENCH_JOBS=2; } > $(BUILD)/long_proofs.log 2>&1 & proofs=$$!; \
 	$(MAKE) part-layout          || status=1; \
 	$(MAKE) top-layout           || status=1; \
 	$(MAKE) rev2-layout          || status=1; \
@@ -60,7 +60,7 @@ signoff:
 	$(MAKE) power-checks         || status=1; \
 	$(MAKE) rev2-checks          || status=1; \
 	wait $$proofs || { status=1; tail -40 $(BUILD)/long_proofs.log; }; \
-	grep -E '^(formal-.*, exit|fault )' $(BUILD)/long_proofs.log || true; \
+	grep -E '^(formal-.*, exit|fault |test=)' $(BUILD)/long_proofs.log || true; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -51,8 +51,7 @@
     "files": [
       "tb/tcu_ref.sv",
       "tb/tcu_source.sv",
-      "tb/tcu_tb.sv",
-      "tb/tcu_gate_checks.sv"
+      "tb/tcu_tb.sv"
     ],
     "inc": [],
     "seconds": 40,

@@ -39,8 +39,7 @@
       "rtl/top/tcu.sv",
       "tb/tcu_ref.sv",
       "tb/tcu_source.sv",
-      "tb/tcu_tb.sv",
-      "tb/tcu_gate_checks.sv"
+      "tb/tcu_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_part0",

@@ -51,8 +51,7 @@
     "files": [
       "build/rev2/tb/tcu_ref.sv",
       "build/rev2/tb/tcu_source.sv",
-      "build/rev2/tb/tcu_tb.sv",
-      "tb/tcu_gate_checks.sv"
+      "build/rev2/tb/tcu_tb.sv"
     ],
     "inc": [],
     "seconds": 40,

@@ -235,9 +235,14 @@ The following are not checked by the new monitors:
   ``trace_rst_n``, ``pick_valid``, ``transport_valid`` and ``format_valid``
   in ``tcu``. A rename of a clock is reported, as the last fault shows, but
   a renamed valid flag would leave its check reading an undriven net.
-* The netlist simulation that gives the power ratios reads the same list
-  of bench files. The monitors stay off there, since the netlists carry
-  none of those net names, but that simulation and its activity files were
-  not run here.
-* The sign-off's own bench and mutation steps, which read the same lists,
-  were not run.
+* The sign-off's bench may not reach inside the design: its design check
+  failed on the three ``bind`` lines ("3 places where the bench reaches
+  inside the design") when the file was listed in the designs' bench files.
+  The file is therefore in the project's bench build alone
+  (``BENCH_FILES`` of ``tb/bench.mk``), which ``make bench`` runs in CI and
+  in ``make signoff``, and which the hand mutants and the gating faults
+  use. The sign-off's bench, its mutant draw, its netlist simulation and
+  the power ratios' netlist runs read the designs' lists and run without
+  the monitors, so there the gating rules are judged only through their
+  effects at the ports (the scoreboard, the latency and idle checks and the
+  credit counts at rest).

@@ -50,6 +50,10 @@ lane=$!
 step top_function   signoff_only tcu lock,design,bench,coverage,mutants
 step part_function  signoff_only tcu_part lock,design,bench
 
+# The project's bench build, with the clock gate checks bound inside the
+# design, which the sign-off's bench may not reach
+step bench_gates    make bench
+
 # Register revision 2: design and bench on the patched copy, and the proof
 # of its FULL flag with its fault
 rev2_function() {
@@ -74,7 +78,7 @@ wait $lane
 cat "$LOGS/mutant_lane.out"
 
 # Verdict
-steps=(top_function part_function rev2_function rev2_formal mutant_runs mutant_proofs
+steps=(top_function part_function bench_gates rev2_function rev2_formal mutant_runs mutant_proofs
        part_flow part_floorplan part_equiv top_synth part_early top_early)
 passed=0
 failures=()
