@@ -475,3 +475,32 @@ source whose last key is older than every head offered, is argued to be
 reachable after a stall, and was not shown from the ports. Its effect there
 is a delay of a cycle or two and a change of order among records that carry
 the ``AGE`` flag, which no port check can require.
+
+11. Release 1.3
+===============
+
+Release 1.3 changes ``tcu_format`` and ``tcu_regs`` (``idle_report.rst``).
+The top's draw of a scratch layout of that RTL, a whole sign-off run with
+the bench before its per-bit check, caught 28 of 30 and 20 of 20, with
+survivors 14 and 29 of section 10 again. It drew mutant 10,
+``format_source[4]`` stuck at 1, which the mask now reads, and it was
+caught. It drew none of the changed lines, so these were mutated by hand,
+one mutant for each term of the mask, in ``tests/mutants/``.
+
+===========================  ======================================  ==================  ===========
+Mutant                       Change                                  Run                 Result
+===========================  ======================================  ==================  ===========
+``format_idle_pick``         The pick register marks no partition    ``test=resets``     Caught
+``format_idle_transport``    The transport register marks none       ``test=resets``     Caught
+``format_idle_write``        The formatter register marks none       ``test=idle``       Caught
+``format_idle_part``         The formatter register marks the        ``test=idle``       Caught
+                             partition of source bits 3:2
+===========================  ======================================  ==================  ===========
+
+``format_idle_part`` first survived: the wrong partition's bit read 0, so
+``IDLE`` never read 0xF in the window and the all-bits guarantee was never
+judged. The bench's per-bit check of ``STATUS.IDLE``
+(``idle_report_bench.rst``, section 4) catches it in partitions 1 to 3;
+in partition 0 the swept source gives the same partition from either pair
+of bits. Release 1.2's unmasked report is the planted fault of the
+``idle_report`` proof. ``make mutant-runs`` runs the four with the others.
