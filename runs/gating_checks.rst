@@ -149,7 +149,7 @@ Fault                       Runs failed     Bench checks that failed
 3. Runs
 =======
 
-The bench, ``make bench BUILD=/work/wt/gate22/build BENCH_JOBS=4``, passed
+The bench, ``make bench BENCH_JOBS=4``, passed
 every run with the checks in place:
 
 .. code-block:: text
@@ -179,7 +179,7 @@ Without the checks   18.3 s        18.6 s
 With the checks      22.2 s        20.9 s
 ===================  ============  ============
 
-``make bench-gating-faults BUILD=/work/wt/gate22/build BENCH_JOBS=4`` built
+``make bench-gating-faults BENCH_JOBS=4`` built
 and ran the ten faults one after the other in about 10 minutes, each build
 taking most of a minute, and ended with exit 0. Each fault printed the
 lines below, shown for the first and the last.
@@ -207,7 +207,7 @@ run on its twelve runs. Every run passed (24.6 s of CPU in all, the drain
 run 9.4 s and the age run 7.3 s).
 
 The hand mutants take their bench from the same list of files, so
-``make mutant-runs BUILD=/work/wt/gate22/build BENCH_JOBS=1`` was run again.
+``make mutant-runs BENCH_JOBS=1`` was run again.
 It caught all six by the bench's own checks, with no gate check firing in
 their runs, and ended with exit 0.
 

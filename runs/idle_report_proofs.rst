@@ -56,7 +56,7 @@ Since ``buffer_empty`` is free, the property holds for any buffer state.
 
 Both proofs and their faults were run in one call, ``make
 formal-idle_report formal-idle_report-fault formal-regs_meet
-formal-regs_meet-fault BUILD=/work/wt/formal22/build``, which ended with
+formal-regs_meet-fault``, which ended with
 exit 0 in 48 s. Both tasks of the idle proof passed and the fault failed
 as it must::
 
