@@ -285,10 +285,33 @@ foreach inst [$block getInsts] {
 foreach inst [start_insts] {
     $inst setDoNotTouch 1
 }
+
+# Only the nets of the change are repaired. A start net that placement
+# estimates put near a limit would otherwise get buffers in the busy channel
+# at the pick, and the router would move the nets around them.
+set change_nets {}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set change_nets [$net getName] 1
+        }
+    }
+}
+set fenced {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $change_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend fenced $net
+    }
+}
 set_dont_use {HB*_ASAP7_75t_*}
 estimate_parasitics -placement
 repair_design
 unset_dont_use {HB*xp67_ASAP7_75t_R}
+foreach net $fenced {
+    $net setDoNotTouch 0
+}
 foreach inst $held {
     if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
         error "the repair of the new nets resized the start cell [$inst getName]"
