@@ -34,7 +34,7 @@ tcu_part,wire_length_um,151876
 tcu_rev2,bench_load_end_ns,11694.8
 tcu_rev2,bench_load_start_ns,114.1
 tcu_rev2,bench_merge_rate_pct,100
-tcu_rev2,cell_area_um2,1938.29
+tcu_rev2,cell_area_um2,1937.9
 tcu_rev2,core_area_um2,53527
 tcu_rev2,die_area_um2,54039
 tcu_rev2,excepted_endpoints,88
@@ -43,7 +43,7 @@ tcu_rev2,hold_slack_ns,0.008262
 tcu_rev2,max_delays_ns,1.409
 tcu_rev2,period_ns,0.909
 tcu_rev2,power_mw,115.558
-tcu_rev2,setup_slack_ns,0.021106
+tcu_rev2,setup_slack_ns,0.021124
 tcu_rev2,synth_cells,9040
 tcu_rev2,timed_endpoints,15606
-tcu_rev2,wire_length_um,145254
+tcu_rev2,wire_length_um,145125
