@@ -227,3 +227,45 @@ excepted), and met each goal of the ECO::
 A sign-off run of size, placement, routing and slack on the same layout
 read +25.5 ps of setup at SS and +8.7 ps of hold at FF, against +26.4 and
 +8.7 ps for run T17.
+
+7. Release 1.3
+==============
+
+Release 1.3 rebuilt the top with a new idle report, so the ECO was made
+again on the new top. The cells that it leaves without a load have new
+names, and ``signoff/tcu_rev2.toml`` names them. The first ECO on that top
+missed its goal of rerouted nets::
+
+    PASS  frozen       6 of 6 items passed, 124 s
+    FAIL  goals        3 of 6 items passed, 0 s
+            fail nets_rerouted: 276 (at most 240)
+
+The nets that moved were compared between the start DEF and the ECO's DEF
+with a short script, not part of the project. Of the 236 existing nets that
+changed, 165 touched no cell of the change, and most of them lay in the
+horizontal channel at the four-way pick, 110 to 130 um east and 90 to 100
+um north. The design repair before routing had run over the whole top and
+put four buffers on two start nets there, the fan-out of the pick's head
+buffer registers, which placement estimates put near their slew limit. The
+router then moved the nets round them. Placement padding for the new cells
+gave 285 and was not kept; skipping the repair met the goal but left a
+setup miss of 1.4 ns, and a wire length limit added 34 buffers and moved
+more nets.
+
+The ECO stage now holds every start net while the design repair runs, so
+only the nets of the change get buffers. The figures of the ECO, from the
+sign-off's frozen and goals checks, are listed below.
+
+=================================  =====  ============  ============
+Figure                             Goal   First ECO     Repair held
+                                                        to the change
+=================================  =====  ============  ============
+Cells added                        38     35            31
+Cells removed                      7      6             6
+Start cells moved or resized       0      0             0
+Nets rerouted                      240    276           196
+Detailed route violations, first   --     105           39
+pass
+Setup at SS after the ECO's        --     +12.3 ps      +12.9 ps
+repair (layout tool)
+=================================  =====  ============  ============
