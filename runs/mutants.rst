@@ -480,9 +480,24 @@ the ``AGE`` flag, which no port check can require.
 ===============
 
 Release 1.3 changes ``tcu_format`` and ``tcu_regs`` (``idle_report.rst``).
-The top's draw of a scratch layout of that RTL, a whole sign-off run with
-the bench before its per-bit check, caught 28 of 30 and 20 of 20, with
-survivors 14 and 29 of section 10 again. It drew mutant 10,
+The draws of the clean rebuild of commit fa11445 (runs P11, T18 and E3)
+are listed below, from each run's ``report.json``. The partition's RTL is
+unchanged, and so is its draw.
+
+==========  =======  =====================  ==================  =============
+Draw        Kind     Caught                 Proved equivalent   Survivors
+==========  =======  =====================  ==================  =============
+tcu_part    all      28 of 30 (93.3%)       2                   7, 30
+tcu_part    control  20 of 20 (100%)        0                   none
+tcu         all      28 of 30 (93.3%)       0                   14, 29
+tcu         control  20 of 20 (100%)        1                   none
+tcu_rev2    all      28 of 30 (93.3%)       0                   14, 29
+tcu_rev2    control  20 of 20 (100%)        1                   none
+==========  =======  =====================  ==================  =============
+
+The survivors are those of section 10, with the same answers. An earlier
+draw of a scratch layout of the same RTL, with the bench before its
+per-bit check, gave the same figures. It drew mutant 10,
 ``format_source[4]`` stuck at 1, which the mask now reads, and it was
 caught. It drew none of the changed lines, so these were mutated by hand,
 one mutant for each term of the mask, in ``tests/mutants/``.

@@ -558,3 +558,90 @@ every other stage, so that a make on another clone of the same commits
 leaves them alone. The release verdicts above stand for the files that
 they judged. The hand-off views under ``build/handoff`` hold the new GDS
 files.
+
+6. Release 1.3
+==============
+
+Release 1.3 fixes the idle report of ``STATUS`` for rows A10 and A11 of
+the TCU design review (``idle_report.rst``). Only the top's RTL changed.
+Both levels were rebuilt with release 1.2's scripts, floorplans and
+outlines, and register revision 2 was made again as an ECO of the new top,
+with the ECO stage's design repair held to the nets of the change
+(``eco_rev2.rst``, section 7).
+
+6.1 Clean rebuild
+-----------------
+
+A clone of commit 1db3850 ran ``make signoff`` first. Its partition passed
+its whole run, and the run was stopped during the top's, since the
+revised top's exceptions still named release 1.2's cells and its ECO
+missed the goal of rerouted nets. It is not counted.
+
+A clone of commit fa11445 with an empty ``build/`` then ran ``make
+signoff`` once, in 140 minutes, with exit status 0, the long proofs, the project's bench
+with its clock gate checks and the planted gating faults beside it. Its
+partition equals run P11 file for file (DEF and netlist), and its tops
+equal, file for file, those that the working build made from the same
+commits. All three whole runs passed, each record check included::
+
+    SIGNOFF PASS tcu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tcu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS tcu_rev2: 32 passed; not applicable: antenna, faults
+
+Every own check passed, with the figures listed below for both tops.
+
+================================  ========================  ========================
+Own check                         Release 1.3's top         Revised top
+================================  ========================  ========================
+Proof of ``FULL``                 --                        Passed
+Scan shift, flops shifted         19,788 in 19 chains       19,789 in 19 chains
+Reset from X                      2,018 samples known,      2,018 samples known,
+                                  RTL and netlists          patched RTL and netlists
+SLVT share                        10.0% of 102,196 cells    10.0% of 102,221 cells
+Floorplan rules                   17 of 17, and 53 of 53    17 of 17, and 53 of 53
+                                  in the partition          in the partition
+Flat timing, func                 +23.3 ps SS, +8.3 ps FF   +22.4 ps SS, +8.3 ps FF
+Flat timing, shift                19,824 registers          19,825 registers
+                                  clocked; scan segments    clocked; scan segments
+                                  hold +121.0 / +63.8 ps    hold +121.4 / +63.8 ps
+Skew through the hierarchy        30.0 ps SS, 22.7 ps FF    30.1 ps SS, 22.7 ps FF
+Power ratios                      8.9% and 38.6% of         8.9% and 38.6% of
+                                  39.29 mW                  39.30 mW
+IR maps at 1.25 x full load       1.91% VDD, 2.16% VSS      1.91% VDD, 2.16% VSS
+================================  ========================  ========================
+
+The idle run's new phase follows its load window, and the bench's
+changes to ``power_on`` and the quarter-rate run are checks that drive no
+port, as read in the bench's diff; the activity was not compared by
+simulation. The ratios moved with the new top's netlist (8.8% and 38.5%
+before). The long proofs (``pick_win_top``,
+``ram_write_phase``, ``release_pick_top``) passed and each planted fault
+failed, and each of the ten planted gating faults was caught by its own
+check.
+
+6.2 Views
+---------
+
+``make views-check`` was run on the same build from the same clone, before
+any release run, and read both tops' timing views back against their
+layouts::
+
+    view_check: PASS, largest difference 1.0 ps against a limit of 5.0 ps
+    view_check: PASS, largest difference 1.0 ps against a limit of 5.0 ps
+
+It wrote no GDS file again: the three files kept their times, as the
+partition's GDS now follows content.
+
+6.3 Release runs
+----------------
+
+``signoff run signoff/NAME.toml --release`` is run on the build of section
+6.1, one run at a time, the partition first. The record figures of the
+tops were taken before the rebuild (commits 1db3850 and fa11445), and each
+record check of section 6.1 passed, so nothing was recorded again.
+
+PART_RELEASE
+
+The release runs of ``tcu`` and ``tcu_rev2`` were not made in this
+session; each takes over an hour. Until they pass, release 1.3 is signed
+off by the whole runs of section 6.1 alone.

@@ -40,13 +40,13 @@ P11   Age-state picks (release 1.2)  sign-off PASS   +1.2    0      +12.2   0   
 Run P11 is the partition of release 1.2, rebuilt with release 1.1's
 scripts and outline from the RTL whose picks rank by age in the age state
 (``age_pick.rst``). Its whole sign-off passed in the clean rebuilds of
-commits 690d8f2 and e44c86e, which made the same layout, with a full-load
-power of 22.5 mW and a static drop of
-0.348% (limit 0.4%). Its setup slack fell from +17.0 to +1.2 ps. The worst
-setup path that the layout tool reports is a source-link input
-(``src_valid[4]`` into its ingress register) through a delay cell and three
-hold buffers, and the picks' own paths gained margin (``age_pick.rst``,
-section 3). Run P10 was the partition of releases 1.0 to 1.1.
+commits 690d8f2, e44c86e and fa11445, which made the same layout, with a
+full-load power of 22.5 mW and a static drop of 0.348% (limit 0.4%). It is
+also the partition of release 1.3. Its setup slack fell from +17.0 to
++1.2 ps. The worst setup path that the layout tool reports is a source-link
+input (``src_valid[4]`` into its ingress register) through a delay cell and
+three hold buffers, and the picks' own paths gained margin
+(``age_pick.rst``, section 3). Run P10 was the partition of releases 1.0 to 1.1.
 
 Run P10, on the synthesized netlist of
 the port budgets of the TCU specification, section 8.4, in the outline of
@@ -84,7 +84,16 @@ T16   Partition views timed one      sign-off PASS   +28.4   0      +9.1    --  
       input at a time
 T17   Age-state picks, partition     sign-off PASS   +26.4   0      +8.7    --        0     1,981 um2
       P11 (release 1.2)
+T18   Idle report masked (release    sign-off PASS   +21.3   0      +8.3    --        0     1,935 um2
+      1.3), partition P11
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+
+Run T18 is the top of release 1.3, with the partition of run P11, whose
+layout the rebuild made again, equal by content, and with release 1.2's
+scripts and floorplan. Its whole sign-off passed in the clean rebuild of
+commit fa11445, with a full-load power of 115.7 mW and a static drop of
+1.57% (limit 2.0%), both estimates. It equals the layout that the working
+build made from the same RTL (``idle_report.rst``, section 4).
 
 Run T17 is the top of release 1.2, with the partition of run P11, rebuilt
 with release 1.1's scripts and floorplan. Its whole sign-off passed in the
@@ -118,7 +127,14 @@ E1    STATUS.FULL and ID, ECO of     sign-off PASS   +28.3   0      +9.1    --  
       T16
 E2    The same ECO on T17, repair    sign-off PASS   +25.5   0      +8.7    --        0     1,983 um2
       after routing only
+E3    The same ECO on T18, design    sign-off PASS   +21.1   0      +8.3    --        0     1,938 um2
+      repair held to the change
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+
+Run E3 is the revised top of release 1.3, made on run T18 in the clean
+rebuild of commit fa11445 with the ECO stage that repairs only the nets of
+the change. It adds 31 cells, removes 6 and reroutes 196 nets, within its
+goals (``eco_rev2.rst``, section 7), and its whole sign-off passed.
 
 4. Margins
 ==========
