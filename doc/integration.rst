@@ -16,12 +16,14 @@ its four partitions ``tcu_part`` placed inside it. It takes 32 trace source
 links and the chip's sync count, and drives one 128-bit export link. Port
 behaviour is specified in the TCU interface specification, and the sizes,
 floorplan and clocking in the TCU specification. Two revisions are
-delivered, which differ only in the register block: release 1.2 with
+delivered, which differ only in the register block: release 1.3 with
 register revision 1, and its revision 2 top, made as an ECO of release
-1.2's routed top. Release 1.2 replaces releases 1.0.1 and 1.1, whose picks
-can stop for good after a long export stall (section 6). The figures below
-are those of release 1.2's revision 1 top unless a revision is named. Every figure names the run that made it;
-the runs are listed in the project's run table.
+1.3's routed top. Release 1.3 replaces release 1.2, whose idle report could
+read complete one cycle early (section 5), and releases 1.0.1 and 1.1, whose
+picks can stop for good after a long export stall (section 6). The figures
+below are those of release 1.3's revision 1 top unless a revision is named.
+Every figure names the run that made it; the runs are listed in the
+project's run table.
 Figures of power and IR drop rest on the register files' typical-only
 views and are estimates.
 
@@ -38,24 +40,24 @@ Export clock   ``exp_clk``  800 MHz     Asynchronous to ``clk``
 =============  ===========  ==========  ===========================================
 
 The insertion delays from each clock port to the mean arrival at the flops
-are listed below, from the sign-off of run T17, for the trace clock counting
+are listed below, from the sign-off of run T18, for the trace clock counting
 the partitions' own trees as their views give them. The port budgets of
 section 4 count from these arrivals.
 
 =============  ==========  ==========  ==========
 Clock          SS          TT          FF
 =============  ==========  ==========  ==========
-``clk``        386 ps      284 ps      225 ps
-``exp_clk``    196 ps      143 ps      114 ps
+``clk``        415 ps      305 ps      243 ps
+``exp_clk``    182 ps      132 ps      104 ps
 =============  ==========  ==========  ==========
 
-The insertion files of the hand-off views give 369, 271 and 216 ps for
-``clk`` and 189, 139 and 110 ps for ``exp_clk``, from the layout flow's own
+The insertion files of the hand-off views give 397, 293 and 234 ps for
+``clk`` and 175, 127 and 101 ps for ``exp_clk``, from the layout flow's own
 extraction of the same layout. Flat over both levels (own check ``make
-check-skew`` on runs P11 and T17), the trace clock reaches its 19,357 flops
-with a mean insertion of 382 ps at SS and 225 ps at FF, and within 28.8 ps
-at SS and 22.4 ps at FF, against a limit of 100 ps. The top's own flops lie
-within 18.9 and 20.3 ps, and each partition's within 23.3 and 18.3 ps.
+check-skew`` on runs P11 and T18), the trace clock reaches its 19,357 flops
+with a mean insertion of 413 ps at SS and 245 ps at FF, and within 30.0 ps
+at SS and 22.7 ps at FF, against a limit of 100 ps. The top's own flops lie
+within 23.9 and 21.6 ps, and each partition's within 23.4 and 18.3 ps.
 
 Both clocks must run whenever either reset is asserted, and in scan shift
 both run at 100 MHz. The resets are listed below. Each is asserted low and
@@ -116,9 +118,9 @@ that the chip takes outside the block, so the block meets the rest of the
 cycle less the clock's uncertainty.
 
 =============================  ==============  ===========  ===========  ==================
-Ports                          Clock           ``func``     ``shift``    Worst setup, T17
+Ports                          Clock           ``func``     ``shift``    Worst setup, T18
 =============================  ==============  ===========  ===========  ==================
-Source links, in and out       ``clk``         455 ps       2.5 ns       +26.4 ps
+Source links, in and out       ``clk``         455 ps       2.5 ns       +21.3 ps
 ``sync_count``                 ``clk``         500 ps       2.5 ns
 Register port, in and out      ``clk``         410 ps       2.5 ns
 Export link, in and out        ``exp_clk``     500 ps       2.5 ns
@@ -130,10 +132,10 @@ Scan ports                     ``clk``,        450 ps,      2.5 ns
 The resets ``rst_n`` and ``exp_rst_n`` are bounded at 500 ps from their
 clock's edge to the first synchronizer stage, with no hold check.
 
-The top's worst setup slack of run T17 (+26.4 ps at SS) lies on the
-source links, and its worst hold slack is +8.7 ps at FF. The block's
-timing view, read back at SS and FF (``make views-check`` on run T17),
-times every port group within 1.2 ps of the block's own timing on its
+The top's worst setup slack of run T18 (+21.3 ps at SS) lies on the
+source links, and its worst hold slack is +8.3 ps at FF. The block's
+timing view, read back at SS and FF (``make views-check`` on run T18),
+times every port group within 1.0 ps of the block's own timing on its
 layout, against the check's limit of 5 ps. The views of both levels time
 the inputs of a gate that share a net one at a time, as the sign-off's
 timer does. The view's delay arcs carry no derate, so the chip's own 5%
@@ -197,6 +199,10 @@ specification, section 8.3). No register tells release 1.2 from release
 1.1, since ``ID`` keeps the register revision. The two differ only after a
 stall that the receiver's stated rate rules out, where release 1.1 stops.
 
+Release 1.3 changes only ``STATUS.IDLE``, which now waits until a
+partition's last record has been written into the export buffer (section
+5). The stream and every other register are those of release 1.2.
+
 7. Floorplan and pins
 =====================
 
@@ -231,7 +237,7 @@ export buffer in the east column. The IR analysis takes each bump as points
 every 2 um along the M9 straps of its net under a 16 um pad.
 
 The static drop is listed below. The figures at full load are the
-sign-off's (runs T17 and P11), and those at 1.25 times full load come from
+sign-off's (runs T18 and P11), and those at 1.25 times full load come from
 the own check ``make check-ir-maps`` on the same layouts, which scales the
 sign-off's drop maps and adds the two levels. The worst drop of the top lies
 over the partitions next to the vertical channel, at (186, 140) um on
@@ -244,7 +250,7 @@ Top, full load         2.0%                 --              1.57%
 Partition, full load   0.4%                 0.35%           --
 Top, 1.25 x            2.5%                 1.47%           1.96%
 Partition, 1.25 x      0.5%                 0.43%           0.20%
-Both, 1.25 x           3.0%                 1.91%           2.15%
+Both, 1.25 x           3.0%                 1.91%           2.16%
 =====================  ===================  ==============  ==============
 
 The sign-off reports the worse rail of each level at full load. Maps of
@@ -255,7 +261,7 @@ both rails at both levels are in ``doc/ir/``.
 
 Full load has all sources bursting and the export link draining
 (``+test=workload``). The sign-off's power at full load is 115.7 mW for the
-block (run T17), of which each partition takes 22.5 mW (run P11). The
+block (run T18), of which each partition takes 22.5 mW (run P11). The
 register files count as the specification states them, 1.5 mW for each
 ``fakeregfile_64x64`` and 2.5 mW for each ``fakeregfile_128x64``, 58 mW in
 all, on top of what their Liberty gives.
@@ -263,18 +269,18 @@ all, on top of what their Liberty gives.
 The unit is on each part but used only by testers, so its standard-cell
 power with tracing off matters most. The standard-cell power of the routed
 block at TT is listed below for the three bench runs, from ``make
-check-power-ratios`` on runs P11 and T17 with seed 1.
+check-power-ratios`` on runs P11 and T18 with seed 1.
 
 =================  ========================  ============  =======  =======
 Case               Run                       Cells         Ratio    Limit
 =================  ========================  ============  =======  =======
-Full load          ``+test=workload``        39.33 mW      100%
-Tracing off        ``+test=idle``            3.45 mW       8.8%     15%
-Quarter rate       ``+test=quarter_rate``    15.14 mW      38.5%    40%
+Full load          ``+test=workload``        39.29 mW      100%
+Tracing off        ``+test=idle``            3.49 mW       8.9%     15%
+Quarter rate       ``+test=quarter_rate``    15.16 mW      38.6%    40%
 =================  ========================  ============  =======  =======
 
-With tracing off, 37% of the standard-cell power is in the clock tree up to
-the root gates, 14% in the register block, 13% in the ungated ingress
+With tracing off, 38% of the standard-cell power is in the clock tree up to
+the root gates, 14% in the register block, 12% in the ungated ingress
 flip-flops and logic, 12% in the export side, 9% in the count register and
 its copies, and the rest in other logic. The windows, the share of pins
 annotated and the method are given in the TCU specification, section 11.
@@ -284,7 +290,7 @@ annotated and the method are given in the TCU specification, section 11.
 
 Scan is mux-D with 19 chains on ``scan_in`` and ``scan_out`` and one
 ``scan_en``. The chains are listed below, from the own scan shift check on
-the final netlists of runs P11 and T17, which shifted all 19,788 scan flops.
+the final netlists of runs P11 and T18, which shifted all 19,788 scan flops.
 The scan flops have only an inverted output, so a chain with an odd number
 of stages inverts.
 
@@ -300,7 +306,7 @@ Chains       Clock        Registers              Length      Inverting
 
 In register revision 2 the ``FULL`` register joins chain 17 ahead of
 ``u_regs.age_flag``, which then holds 1,046 flops and does not invert; the
-check shifted all 19,789 scan flops of that revision (run E2).
+check shifted all 19,789 scan flops of that revision (run E3).
 
 Shift runs at 100 MHz on both clocks with a 2.5 ns budget on the scan
 ports. ``scan_en`` must be 0 in functional mode and is held at 1 during
@@ -312,7 +318,7 @@ their test enable, so every register file is clocked on every shift edge.
 
 ``make views`` builds the views listed below under ``build/handoff/`` from
 a clean checkout: ``tcu_part/`` for the partition, ``tcu/`` for the top of
-release 1.2 with register revision 1, and ``tcu_rev2/`` for its register
+release 1.3 with register revision 1, and ``tcu_rev2/`` for its register
 revision 2 top. Both tops have the same cell name, pins
 and outline, and take the same partition views. Each timing view is
 written in a session of its own corner, from constraints without drivers.
