@@ -640,7 +640,14 @@ partition's GDS now follows content.
 tops were taken before the rebuild (commits 1db3850 and fa11445), and each
 record check of section 6.1 passed, so nothing was recorded again.
 
-PART_RELEASE
+The partition's release run, from the same clone, passed in 22 minutes,
+with its three planted faults and its record check::
+
+    PASS  faults       3 of 3 items passed, 120 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tcu_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its draw left survivors 7 and 30, as in section 6.1.
 
 The release runs of ``tcu`` and ``tcu_rev2`` were not made in this
 session; each takes over an hour. Until they pass, release 1.3 is signed
