@@ -649,6 +649,25 @@ with its three planted faults and its record check::
 
 Its draw left survivors 7 and 30, as in section 6.1.
 
-The release runs of ``tcu`` and ``tcu_rev2`` were not made in this
-session; each takes over an hour. Until they pass, release 1.3 is signed
-off by the whole runs of section 6.1 alone.
+The top's release run, from the same clone and build, passed in about
+60 minutes, with its four planted faults and its record check::
+
+    PASS  faults       4 of 4 items passed, 2094 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tcu: 32 passed; not applicable: frozen, antenna
+
+Its draw left survivors 14 and 29, as in section 6.1, and its figures
+equal run T18's (setup +21.3 ps, hold +8.3 ps, 115.67 mW).
+
+The revised top's release run, from the same clone and build, passed in
+about 66 minutes, with its four planted faults, its frozen check and its
+record check::
+
+    PASS  faults       4 of 4 items passed, 2437 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tcu_rev2: 33 passed; not applicable: antenna
+
+Its draw left survivors 14 and 29, and its figures equal run E3's (setup
++21.1 ps, hold +8.3 ps, 115.68 mW).
+
+All three release runs of release 1.3 have passed.
