@@ -6,4 +6,4 @@
 # Clock tree
 # ----------------------------------------------------------------------------
 # The builder spends skew on data paths unless a limit bounds it.
-lappend tree_options -max_skew $clock_max_skew
+lappend tree_options -max_skew $clock_max_skew -latency_as_skew
