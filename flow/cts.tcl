@@ -71,6 +71,11 @@ foreach inst [$block getInsts] {
 }
 set gated_net [lindex $macro_gates 2]
 
+# The wrapper's gate is the library's smallest. As the partition's root gate
+# it drives the whole gated tree, so it takes a stronger cell.
+set root_gate [[$gated_net getFirstOutput] getInst]
+$root_gate swapMaster [[ord::get_db] findMaster $root_clock_gate]
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -78,6 +83,21 @@ set gated_net [lindex $macro_gates 2]
 # the ingress flops that face the source links stay on the ungated branch,
 # which the builder balances against the gated one.
 set_max_transition -clock_path $clock_max_slew [all_clocks]
+
+# Source-link capture registers
+# Their data comes from the ports through one gate and would need a delay
+# cell a bit at FF, so the tree clocks them ahead of the rest
+# (capture_clock_offset). The tree builds the latency asked for on their
+# clock pins as skew.
+set capture {}
+foreach path [find_timing_paths -from [get_ports {src_valid src_data}] -path_delay min \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend capture [get_pins -of_objects [[get_property $path endpoint] instance] -filter "name == CLK"]
+}
+if {$capture_clock_offset != 0} {
+    set_clock_latency $capture_clock_offset $capture
+}
+puts "cts: [llength $capture] capture registers asked $capture_clock_offset ps ahead"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 
 # Leaves are the tree's buffers that drive flop clock pins behind the gate.
@@ -156,7 +176,7 @@ foreach {pin gate old_net} $macro_gates {
         set net [odb::dbNet_create $block ${name}_clock]
         $net setSigType CLOCK
         set parent [[$nearest findITerm A] getNet]
-        for {set level 1} {$level < $macro_clock_levels} {incr level} {
+        for {set level 1} {$level < $macro_clock_levels && $parent ne $gated_net} {incr level} {
             set parent [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
         }
         [$buffer findITerm A] connect $parent

@@ -98,10 +98,12 @@ set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer  BUFx24_ASAP7_75t_SL
 set clock_max_slew     60        ;# ps at register clock pins, slow corner
 set clock_max_skew     30        ;# ps between register clock pins, tree alone
+set root_clock_gate    ICGx8DC_ASAP7_75t_SL ;# partition root gate, drives the gated tree
+set capture_clock_offset -30      ;# ps, source-link capture registers ahead of the rest, at SS
 set macro_clock_levels 3         ;# register file clocks, tree levels above the flops' leaves
 set macro_clock_gate   ICGx8DC_ASAP7_75t_L ;# register file clock gates, for their 25 fF pins
 set tree_options       {}        ;# the tool layer adds its own
