@@ -199,8 +199,11 @@ report_figures cts_built
 # Scan enable tree and repair
 # ----------------------------------------------------------------------------
 # The case analysis on scan_en is lifted for repair, so that its net gets a
-# buffer tree and the shift paths into SI get hold repair like the rest.
+# buffer tree and the shift paths into SI get hold repair like the rest. The
+# enable itself is constant in both modes of the sign-off, so its own paths
+# are left untimed: timed at the trace clock they took a thousand buffers.
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells

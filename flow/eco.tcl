@@ -11,6 +11,7 @@ read_constraints
 set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Repair

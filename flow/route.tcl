@@ -25,6 +25,7 @@ report_figures global_route
 # their hold repair.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
