@@ -15,4 +15,4 @@ set_opt_config -close_reachable 1 -area_per_period 20
 # ----------------------------------------------------------------------------
 # The builder spends skew on data paths unless a limit bounds it. At 30 ps
 # the merge clock's leaves were 60 ps apart on the four-way pick loop.
-lappend tree_options -max_skew 20
+lappend tree_options -max_skew 20 -latency_as_skew
