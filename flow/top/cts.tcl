@@ -22,6 +22,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
+set views_ready [expr {[file exists [file join $::env(TOP_PART_VIEWS) tcu_part.SS.insertion]]
+                       && [file exists [file join $::env(TOP_PART_VIEWS) tcu_part.FF.insertion]]}]
 
 # ============================================================================
 # Register file clocks
@@ -50,15 +52,36 @@ puts "clock: [expr {[llength $sram_pins] / 2}] register file clock pins share a 
 # views are read, the tree allows for the insertion delay that they give.
 # The sign-off holds clock pins to 60 ps at the typical corner. Leaves of 25
 # to 30 flops spread along the pick's narrow column reached 99 ps there, so
-# the leaves are kept small and short. The buffers are low-threshold, as in
-# the partitions, so that both trees slow alike from FF to SS; with regular
-# ones the partitions' flops sat 16 ps ahead of the top's at SS and 16 ps
-# behind at FF.
+# the leaves are kept small and short. The buffers are SLVT, as in the
+# partitions, so that both trees slow alike from FF to SS; with regular ones
+# the partitions' flops sat 16 ps ahead of the top's at SS and 16 ps behind
+# at FF.
 set_max_transition -clock_path 70 [all_clocks]
+
+# Partition latency
+# The builder balances the top's registers against a partition's latest
+# register, which its view gives, while the port budgets of both levels
+# count from the mean. The top's own registers are asked ahead by the
+# difference at SS, so that they land on the partitions' mean.
+if {$views_ready} {
+    set view [open [file join $::env(TOP_PART_VIEWS) tcu_part.SS.lib]]
+    set text [read $view]
+    close $view
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([0-9.]+)} $text -> latest]} {
+        error "clock: no max_clock_tree_path in the partition's SS view"
+    }
+    set view [open [file join $::env(TOP_PART_VIEWS) tcu_part.SS.insertion]]
+    set mean [string trim [read $view]]
+    close $view
+    set ahead [expr {$mean - $latest}]
+    set_clock_latency $ahead [all_registers -clock clk -clock_pins]
+    puts [format "clock: the top's registers asked %.1f ps ahead of the partitions' latest" $ahead]
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis \
-    -buf_list                     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf                     BUFx12_ASAP7_75t_L \
+    -buf_list                     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+    -root_buf                     BUFx24_ASAP7_75t_SL \
     -sink_clustering_size         12 \
     -sink_clustering_max_diameter 15 \
     -apply_ndr                    none \
@@ -221,8 +244,6 @@ foreach inst [$block getInsts] {
     dict lappend partition_clocks [[$iterm getNet] getName] "[$inst getName]/clk"
     lappend partition_pins "[$inst getName]/clk"
 }
-set views_ready [expr {[file exists [file join $::env(TOP_PART_VIEWS) tcu_part.SS.insertion]]
-                       && [file exists [file join $::env(TOP_PART_VIEWS) tcu_part.FF.insertion]]}]
 proc add_partition_stage {cell clocks} {
     dict for {net pins} $clocks {
         insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
