@@ -51,9 +51,9 @@ puts "cts: $removed cells without loads removed"
 # Register file clocks
 # ----------------------------------------------------------------------------
 # Each register file clock pin is driven by a clock gate of its own. The
-# gates' clock pins are taken off the net for the tree build and hung on the
-# register tree afterwards, so that the macros can be clocked ahead of the
-# flops rather than where the builder would balance them.
+# gates' clock pins are taken off the net for the tree build and hung on a
+# branch of their own afterwards, so that the macros can be clocked ahead of
+# the flops rather than where the builder would balance them.
 set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -100,89 +100,118 @@ if {$capture_clock_offset != 0} {
 puts "cts: [llength $capture] capture registers asked $capture_clock_offset ps ahead"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 
-# Leaves are the tree's buffers that drive flop clock pins behind the gate.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set flops 0
-    foreach iterm [$net getITerms] {
-        incr flops [string match SDFH* [[[$iterm getInst] getMaster] getName]]
-    }
-    if {!$flops} continue
-    set root [[$inst findITerm A] getNet]
-    while {$root ne $gated_net} {
-        set driver [$root getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-        set root [[[$driver getInst] findITerm A] getNet]
-    }
-    if {$root eq $gated_net} {
-        lappend leaves $inst
-    }
-}
-if {![llength $leaves]} {
-    error "cts: no leaf of the gated tree"
+# Register file clock chains
+# The capture registers launch the macros' write data through one gate, and
+# the macro needs 50 ps of hold, so the write gates must be clocked ahead of
+# the capture registers. A buffer below the tree is a stage too late, and the
+# far columns lie over 100 um from the root gate. Each column of register
+# file gates therefore gets a chain of inverters of its own from the root
+# gate, up the root gate's column and along the row's pin edge, evenly
+# spaced. Its last stage is split, a strong inverter for the write gates and
+# a small one for the read gates, which only lose setup when late.
+set dbu         [$block getDefUnits]
+set gate_master [[ord::get_db] findMaster $macro_clock_gate]
+set step        [expr {round(($macro_halo + 0.5) * $dbu)}]
+set row         [expr {round($row_height * $dbu)}]
+
+proc clock_stage {name master x y input} {
+    set block [ord::get_db_block]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    return $net
 }
 
-# Each register file gets a buffer of its own at its pin edge, which drives
-# both of its gates there. The buffer hangs macro_clock_levels above the
-# nearest leaf, so that the macro is clocked ahead of the flops. That takes
-# hold buffers off the macro inputs, which have setup slack to spare, crowd
-# the logic columns and need 50 ps of hold. The gates are sized for the 25 fF
-# of a macro clock pin, and would load the tree too much if hung on it alone.
-set dbu           [$block getDefUnits]
-set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
-set gate_master   [[ord::get_db] findMaster $macro_clock_gate]
-set step          [expr {round(($macro_halo + 0.5) * $dbu)}]
-set row           [expr {round($row_height * $dbu)}]
+# Gates beside their pins, one row apart
+set placed    {}
+set clock_pin {}
+set edge      0
 foreach {pin gate old_net} $macro_gates {
     if {$old_net ne $gated_net} {
         error "cts: [$gate getName] is clocked apart from the other register file gates"
     }
-    set macro [$pin getInst]
-    set name  [$macro getName]
     $gate swapMaster $gate_master
-
-    # Buffer, gates and macro pins stand in a column, one row apart.
     lassign [$pin getAvgXY] found x y
-    set box [$macro getBBox]
+    set box [[$pin getInst] getBBox]
     if {$x - [$box xMin] > [$box xMax] - $x} {
         set x [expr {[$box xMax] + $step}]
     } else {
         set x [expr {[$box xMin] - $step - [$gate_master getWidth]}]
     }
     if {[[$pin getMTerm] getName] eq "wclk"} {
-        $gate setLocation $x [expr {$y - $row}]
-    } else {
-        $gate setLocation $x $y
+        set y [expr {$y - $row}]
     }
+    $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+    lappend placed $x $gate
+    dict set clock_pin $gate [[$pin getMTerm] getName]
+    set edge  [expr {max($edge, [$box yMax])}]
+    set width [$box dx]
+}
 
-    set net [$block findNet ${name}_clock]
-    if {$net eq "NULL"} {
-        set nearest ""
-        foreach leaf $leaves {
-            lassign [$leaf getLocation] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$nearest eq "" || $distance < $nearest_distance} {
-                set nearest $leaf
-                set nearest_distance $distance
+# Columns: gates closer than a register file's width face the same one
+set columns {}
+set last    ""
+foreach {x gate} [lsort -integer -index 0 -stride 2 $placed] {
+    if {$last eq "" || $x - $last > $width} {
+        lappend columns {}
+    }
+    lset columns end [concat [lindex $columns end] $gate]
+    set last $x
+}
+
+# Chains from the root gate, the path running one row above the halo
+lassign [$root_gate getLocation] root_x root_y
+set top    [expr {$edge + round($macro_halo * $dbu) + $row}]
+set stages [expr {[llength $macro_clock_chain] + 1}]
+set index  0
+foreach column $columns {
+    set x 0
+    set y 0
+    foreach gate $column {
+        lassign [$gate getLocation] gate_x gate_y
+        incr x $gate_x
+        incr y $gate_y
+    }
+    set x [expr {$x / [llength $column]}]
+    set y [expr {$y / [llength $column] - 2 * $row}]
+    set rise   [expr {$top - $root_y}]
+    set across [expr {abs($x - $root_x)}]
+    set length [expr {$rise + $across + $top - $y}]
+
+    set net $gated_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set distance [expr {$length * $stage / ($stages - 1.0)}]
+        if {$distance <= $rise} {
+            set stage_x $root_x
+            set stage_y [expr {$root_y + $distance}]
+        } elseif {$distance <= $rise + $across} {
+            set stage_x [expr {$root_x + ($x > $root_x ? 1 : -1) * ($distance - $rise)}]
+            set stage_y $top
+        } else {
+            set stage_x $x
+            set stage_y [expr {$top - ($distance - $rise - $across)}]
+        }
+        set name macro_clock_${index}_$stage
+        if {$stage < $stages - 1} {
+            set net [clock_stage $name [lindex $macro_clock_chain $stage] $stage_x $stage_y $net]
+            continue
+        }
+        set write [clock_stage ${name}_write $macro_write_driver $stage_x $stage_y $net]
+        set read  [clock_stage ${name}_read $macro_read_driver $stage_x [expr {$stage_y - $row}] $net]
+        foreach gate $column {
+            if {[dict get $clock_pin $gate] eq "wclk"} {
+                [$gate findITerm CLK] connect $write
+            } else {
+                [$gate findITerm CLK] connect $read
             }
         }
-        set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
-        $buffer setLocation $x [expr {$y - 2 * $row}]
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${name}_clock]
-        $net setSigType CLOCK
-        set parent [[$nearest findITerm A] getNet]
-        for {set level 1} {$level < $macro_clock_levels && $parent ne $gated_net} {incr level} {
-            set parent [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
-        }
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm Y] connect $net
     }
-    [$gate findITerm CLK] connect $net
+    incr index
 }
 detailed_placement
 

@@ -104,12 +104,18 @@ set clock_max_slew     60        ;# ps at register clock pins, slow corner
 set clock_max_skew     30        ;# ps between register clock pins, tree alone
 set root_clock_gate    ICGx8DC_ASAP7_75t_SL ;# partition root gate, drives the gated tree
 set capture_clock_offset -30      ;# ps, source-link capture registers ahead of the rest, at SS
-set macro_clock_levels 3         ;# register file clocks, tree levels above the flops' leaves
-set macro_clock_gate   ICGx8DC_ASAP7_75t_L ;# register file clock gates, for their 25 fF pins
+set macro_clock_gate   ICGx8DC_ASAP7_75t_SL ;# register file clock gates, for their 25 fF pins
 set tree_options       {}        ;# the tool layer adds its own
 set setup_margin       15        ;# ps, for extraction after routing
 set hold_margin        12        ;# ps: 6 for flat timing at the top, the rest for routing
 set route_hold_margin  0         ;# ps, on global routes, which read hold about 10 ps short
+
+# Register file clock chains, root gate to each column of register file gates.
+# Inverters lose less than buffers on the long wires. The stages must be even
+# in number, the split last stage counted once.
+set macro_clock_chain  {INVx4_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx8_ASAP7_75t_SL}
+set macro_write_driver INVx8_ASAP7_75t_SL ;# last stage, write gates
+set macro_read_driver  INVx3_ASAP7_75t_SL ;# last stage, read gates
 
 # Delay cells for hold repair, which the placement bars with *xp*
 set hold_cells         {HB*xp67_ASAP7_75t_R}
