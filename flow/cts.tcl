@@ -114,12 +114,14 @@ set gate_master [[ord::get_db] findMaster $macro_clock_gate]
 set step        [expr {round(($macro_halo + 0.5) * $dbu)}]
 set row         [expr {round($row_height * $dbu)}]
 
+# A net never takes its driver's name, which the extraction's name map would
+# then give to both.
 proc clock_stage {name master x y input} {
     set block [ord::get_db_block]
     set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
