@@ -32,7 +32,10 @@ module tcu_outq #(
   output logic        mrg_idle,
 
   // Partition holds an event after this cycle
-  output logic        held
+  output logic        held,
+
+  // Scan shift opens the entry gates
+  input  logic        test_enable
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -97,11 +100,24 @@ module tcu_outq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (enqueue && tail == POINTER_BITS'(i)) begin
-        slot[i] <= pick_entry;
-      end
+  // Entry clocks
+  // Each entry's clock runs only in the cycle that writes it, and the gate
+  // alone holds the entry in every other cycle.
+  logic [DEPTH-1:0] slot_write;
+  logic [DEPTH-1:0] slot_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    assign slot_write[i] = enqueue & (tail == POINTER_BITS'(i));
+
+    tcu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write[i]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk[i])
+    );
+
+    always_ff @(posedge slot_clk[i]) begin
+      slot[i] <= pick_entry;
     end
   end
 
@@ -176,11 +192,18 @@ module tcu_outq #(
     end
   end
 
-  // Local source, stamp, payload
-  always_ff @(posedge clk) begin
-    if (send) begin
-      mrg_event <= {send_entry[50:48], send_entry[66:51], send_entry[47:0]};
-    end
+  // Local source, stamp, payload, clocked only by a send
+  logic event_clk;
+
+  tcu_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (test_enable),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    mrg_event <= {send_entry[50:48], send_entry[66:51], send_entry[47:0]};
   end
 
   // --------------------------------------------------------------------------

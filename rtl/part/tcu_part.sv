@@ -228,7 +228,8 @@ module tcu_part #(
     .mrg_key          (mrg_key),
     .mrg_held         (mrg_held),
     .mrg_idle         (mrg_idle),
-    .held             (held)
+    .held             (held),
+    .test_enable      (scan_en)
   );
 
 endmodule

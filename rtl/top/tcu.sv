@@ -233,6 +233,7 @@ module tcu (
   tcu_pick4 u_pick (
     .clk             (merge_clk),
     .rst_n           (trace_rst_n),
+    .test_enable     (scan_en),
     .mrg_valid       (mrg_valid),
     .mrg_event       (mrg_event),
     .mrg_credit      (mrg_credit),
@@ -266,6 +267,7 @@ module tcu (
   tcu_format u_format (
     .clk             (merge_clk),
     .rst_n           (trace_rst_n),
+    .test_enable     (scan_en),
     .hold            (hold),
     .pick_valid      (pick_valid),
     .pick_source     (pick_source),
@@ -317,6 +319,7 @@ module tcu (
     .exp_clk            (exp_clk),
     .link_rst_n         (link_rst_n),
     .trace_rst_in_exp_n (trace_rst_in_exp_n),
+    .test_enable        (scan_en),
     .read_valid         (read_valid),
     .read_data          (read_data),
     .link_one_free      (link_one_free),
@@ -333,6 +336,7 @@ module tcu (
   tcu_regs u_regs (
     .clk              (clk),
     .rst_n            (trace_rst_n),
+    .test_enable      (scan_en),
     .cfg_req          (cfg_req),
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),

@@ -6,6 +6,7 @@ module tcu_export (
   input  logic         exp_clk,
   input  logic         link_rst_n,
   input  logic         trace_rst_in_exp_n,
+  input  logic         test_enable,
 
   // Buffer reads, one cycle after issue
   input  logic         read_valid,
@@ -75,24 +76,37 @@ module tcu_export (
     end
   end
 
-  always_ff @(posedge exp_clk) begin
-    if (accept) begin
-      if (valid_2) begin
-        data_1 <= data_2;
-      end else if (incoming && valid_1) begin
-        data_1 <= read_data;
-      end
-      if (incoming && valid_2) begin
-        data_2 <= read_data;
-      end
-    end else begin
-      if (incoming && exp_valid && !valid_1) begin
-        data_1 <= read_data;
-      end
-      if (incoming && valid_1 && !valid_2) begin
-        data_2 <= read_data;
-      end
-    end
+  // The skid slots fill only while the port stalls, so each slot's clock
+  // runs only in a cycle that loads it, and the gate alone holds the slot in
+  // every other cycle.
+  logic load_1;
+  logic load_2;
+  logic clk_1;
+  logic clk_2;
+
+  assign load_1 = accept ? (valid_2 | (incoming & valid_1)) : (incoming & exp_valid & !valid_1);
+  assign load_2 = incoming & (accept ? valid_2 : (valid_1 & !valid_2));
+
+  tcu_clock_gate u_gate_1 (
+    .clk         (exp_clk),
+    .enable      (load_1),
+    .test_enable (test_enable),
+    .gated_clk   (clk_1)
+  );
+
+  tcu_clock_gate u_gate_2 (
+    .clk         (exp_clk),
+    .enable      (load_2),
+    .test_enable (test_enable),
+    .gated_clk   (clk_2)
+  );
+
+  always_ff @(posedge clk_1) begin
+    data_1 <= (accept && valid_2) ? data_2 : read_data;
+  end
+
+  always_ff @(posedge clk_2) begin
+    data_2 <= read_data;
   end
 
   // ---------------------------------------------------------------------------

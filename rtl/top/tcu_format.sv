@@ -5,6 +5,7 @@
 module tcu_format (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         hold,
 
   // Picked event
@@ -46,8 +47,23 @@ module tcu_format (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && pick_valid) begin
+  // The data registers of each stage are clocked only when they load. The
+  // load terms stay on the flops as well, because the one-clock proofs of
+  // this unit see every edge of clk.
+  logic transport_load;
+  logic transport_clk;
+
+  assign transport_load = !hold & pick_valid;
+
+  tcu_clock_gate u_transport_gate (
+    .clk         (clk),
+    .enable      (transport_load),
+    .test_enable (test_enable),
+    .gated_clk   (transport_clk)
+  );
+
+  always_ff @(posedge transport_clk) begin
+    if (transport_load) begin
       transport_source  <= pick_source;
       transport_stamp   <= pick_stamp;
       transport_payload <= pick_payload;
@@ -77,8 +93,20 @@ module tcu_format (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && transport_valid) begin
+  logic format_load;
+  logic format_clk;
+
+  assign format_load = !hold & transport_valid;
+
+  tcu_clock_gate u_format_gate (
+    .clk         (clk),
+    .enable      (format_load),
+    .test_enable (test_enable),
+    .gated_clk   (format_clk)
+  );
+
+  always_ff @(posedge format_clk) begin
+    if (format_load) begin
       format_source  <= transport_source;
       format_stamp   <= {stamp_high, transport_stamp};
       format_payload <= transport_payload;
@@ -132,7 +160,16 @@ module tcu_format (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic key_clk;
+
+  tcu_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (record_write),
+    .test_enable (test_enable),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
     if (record_write) begin
       previous_key <= record_key;
     end

@@ -5,6 +5,7 @@
 module tcu_pick4 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   // Partition streams
   input  logic [3:0]       mrg_valid,
@@ -52,10 +53,27 @@ module tcu_pick4 (
   logic [3:0][1:0]  write_index;
   logic [3:0][2:0]  fill;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (mrg_valid[p]) begin
-        entry[p][write_index[p]] <= mrg_event[p];
+  // Each entry's clock runs only in the cycle that writes it. The write
+  // term stays on the flops as well, because the one-clock proofs of this
+  // unit see every edge of clk.
+  logic [3:0][3:0] entry_write;
+  logic [3:0][3:0] entry_clk;
+
+  for (genvar p = 0; p < 4; p++) begin : g_part
+    for (genvar k = 0; k < 4; k++) begin : g_entry
+      assign entry_write[p][k] = mrg_valid[p] & (write_index[p] == 2'(k));
+
+      tcu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_write[p][k]),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk[p][k])
+      );
+
+      always_ff @(posedge entry_clk[p][k]) begin
+        if (entry_write[p][k]) begin
+          entry[p][k] <= mrg_event[p];
+        end
       end
     end
   end

@@ -5,6 +5,7 @@
 module tcu_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // Register port
   input  logic        cfg_req,
@@ -130,18 +131,38 @@ module tcu_regs (
 
   logic [31:0] change_count;
   logic [6:0]  change_timer;
+  logic        enable_load;
+  logic        enable_clk;
 
-  always_ff @(posedge clk) begin
+  assign enable_load = write_access && word_q == WORD_ENABLE;
+
+  // The enable words change only on a reset or a write of ENABLE, so their
+  // clock runs only then. The same terms stay on the flops as well, because
+  // the one-clock proofs of this unit see every edge of clk.
+  tcu_clock_gate u_enable_gate (
+    .clk         (clk),
+    .enable      (!rst_n | enable_load),
+    .test_enable (test_enable),
+    .gated_clk   (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk) begin
     if (!rst_n) begin
       ctl_enable      <= '0;
       ctl_enable_prev <= '0;
       change_count    <= '0;
-      change_open     <= 1'b0;
-      change_timer    <= '0;
-    end else if (write_access && word_q == WORD_ENABLE) begin
+    end else if (enable_load) begin
       ctl_enable      <= wdata_q;
       ctl_enable_prev <= ctl_enable;
       change_count    <= format_count + CHANGE_OFFSET;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      change_open     <= 1'b0;
+      change_timer    <= '0;
+    end else if (enable_load) begin
       change_open     <= 1'b1;
       change_timer    <= CHANGE_OPEN_LAST;
     end else if (change_open) begin

@@ -34,6 +34,7 @@ module age_rank_top_check (
   tcu_pick4 u_pick (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .mrg_valid       (mrg_valid),
     .mrg_event       (mrg_event),
     .mrg_credit      (mrg_credit),

@@ -65,6 +65,7 @@ module idle_report_check (
   tcu_pick4 u_pick (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .mrg_valid       (mrg_valid),
     .mrg_event       (mrg_event),
     .mrg_credit      (mrg_credit),
@@ -89,6 +90,7 @@ module idle_report_check (
   tcu_format u_format (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .hold            (hold),
     .pick_valid      (pick_valid),
     .pick_source     (pick_source),
@@ -107,6 +109,7 @@ module idle_report_check (
   tcu_regs u_regs (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (1'b0),
     .cfg_req          (cfg_req),
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),

@@ -43,7 +43,8 @@ module outq_idle_check (
     .mrg_key          (key[0]),
     .mrg_held         (mrg_held[0]),
     .mrg_idle         (mrg_idle[0]),
-    .held             (held[0])
+    .held             (held[0]),
+    .test_enable      (1'b0)
   );
 
   tcu_outq_reduced u_reduced (
@@ -64,7 +65,8 @@ module outq_idle_check (
     .mrg_key          (key[1]),
     .mrg_held         (mrg_held[1]),
     .mrg_idle         (mrg_idle[1]),
-    .held             (held[1])
+    .held             (held[1]),
+    .test_enable      (1'b0)
   );
 
   // --------------------------------------------------------------------------

@@ -57,6 +57,7 @@ module pick_win_top_check (
   tcu_pick4 u_release (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .mrg_valid       (mrg_valid),
     .mrg_event       (mrg_event),
     .mrg_credit      (mrg_credit),
@@ -81,6 +82,7 @@ module pick_win_top_check (
   tcu_pick4 u_mutant (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .mrg_valid       (mrg_valid),
     .mrg_event       (mrg_event),
     .mrg_credit      (mutant_mrg_credit),

@@ -44,6 +44,7 @@ module release_pick_top_check (
   tcu_pick4 u_pick (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .mrg_valid       (mrg_valid),
     .mrg_event       (mrg_event),
     .mrg_credit      (mrg_credit),
