@@ -56,6 +56,23 @@ define release_copy
 	    || { echo "formal: the module line of $(1) was not found in release 1.1"; exit 1; }
 endef
 
+# ----------------------------------------------------------------------------
+# Release 1.3 copies
+# ----------------------------------------------------------------------------
+# Writes module $(1) of release 1.3, from the file $(2), to $(3) under the
+# name $(1)_release_1_3, as the release 1.1 copies are written.
+RELEASE_1_3 := 3d59713c6a0476817f50808afc17d1b211b0c4f4
+
+define release_1_3_copy
+	@rm -f $(3)
+	@mkdir -p $(dir $(3))
+	@git cat-file -e $(RELEASE_1_3):$(2) 2> /dev/null \
+	    || { echo "formal: $(2) of release 1.3 (commit $(RELEASE_1_3)) is not in this clone"; exit 1; }
+	@git show $(RELEASE_1_3):$(2) | sed -e 's/^module $(1) \([(#]\)/module $(1)_release_1_3 \1/' > $(3)
+	@[ $$(grep -c '^module $(1)_release_1_3 [(#]' $(3)) -eq 1 ] \
+	    || { echo "formal: the module line of $(1) was not found in release 1.3"; exit 1; }
+endef
+
 include $(wildcard tests/formal/*/*.mk)
 
 .PHONY: mutant-proofs long-proofs
