@@ -784,6 +784,38 @@ formatter and export write side while all four partitions report idle, and
 the export domain's read side while the buffer is empty. A reset forces the
 gates open. The count and its distribution keep running with tracing off.
 
+Wide register banks that hold their value in most cycles have a clock gate
+of their own, whose enable is the load term that the bank already had. The
+bank gates sit behind the root gate in a partition and behind the merge gate
+at the top, and the export stage's gates are on the export clock. In the
+output queue and the export stage the gate alone holds the bank, while the
+head buffers, the formatter and the register block keep the load term on
+their flip-flops as well. Every bank gate takes ``scan_en`` on its test
+enable. Each unit with bank gates is proved to hold the same register values
+as its release 1.3 form. The bank gates are listed below.
+
+===========================================  ================================================================  =============================================  ==========
+Gate                                         Registers                                                         Enable                                         Flip-flops
+===========================================  ================================================================  =============================================  ==========
+``u_outq.g_slot[i].u_gate`` (24)             ``slot[i]``                                                       ``enqueue`` with ``tail`` at i                 24 x 67
+``u_outq.u_event_gate``                      ``mrg_event``                                                     ``send``                                       67
+``u_pick.g_part[p].g_entry[k].u_gate`` (16)  ``entry[p][k]``                                                   ``mrg_valid[p]`` with ``write_index[p]`` at k  16 x 67
+``u_format.u_transport_gate``                ``transport_source``, ``transport_stamp``, ``transport_payload``  ``pick_valid`` without ``hold``                69
+``u_format.u_format_gate``                   ``format_source``, ``format_stamp``, ``format_payload``           ``transport_valid`` without ``hold``           85
+``u_format.u_key_gate``                      ``previous_key``                                                  ``record_write``                               37
+``u_regs.u_enable_gate``                     ``ctl_enable``, ``ctl_enable_prev``, ``change_count``             Reset, or a write of ``ENABLE``                96
+``u_export.u_gate_1``                        ``data_1``                                                        Load of the first skid slot                    128
+``u_export.u_gate_2``                        ``data_2``                                                        Load of the second skid slot                   128
+===========================================  ================================================================  =============================================  ==========
+
+A partition has 25 bank gates over 1,675 flip-flops, and the top has 22 over
+1,615. The staging registers and the top's pick register keep only their
+unit's gate, because what holds them is the pop at the end of the pick loop,
+which comes too late for a gate enable. The in-step keys load in most active cycles and
+the export offer register in every idle cycle, so neither gains from a gate.
+The ingress registers that face the source links and the count stay on the
+ungated branch.
+
 Skew through the hierarchy must stay within 100 ps, shared as listed below.
 The gates add depth to the partition's tree, which this budget absorbs.
 
