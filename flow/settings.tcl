@@ -106,9 +106,9 @@ set root_clock_gate    ICGx8DC_ASAP7_75t_SL ;# partition root gate, drives the g
 set capture_clock_offset -30      ;# ps, source-link capture registers ahead of the rest, at SS
 set macro_clock_gate   ICGx8DC_ASAP7_75t_SL ;# register file clock gates, for their 25 fF pins
 set tree_options       {}        ;# the tool layer adds its own
-set setup_margin       15        ;# ps, for extraction after routing
-set hold_margin        12        ;# ps: 6 for flat timing at the top, the rest for routing
-set route_hold_margin  0         ;# ps, on global routes, which read hold about 10 ps short
+set setup_margin       3         ;# ps, placement parasitics read setup 2.3 ps long (99%)
+set hold_margin        1         ;# ps, placement parasitics read hold 0.6 ps long (mean)
+set route_hold_margin  2         ;# ps, global routes read hold 1.7 ps long (mean)
 
 # Register file clock chains, root gate to each column of register file gates.
 # Inverters lose less than buffers on the long wires. The stages must be even
@@ -135,5 +135,5 @@ set fill_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # ----------------------------------------------------------------------------
 # ECO on the routed layout
 # ----------------------------------------------------------------------------
-set eco_setup_margin   5         ;# ps
-set eco_hold_margin    8         ;# ps: 6 for flat timing at the top, 2 for extraction
+set eco_setup_margin   0         ;# ps, extraction reads setup short of the sign-off's
+set eco_hold_margin    4         ;# ps, extraction reads hold 3.4 ps long at the write data (99%)
