@@ -313,8 +313,10 @@ set_false_path -from [get_ports scan_en]
 # ============================================================================
 # Repair
 # ============================================================================
+# Margins: placement parasitics read setup 3.1 ps long of the sign-off's at
+# 99% of the ends, and hold 0.0 ps long on the mean (runs/stage_margins.rst).
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin 4
 
 # The source inputs are kept as placed, but may take hold buffers between
 # their port buffer and the partition pin. Their hold is repaired inside the
@@ -330,7 +332,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         }
     }
 }
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0
 set link_cells 0
 foreach net $links {
     $net setDoNotTouch 1

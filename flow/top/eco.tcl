@@ -27,8 +27,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ============================================================================
 # Timing on extracted wires
 # ============================================================================
-set setup_margin 5
-set hold_margin  4
+# Extraction reads setup 1.1 ps and hold 5.8 ps long of the sign-off's (99%
+# of the ends, runs/stage_margins.rst).
+set setup_margin 2
+set hold_margin  6
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/eco_before.spef

@@ -39,9 +39,11 @@ global_route -congestion_report_file $out/route.congestion.rpt -verbose
 # No repair_design here: it reads the detours of the first routes round the
 # crossing as long wires, and the thousands of buffers that it then adds
 # crowd the crossing past what the router can fill.
+# Margins: global routes read setup 15 ps short of the sign-off's at 99% of
+# the ends, and hold 3.6 ps long on the mean (runs/stage_margins.rst).
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 0
 # The source inputs are kept as placed, but may take hold buffers between
 # their port buffer and the partition pin.
 set links {}
@@ -55,7 +57,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         }
     }
 }
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 4
 foreach net $links {
     $net setDoNotTouch 1
 }
