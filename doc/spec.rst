@@ -723,13 +723,29 @@ Ports                                   Dir     Delay (max)     Left inside  Der
 ``scan_in``, ``scan_en``, ``scan_out``  both    2.5 ns, shift                As the top's scan ports
 ======================================  ======  ==============  ===========  ====================================
 
-The minimum delays are 0. Hold on the source links is repaired inside the
-partition only, and the top's port buffer adds its delay to the margin.
-Each source data pin has a delay cell of its own beside the pin, so that the
-data bits carry their hold delay ahead of the ingress logic, where the
-valid and enable paths would take it too. Hold across the boundary is
-checked by flat timing of the routed levels, with a margin of 6 ps kept
-inside the partition.
+The minimum delays are 0, as the partition's limits require, so the
+partition counts none of the top's port buffer and wire in its hold checks.
+Hold on the source links is met inside the partition by its clock instead of
+delay cells. At FF a source data bit reaches its capture register through
+the port's input buffer and one AND-OR gate, about 20 ps, while the hold
+check asks for the late against early derate on the two clock paths (5% of
+each, about 13 ps with a 130 ps tree), 8 ps of uncertainty and the flop's
+hold time of 5 to 10 ps. The partition's tree therefore clocks the 520
+registers that capture the source links 30 ps ahead of the partition's mean
+at SS, about 24 ps at FF, which covers that need with no delay cell. The
+offset stays within the port skew check's 45 ps at every corner. The top
+guarantees at least one port buffer (BUFx2, 10 ps at FF) and its wire on
+every link, which the flat hold check at FF counts and the partition keeps
+as margin.
+
+The capture registers drive the register files' write data through one
+inverter, and the register file model asks for 50 ps of hold. The register
+files are therefore clocked ahead of the capture registers, on a branch of
+their own (section 10.2).
+
+The repair margins of the layout stages follow from how far each stage's
+parasitics read from the sign-off's extraction (``runs/stage_margins.rst``).
+Hold across the boundary is checked by flat timing of the routed levels.
 
 9. Power grid and IR drop
 =========================
@@ -766,23 +782,66 @@ routed design.
 10. Clock distribution
 ======================
 
-The trace clock enters on the west edge. A short branch feeds the count
-register there, and the trunk runs along the west arm to the crossing. At
-the crossing it feeds the four partitions' ``clk`` pins, the registers in
-the channel arms, and a branch east to the east column. Each partition's
-clock passes one root clock gate (``tcu_clock_gate``) just inside its pin.
-The gate's enable is the partition's reset, any source taking part, any
-event held, any credit owed to or by the top, or the drain time that lets
-the idle report pass the registers that the top reads. The ingress valid,
-discard and credit flip-flops, the partition's input registers and the
-gate's enable logic stay on the ungated branch. The ingress registers that
-face the source links are balanced within 30 ps of each other, as the port
-skew check requires.
+Both levels build their trees from SLVT buffers (BUFx4 to BUFx24), so that
+the two trees slow alike from FF to SS, and their insertion is short, which
+also narrows the late against early derate on every path. The clock wires
+run on M4 to M6 in the partition and M4 to M7 at the top.
 
-SRAM enables are driven only for real accesses. The top gates its pick,
+10.1 Top
+--------
+
+The trace clock enters on the west edge at channel height. A root buffer at
+the port drives the trunk along the west arm of the horizontal channel. At
+the crossing the tree feeds the four partitions' ``clk`` pins, which face
+the channel in two pairs, a buffer at each pair, and the branches to the
+channel arms and the east column. The partitions' pins are reached about
+115 ps after the port at SS.
+
+The tree builder balances the top's registers against a partition's latest
+register, which the partition's timing view gives, while the port budgets of
+both levels count from the mean. The top's registers are asked ahead by the
+difference between the view's latest and mean insertion (about 16 ps at SS),
+so that they land on the partitions' mean. A buffer stage ahead of the
+partitions' pins is then tried in three sizes and kept only if it brings
+the partitions' mean closer to the top's at both corners.
+
+The merge gate (``tcu_clock_gate``) closes the top's pick, transport,
 formatter and export write side while all four partitions report idle, and
-the export domain's read side while the buffer is empty. A reset forces the
-gates open. The count and its distribution keep running with tracing off.
+the export domain's read gate closes while the buffer is empty. The bank
+gates of section 10.3 sit behind the merge gate. The export clock enters on
+the east edge and feeds only the east column.
+
+10.2 Partition
+--------------
+
+The partition's ``clk`` pin lies on its inner edge. A root buffer there
+drives the ungated branch and the root clock gate. The root gate's enable is
+the partition's reset, any source taking part, any event held, any credit
+owed to or by the top, or the drain time that lets the idle report pass the
+registers that the top reads. The ingress valid, discard and credit
+flip-flops, the partition's input registers and the gate's enable logic stay
+on the ungated branch. In layout the root gate takes the ICGx8DC cell,
+since it drives the whole gated tree, whose first level lies behind it.
+
+Below the root gate, three levels of buffers reach leaves of up to 64
+flip-flops. The 520 registers that capture the source links are clocked
+30 ps ahead of the rest at SS (section 8.4). The tree builds that offset as
+skew, and the port skew check holds it within 45 ps at every corner.
+
+Each register file port has a clock gate of its own, enabled by that port's
+access. The capture registers drive the files' write data, so the write
+clock must reach each file no later than the capture registers. The
+register file gates are taken off the tree before it is built, since the
+builder would balance them with the flip-flops, and each column of gates
+(the two facing files of a pair) takes a chain of three inverters of its own
+from the root gate, evenly spaced along the row above the files. The last
+stage is split, a strong inverter for the write gates and a small one for
+the read gates. The far columns lie over 100 um of M5 from the root gate,
+about 40 ps at FF, so their write clocks reach the files within 10 ps of
+the capture registers, and the remaining hold is repaired on the write data.
+
+10.3 Bank clock gates
+---------------------
 
 Wide register banks that hold their value in most cycles have a clock gate
 of their own, whose enable is the load term that the bank already had. The
@@ -791,8 +850,9 @@ at the top, and the export stage's gates are on the export clock. In the
 output queue and the export stage the gate alone holds the bank, while the
 head buffers, the formatter and the register block keep the load term on
 their flip-flops as well. Every bank gate takes ``scan_en`` on its test
-enable. Each unit with bank gates is proved to hold the same register values
-as its release 1.3 form. The bank gates are listed below.
+enable, as the other gates do. Each unit with bank gates is proved to hold
+the same register values as its release 1.3 form. The bank gates are
+listed below.
 
 ===========================================  ================================================================  =============================================  ==========
 Gate                                         Registers                                                         Enable                                         Flip-flops
@@ -811,26 +871,39 @@ Gate                                         Registers                          
 A partition has 25 bank gates over 1,675 flip-flops, and the top has 22 over
 1,615. The staging registers and the top's pick register keep only their
 unit's gate, because what holds them is the pop at the end of the pick loop,
-which comes too late for a gate enable. The in-step keys load in most active cycles and
-the export offer register in every idle cycle, so neither gains from a gate.
+which comes too late for a gate enable. The in-step keys load in most
+active cycles and the export offer register in every idle cycle, so neither
+gains from a gate.
 The ingress registers that face the source links and the count stay on the
 ungated branch.
 
+10.4 Skew and insertion
+-----------------------
+
 Skew through the hierarchy must stay within 100 ps, shared as listed below.
-The gates add depth to the partition's tree, which this budget absorbs.
+The capture registers' offset is skew on purpose.
 
 =============================================================  ============
 Part                                                           Skew
 =============================================================  ============
-Inside a partition, gated and ungated branches                 40 ps
-Top tree, between partition pins and the top's registers       40 ps
+Inside a partition, spread of the tree and its gated branches  20 ps
+Capture registers ahead of the partition's mean                40 ps
+Top tree, between partition pins and the top's registers       20 ps
 Difference between a partition's timing view and its layout    20 ps
 Total                                                          100 ps
 =============================================================  ============
 
-The top's tree is balanced to the insertion delay that the partitions'
-routed timing views give. The export clock enters on the east edge and
-feeds only the east column.
+The expected mean insertion of each segment at SS is listed below against
+release 1.3 (runs P11 and T18, ``runs/clock_power.rst``).
+
+=============================================  ===========  ===========
+Segment                                        Release 1.3  Release 1.4
+=============================================  ===========  ===========
+Top port to the partitions' ``clk`` pins       150 ps       115 ps
+Partition pin to the root gate's output        87 ps        60 ps
+Root gate output to the flip-flops             174 ps       135 ps
+Mean over all flip-flops of both levels        413 ps       310 ps
+=============================================  ===========  ===========
 
 11. Power targets
 =================
@@ -891,6 +964,52 @@ Partition control                     0.06 mW   1.7%
 Other logic                           0.45 mW   12.9%
 ====================================  ========  ========
 
+
+The full-load standard-cell power of release 1.3 (runs P11 and T18, 39.3
+mW) divides as listed below (``runs/clock_power.rst``). Flip-flop clock pins
+are the internal power that a flip-flop draws from its clock pin, and the
+clock tree's share holds the wire and pin capacitance that its buffers
+charge.
+
+============================  ==========  ==========  ==========
+Group                         Partitions  Top         Share
+============================  ==========  ==========  ==========
+Clock tree buffers            9.27 mW     1.93 mW     28.5%
+Flip-flop clock pins          18.73 mW    2.61 mW     54.3%
+Flip-flop data and internal   2.93 mW     0.70 mW     9.3%
+Combinational and delay cells 2.05 mW     0.96 mW     7.7%
+============================  ==========  ==========  ==========
+
+Most flip-flops hold their value in most cycles: the output queue's entries
+change in 0.35% of the cycles at full load and the staging registers in
+1.5%, yet both are clocked in every cycle. The bank gates of section 10.3
+stop that, and the shorter trees of section 10 take fewer levels of
+buffers.
+
+Savings inside the partitions lower the full-load power four times as much
+as the quarter-rate power, and leave the idle power as it is, so they raise
+both ratios. Savings at the top's registers lower the full-load and the
+quarter-rate power alike and lower both ratios. The goals of release 1.4
+(full load at most 36.0 mW, the quarter-rate ratio at most 35% and the idle
+ratio at most 9%) therefore need the power that stays on with tracing off
+to fall with the full-load power: the register block, the export stage and
+the partitions' ungated branch. The expected figures are listed below.
+
+=======================================  ===========  ============  ==========
+Change                                   Full load    Quarter rate  Idle
+=======================================  ===========  ============  ==========
+Release 1.3                              39.3 mW      15.2 mW       3.49 mW
+Partition output queue and stream gates  -8.4 mW      -2.1 mW
+Top entry, formatter and export gates    -1.7 mW      -1.7 mW       -0.2 mW
+Register block gates                     -0.3 mW      -0.3 mW       -0.3 mW
+Trees of both levels                     -1.0 mW      -0.4 mW       -0.1 mW
+Expected                                 27.9 mW      10.7 mW       2.9 mW
+Ratio                                                 38%           10%
+=======================================  ===========  ============  ==========
+
+With these changes the full-load goal is met, and both ratios stay within
+the specification's limits but miss the release's goals by about 3 and 1
+points, unless the power left on with tracing off falls further.
 
 12. Test
 ========
