@@ -382,7 +382,157 @@ the rest are listed below.
      - ``+test=resets`` (phases ``idle_held_record`` and
        ``idle_trace_reset``)
 
-4. Model results
+4. Review of the clocking and power plan
+=======================================
+
+Release 1.4 changes the clock trees of both levels, adds bank clock gates
+and moves hold on the source links from delay cells to an early clock for
+the capture registers (TCU specification, sections 8.4, 10 and 11). The
+plan was reviewed from the interface specification and the specification
+alone, by working cases through it: hold at every corner and mode with the
+shorter trees and the capture offset, scan shift through the new gates,
+each reset with the gates closed, the bank enables in the first cycle after
+a reset and after a gate opens, skew between gated and ungated branches,
+the partitions' timing views against the top's tree, and the power
+arithmetic. The review found no fault in the bank enables after a reset or
+after a gate opens, in scan shift, in source-link setup or in the skew
+budget. Its findings are listed below. Rows C2 to C5 and C9 rest on the
+plan's wording, against which the RTL was then read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan gave each register file column a chain of three
+       inverters from the root gate. With a non-inverting gate the files
+       would be clocked on the falling edge, reads would arrive a cycle
+       early and the layout would differ from the RTL.
+     - High
+     - The chains have four stages, the last one split, which the flow's
+       settings require to be even. The specification, section 10.2, now
+       says four.
+     - Sign-off ``equiv`` and ``rtl`` checks of the partition
+   * - C2
+     - The plan put the register block's bank gate behind the merge gate,
+       which is closed while every partition is idle. After a reset a
+       write of ``ENABLE`` would be acknowledged and never loaded, and no
+       record would ever be written.
+     - High
+     - Not a fault of the RTL: ``u_regs`` and its gate run on the
+       free-running clock. The specification, sections 10.1 and 10.3, now
+       says where each bank gate sits.
+     - Every bench run (each writes ``ENABLE`` after reset); proof
+       ``regs_gates``
+   * - C3
+     - With the merge gate closing once all four partitions report idle, a
+       partition's last record would reach the formatter and lose its write
+       edge, against the latency bound and the ``STATUS`` guarantee. The
+       export read gate would hold the last record alike.
+     - High
+     - Not a fault of the RTL: the merge gate is also open while a record
+       is in the pick, transport or formatter register, and the read gate
+       while the read register holds one. Section 10.1 now gives both
+       enables.
+     - ``+test=idle`` (phase ``idle_last_record``); the bench's clock gate
+       checks
+   * - C4
+     - The plan no longer said that a reset forces the merge and read
+       gates open. An export reset with records in the buffer and the gates
+       closed would leave the write pointer uncleared and send records
+       twice.
+     - High
+     - Not a fault of the RTL: both enables hold the resets. Sections 10.1
+       and 10.2 say so again.
+     - ``+test=resets`` and the export reset sweeps of ``+test=idle``
+   * - C5
+     - Section 10.2 put the 520 capture registers behind the root gate and
+       section 10.3 on the ungated branch. Ungated, they would add about
+       2 mW to the idle power, over the idle limit.
+     - High
+     - The capture registers are behind the root gate. Section 10.3 no
+       longer lists them among the ungated registers.
+     - ``make check-power-ratios``
+   * - C6
+     - The far register files' write clocks reach them up to 10 ps after
+       the capture registers at FF, so the 50 ps hold of the write data
+       needs delay cells on up to 512 bits a partition.
+     - Medium
+     - Inverter chains from the root gate bring the near files ahead of
+       the capture registers and the far ones within 10 ps. The rest is
+       repaired on the write data. The count is in the run record of the
+       trees.
+     - Delay cell count of each partition build
+   * - C7
+     - The allowance between the two levels' mean arrivals was 20 ps in
+       section 8.4 and 40 ps in section 10.4, and a 40 ps difference would
+       miss source-link setup flat at SS by up to 13.5 ps and flat hold at
+       FF by 3 to 9 ps.
+     - Medium
+     - Both sections now allow 20 ps (10 ps of balance in the top's tree,
+       10 ps between view and layout). Section 8.4 counts it in the FF hold
+       figure and uses the new 115 ps top tree.
+     - Flat timing check at SS and FF; the top's partition offset report
+   * - C8
+     - Section 2.2 said that every flip-flop is reset, while the output
+       queue's entries and the export skid slots, behind their gates, take
+       no reset.
+     - Low
+     - Not a change: those data registers took no reset in release 1.3
+       either. Section 2.2 now names the registers that take none.
+     - Proofs ``outq_gates`` and ``export_gates`` against release 1.3
+   * - C9
+     - The root gate's enable as the plan listed it left out the
+       initial-credit timer, which would then stop before any credit is
+       owed.
+     - Medium
+     - Not a fault of the RTL: the timer is on the ungated branch. Section
+       10.2 now lists it there.
+     - ``+test=resets`` (credits after every reset)
+   * - C10
+     - The register block gate covers 96 flip-flops and saves at most
+       0.19 mW, not the 0.3 mW of the plan.
+     - Low
+     - Section 11 takes 0.2 mW.
+     - ``make check-power-ratios``
+   * - C11
+     - Section 11 said that savings at the top's registers lower both
+       ratios. The entry and formatter gates sit behind the merge gate,
+       closed with tracing off, so they raise the idle ratio. Release 1.3
+       already met the idle goal, which the plan itself breaks.
+     - Medium
+     - Section 11 says which savings lower which ratio, that release 1.3
+       met the idle goal, and the idle and quarter-rate powers that the
+       goals need.
+     - ``make check-power-ratios``
+   * - C12
+     - Section 11 said that the bank gates stop the staging registers'
+       clock, which section 10.3 leaves ungated.
+     - Low
+     - Section 11 says that the staging registers stay clocked and why.
+     - Documents
+   * - C13
+     - Scan shift paths out of the early capture registers need 50 to
+       55 ps of hold at FF, which the plan did not count.
+     - Low
+     - The flow repairs hold on shift paths with the enable free, like
+       every other path, and section 8.4 says so.
+     - Sign-off ``slack`` in mode ``shift`` at FF
+   * - C14
+     - The plan cited run records by file name, promised repair margins
+       without figures, and its release 1.3 power and insertion rows did
+       not add up to the totals.
+     - Low
+     - Run records are cited by title and section, section 8.4 gives the
+       margins, and the rows now add up.
+     - Documents
+
+5. Model results
 ================
 
 The credit link model and the pick pipeline model found no fault in the

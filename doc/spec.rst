@@ -71,9 +71,12 @@ wrapper or through the Gray-coded pointers of the export buffer.
 -------------------
 
 Each clock domain has a reset (``rst_n``, ``exp_rst_n``), asserted low and
-asynchronous at the port. All flip-flops use synchronous resets, because
+asynchronous at the port. Every flip-flop that is reset takes a synchronous
+reset, because
 ASAP7 has no scan flop with an asynchronous reset and each flip-flop must be
-a mux-D scan flop. ``tcu_reset`` synchronizes each reset in its domain with
+a mux-D scan flop. Data registers whose contents are read only behind a
+valid flag (the staging and queue entries, the head buffers, the export
+stage's skid slots) take no reset. ``tcu_reset`` synchronizes each reset in its domain with
 a two-stage ``tcu_sync`` and also synchronizes the result into the other
 domain. The trace reset reaches a partition through a register at the top, a
 register near the channel crossing and the partition's input register, which
@@ -693,8 +696,10 @@ the top's do, from the mean clock arrival at the flops. A source link
 crosses the top only through one port buffer and about 5 um of wire. Its
 budget at the partition is the top's 455 ps plus 70 ps, which holds the
 port buffer and wire (32 ps at SS), the late against early derate on the
-top's own tree up to the partition's clock pin (about 17 ps of its 170 ps
-at SS), and up to 20 ps between the partitions' mean arrival and the top's.
+top's own tree up to the partition's clock pin (about 12 ps of its 115 ps
+at SS), and up to 20 ps between the partitions' mean arrival and the top's
+(10 ps of balance in the top's tree and 10 ps between the partition's
+timing view and its layout, section 10.4), 64 ps in all.
 The other partition ports face top registers near the crossing, within
 40 um of wire. On the top's side a register's clock-to-output or setup, one
 buffer, the wire and the derate on the top's tree take about 250 to 270 ps.
@@ -732,20 +737,34 @@ check asks for the late against early derate on the two clock paths (5% of
 each, about 13 ps with a 130 ps tree), 8 ps of uncertainty and the flop's
 hold time of 5 to 10 ps. The partition's tree therefore clocks the 520
 registers that capture the source links 30 ps ahead of the partition's mean
-at SS, about 24 ps at FF, which covers that need with no delay cell. The
-offset stays within the port skew check's 45 ps at every corner. The top
-guarantees at least one port buffer (BUFx2, 10 ps at FF) and its wire on
-every link, which the flat hold check at FF counts and the partition keeps
-as margin.
+at SS, about 24 ps at FF, which covers that need with no delay cell and leaves about
+13 ps. The offset stays within the port skew check's 45 ps at every corner.
+The top guarantees at least one port buffer (BUFx2, 10 ps at FF) and its
+wire on every link, which the flat hold check at FF counts, so that flat
+hold keeps about 23 ps less the difference between the two levels' means
+at FF, at most 13 ps (the 20 ps of SS).
 
 The capture registers drive the register files' write data through one
 inverter, and the register file model asks for 50 ps of hold. The register
-files are therefore clocked ahead of the capture registers, on a branch of
-their own (section 10.2).
+files are clocked on a branch of their own (section 10.2), which brings the
+near files' write clocks ahead of the capture registers and the far ones
+within 10 ps of them at FF, and hold repair puts a delay cell on the write
+data where that leaves a miss. The scan paths out of the capture registers
+take hold repair like every other shift path.
 
 The repair margins of the layout stages follow from how far each stage's
-parasitics read from the sign-off's extraction (``runs/stage_margins.rst``).
-Hold across the boundary is checked by flat timing of the routed levels.
+parasitics read from the sign-off's extraction, over every end of runs P11
+and T18 (stage margin run record, section 1). Before the ECO, hold is
+repaired to the mean of that optimism, 1 ps on placement and 2 ps on global
+routes in the partition, 0 and 4 ps at the top, since the 99th percentile
+would pad thousands of short paths that extraction then reads longer.
+Setup, which repair touches only near the limit, takes the 99th percentile
+at every stage: 3 ps in the partition, 4 ps at the top's tree and 2 ps at
+its ECO, none where the stage reads setup short. The ECOs take the 99th
+percentile of their extraction's hold optimism, 4 ps in the partition and
+6 ps at the top. Hold across the boundary is checked by flat timing of the
+routed levels, which reads register paths inside a partition within 0.01 ps
+of the partition alone and source-link hold 4 to 6 ps longer.
 
 9. Power grid and IR drop
 =========================
@@ -805,11 +824,15 @@ so that they land on the partitions' mean. A buffer stage ahead of the
 partitions' pins is then tried in three sizes and kept only if it brings
 the partitions' mean closer to the top's at both corners.
 
-The merge gate (``tcu_clock_gate``) closes the top's pick, transport,
-formatter and export write side while all four partitions report idle, and
-the export domain's read gate closes while the buffer is empty. The bank
-gates of section 10.3 sit behind the merge gate. The export clock enters on
-the east edge and feeds only the east column.
+The merge gate (``tcu_clock_gate``) clocks the top's pick, transport,
+formatter and export write side. It is open while any partition is active,
+while a record is in the pick, transport or formatter register, and while
+the trace reset, the export buffer's write pointer reset or the export reset
+seen in the trace clock is asserted, so that a reset reaches the registers
+behind it. The export domain's read gate is open while the buffer holds a
+record, while the read register holds one, and while a reset blocks the
+read side. The register block runs on the free-running clock. The export
+clock enters on the east edge and feeds only the east column.
 
 10.2 Partition
 --------------
@@ -819,8 +842,9 @@ drives the ungated branch and the root clock gate. The root gate's enable is
 the partition's reset, any source taking part, any event held, any credit
 owed to or by the top, or the drain time that lets the idle report pass the
 registers that the top reads. The ingress valid, discard and credit
-flip-flops, the partition's input registers and the gate's enable logic stay
-on the ungated branch. In layout the root gate takes the ICGx8DC cell,
+flip-flops, the initial-credit timer, the partition's input registers and
+the gate's enable logic stay on the ungated branch, about 90 flip-flops. A
+reset forces the gate open. In layout the root gate takes the ICGx8DC cell,
 since it drives the whole gated tree, whose first level lies behind it.
 
 Below the root gate, three levels of buffers reach leaves of up to 64
@@ -833,10 +857,10 @@ access. The capture registers drive the files' write data, so the write
 clock must reach each file no later than the capture registers. The
 register file gates are taken off the tree before it is built, since the
 builder would balance them with the flip-flops, and each column of gates
-(the two facing files of a pair) takes a chain of three inverters of its own
-from the root gate, evenly spaced along the row above the files. The last
-stage is split, a strong inverter for the write gates and a small one for
-the read gates. The far columns lie over 100 um of M5 from the root gate,
+(the two facing files of a pair) takes a chain of four inverters of its own
+from the root gate, evenly spaced along the row above the files, so that the
+clock keeps its sense. The last stage is split, a strong inverter for the
+write gates and a small one for the read gates. The far columns lie over 100 um of M5 from the root gate,
 about 40 ps at FF, so their write clocks reach the files within 10 ps of
 the capture registers, and the remaining hold is repaired on the write data.
 
@@ -845,8 +869,12 @@ the capture registers, and the remaining hold is repaired on the write data.
 
 Wide register banks that hold their value in most cycles have a clock gate
 of their own, whose enable is the load term that the bank already had. The
-bank gates sit behind the root gate in a partition and behind the merge gate
-at the top, and the export stage's gates are on the export clock. In the
+bank gates sit behind the root gate in a partition. At the top the entry and
+formatter gates sit behind the merge gate, the register block's gate is on
+the free-running clock and the export stage's gates are on the export
+clock. In layout every bank gate takes the ICGx5 cell, whose clock pin is
+that of the wrapper's ICGx1 and which drives a bank of 67 flip-flops as a
+leaf of the tree. In the
 output queue and the export stage the gate alone holds the bank, while the
 head buffers, the formatter and the register block keep the load term on
 their flip-flops as well. Every bank gate takes ``scan_en`` on its test
@@ -873,28 +901,28 @@ A partition has 25 bank gates over 1,675 flip-flops, and the top has 22 over
 unit's gate, because what holds them is the pop at the end of the pick loop,
 which comes too late for a gate enable. The in-step keys load in most
 active cycles and the export offer register in every idle cycle, so neither
-gains from a gate.
-The ingress registers that face the source links and the count stay on the
-ungated branch.
+gains from a gate. The count stays on the free-running clock.
 
 10.4 Skew and insertion
 -----------------------
 
 Skew through the hierarchy must stay within 100 ps, shared as listed below.
-The capture registers' offset is skew on purpose.
+The capture registers' offset is skew on purpose, and the port skew check
+holds it within 45 ps of the partition's mean at every corner. The last two
+rows are the 20 ps between the two levels' means of section 8.4.
 
 =============================================================  ============
 Part                                                           Skew
 =============================================================  ============
-Inside a partition, spread of the tree and its gated branches  20 ps
-Capture registers ahead of the partition's mean                40 ps
-Top tree, between partition pins and the top's registers       20 ps
-Difference between a partition's timing view and its layout    20 ps
-Total                                                          100 ps
+Inside a partition, spread of the tree and its gated branches  25 ps
+Capture registers ahead of the partition's mean                45 ps
+Top tree, between partition pins and the top's registers       10 ps
+Difference between a partition's timing view and its layout    10 ps
+Total                                                          90 ps
 =============================================================  ============
 
 The expected mean insertion of each segment at SS is listed below against
-release 1.3 (runs P11 and T18, ``runs/clock_power.rst``).
+release 1.3 (runs P11 and T18, clock and power run record, section 1).
 
 =============================================  ===========  ===========
 Segment                                        Release 1.3  Release 1.4
@@ -966,34 +994,42 @@ Other logic                           0.45 mW   12.9%
 
 
 The full-load standard-cell power of release 1.3 (runs P11 and T18, 39.3
-mW) divides as listed below (``runs/clock_power.rst``). Flip-flop clock pins
-are the internal power that a flip-flop draws from its clock pin, and the
-clock tree's share holds the wire and pin capacitance that its buffers
-charge.
+mW) divides as listed below (clock and power run record, section 1). The
+flip-flop clock pins' share is the internal power that a flip-flop draws
+from its clock pin, and the clock tree's share holds the wire and pin
+capacitance that its buffers charge.
 
-============================  ==========  ==========  ==========
-Group                         Partitions  Top         Share
-============================  ==========  ==========  ==========
-Clock tree buffers            9.27 mW     1.93 mW     28.5%
-Flip-flop clock pins          18.73 mW    2.61 mW     54.3%
-Flip-flop data and internal   2.93 mW     0.70 mW     9.3%
-Combinational and delay cells 2.05 mW     0.96 mW     7.7%
-============================  ==========  ==========  ==========
+=================================  ===========  ========  ========
+Group                              Partitions   Top       Share
+=================================  ===========  ========  ========
+Clock tree buffers and gates       9.36 mW      1.95 mW   28.8%
+Flip-flop clock pins               18.73 mW     2.61 mW   54.3%
+Flip-flop data and internal power  2.93 mW      0.70 mW   9.3%
+Combinational and delay cells      2.05 mW      0.96 mW   7.7%
+Total                              33.07 mW     6.23 mW   39.29 mW
+=================================  ===========  ========  ========
 
 Most flip-flops hold their value in most cycles: the output queue's entries
 change in 0.35% of the cycles at full load and the staging registers in
 1.5%, yet both are clocked in every cycle. The bank gates of section 10.3
-stop that, and the shorter trees of section 10 take fewer levels of
-buffers.
+stop that for the output queue and the top's head buffers and formatter.
+The staging registers are held by the pop at the end of the pick loop, too
+late for a gate's enable, and stay clocked.
 
 Savings inside the partitions lower the full-load power four times as much
-as the quarter-rate power, and leave the idle power as it is, so they raise
-both ratios. Savings at the top's registers lower the full-load and the
-quarter-rate power alike and lower both ratios. The goals of release 1.4
-(full load at most 36.0 mW, the quarter-rate ratio at most 35% and the idle
-ratio at most 9%) therefore need the power that stays on with tracing off
-to fall with the full-load power: the register block, the export stage and
-the partitions' ungated branch. The expected figures are listed below.
+as the quarter-rate power (the ratio is 38.6%, over a quarter) and leave
+the idle power as it is, so they raise both ratios. Savings at the top's
+registers lower the full-load and quarter-rate power alike, which lowers
+the quarter-rate ratio. They lower the idle ratio only where they reach the
+idle power, at the register block and the export stage, since the entry
+and formatter gates sit behind the merge gate, which is closed with
+tracing off. Release 1.3 meets the idle goal of 9% (8.9%). The goals of
+release 1.4 (full load at most 36.0 mW, the quarter-rate ratio at most 35%
+and the idle ratio at most 9%) therefore need the power that stays on with
+tracing off to fall with the full-load power: the register block, the
+export stage and the partitions' ungated branch. The expected figures are
+listed below. At 28.0 mW the goals need the idle power at 2.52 mW or less
+and the quarter-rate power at 9.8 mW or less.
 
 =======================================  ===========  ============  ==========
 Change                                   Full load    Quarter rate  Idle
@@ -1001,14 +1037,14 @@ Change                                   Full load    Quarter rate  Idle
 Release 1.3                              39.3 mW      15.2 mW       3.49 mW
 Partition output queue and stream gates  -8.4 mW      -2.1 mW
 Top entry, formatter and export gates    -1.7 mW      -1.7 mW       -0.2 mW
-Register block gates                     -0.3 mW      -0.3 mW       -0.3 mW
+Register block gates                     -0.2 mW      -0.2 mW       -0.2 mW
 Trees of both levels                     -1.0 mW      -0.4 mW       -0.1 mW
-Expected                                 27.9 mW      10.7 mW       2.9 mW
-Ratio                                                 38%           10%
+Expected                                 28.0 mW      10.8 mW       3.0 mW
+Ratio                                                 39%           11%
 =======================================  ===========  ============  ==========
 
 With these changes the full-load goal is met, and both ratios stay within
-the specification's limits but miss the release's goals by about 3 and 1
+the specification's limits but miss the release's goals by about 4 and 2
 points, unless the power left on with tracing off falls further.
 
 12. Test
