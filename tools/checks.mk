@@ -47,3 +47,10 @@ check-reset-x-fault:
 	    $(RESET_X_MACROS),fail)
 	@grep -q "^ERROR.*reset_x: FAIL" $(RESET_X_DIR)/fault.log \
 	    || { echo "check-reset-x-fault: the unknown credit count was not found"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock tree walk on a routed layout database
+# ----------------------------------------------------------------------------
+# Only the layout tool reads its own databases. The walk is light, so one
+# thread serves.
+CLOCK_TREE_TIMER := laypnr -no_splash -threads 1 -exit
