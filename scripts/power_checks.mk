@@ -11,7 +11,8 @@ FLAT_OUT          ?= $(or $(BUILD),build)/checks/flat
 FLAT_DROP_PIN     ?=
 FLAT_OPTIONS       = --out $(FLAT_OUT) $(addprefix --drop-pin ,$(FLAT_DROP_PIN))
 
-.PHONY: check-flat-timing check-skew check-power-ratios check-ir-maps power-checks power-inputs
+.PHONY: check-flat-timing check-skew check-power-ratios check-ir-maps power-checks power-inputs \
+        clock-insertion power-groups
 
 # The files of each whole sign-off run that the power ratio check reads,
 # copied outside build/signoff. In a release run of the top, the copy of the
@@ -60,3 +61,18 @@ power-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "power checks failed:$$failed"; exit 1; fi; \
 	echo "power checks passed"
+
+# Clock insertion by segment at SS and FF, and standard-cell power by group
+# and register bank at TT, of a finished build (CLOCK_POWER_FROM, read
+# only). The groups take the clock tree cells from the insertion's walk.
+CLOCK_POWER_FROM ?= $(or $(BUILD),build)
+CLOCK_POWER_OUT  ?= $(or $(BUILD),build)/checks/clock_power
+CLOCK_POWER_RUNS ?= $(POWER_FULL_RUN) $(POWER_QUARTER_RUN) $(POWER_IDLE_RUN)
+
+clock-insertion:
+	FLOW_HOME=$(FLOW_HOME) $(CHECK_PYTHON) scripts/clock_power.py insertion --release $(CLOCK_POWER_FROM) \
+	    --out $(CLOCK_POWER_OUT) --timer "$(CLOCK_TREE_TIMER)" --threads $(CHECK_THREADS)
+
+power-groups: clock-insertion
+	FLOW_HOME=$(FLOW_HOME) $(CHECK_PYTHON) scripts/clock_power.py power --release $(CLOCK_POWER_FROM) \
+	    --out $(CLOCK_POWER_OUT) --tests $(CLOCK_POWER_RUNS) --threads $(CHECK_THREADS)
