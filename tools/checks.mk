@@ -54,3 +54,9 @@ check-reset-x-fault:
 # Only the layout tool reads its own databases. The walk is light, so one
 # thread serves.
 CLOCK_TREE_TIMER := laypnr -no_splash -threads 1 -exit
+
+# ----------------------------------------------------------------------------
+# Stage margins on final layout databases
+# ----------------------------------------------------------------------------
+# One level and corner a session, up to CHECK_THREADS sessions at once
+STAGE_MARGIN_TIMER := laypnr -no_splash -threads 1 -exit
