@@ -76,3 +76,66 @@ clock-insertion:
 power-groups: clock-insertion
 	FLOW_HOME=$(FLOW_HOME) $(CHECK_PYTHON) scripts/clock_power.py power --release $(CLOCK_POWER_FROM) \
 	    --out $(CLOCK_POWER_OUT) --tests $(CLOCK_POWER_RUNS) --threads $(CHECK_THREADS)
+
+# Optimism of each repair stage's parasitics against the sign-off's, on the
+# final netlists of a finished build (STAGE_MARGINS_FROM, read only):
+# placement and global route estimates and the flow's extraction, setup at
+# SS and hold at FF, with the partition alone against flat timing beside
+# them. The flat sessions read the joined parasitics and clock gate views
+# that check-flat-timing left in the build's checks/flat.
+STAGE_MARGINS_FROM ?= $(or $(BUILD),build)
+STAGE_MARGINS_OUT  ?= $(or $(BUILD),build)/checks/stage_margins
+STAGE_MARGINS_RUNS  = tcu_part.SS tcu_part.FF tcu.SS tcu.FF flat.SS flat.FF
+STAGE_MARGINS_FLAT  = $(STAGE_MARGINS_FROM)/checks/flat
+MARGIN_PARTITIONS   = u_part0 u_part1 u_part2 u_part3
+
+.PHONY: stage-margins stage-margins-fault
+
+stage-margins:
+	@rm -f $(STAGE_MARGINS_OUT)/*.stats
+	@mkdir -p $(STAGE_MARGINS_OUT)
+	@$(MAKE) --no-print-directory -j$(CHECK_THREADS) $(addprefix stage-margin-,$(STAGE_MARGINS_RUNS))
+	@awk -F'\t' 'FNR == 1 {next} {margin = $$9 > 0 ? int($$9) + ($$9 > int($$9)) : 0; \
+	    printf "%-9s %-6s %-5s %-14s %-6s %6d %6.1f %6.1f %6.1f %6.1f %6d\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, \
+	    $$9, $$10, margin}' $(foreach run,$(STAGE_MARGINS_RUNS),$(STAGE_MARGINS_OUT)/$(run).stats) \
+	    > $(STAGE_MARGINS_OUT)/optimism.txt
+	@echo "optimism of each stage's slack over the sign-off's (ps); margin is p99 rounded up"
+	@printf "%-9s %-6s %-5s %-14s %-6s %6s %6s %6s %6s %6s %6s\n" level corner check stage group ends \
+	    mean p95 p99 worst margin
+	@cat $(STAGE_MARGINS_OUT)/optimism.txt
+
+# One level at one corner: the check fails on any missing input.
+stage-margin-%:
+	@MARGIN_LEVEL=$(basename $*) MARGIN_CORNER=$(subst .,,$(suffix $*)) MARGIN_RELEASE=$(STAGE_MARGINS_FROM) \
+	    MARGIN_OUT=$(STAGE_MARGINS_OUT)/$* FLOW_HOME=$(FLOW_HOME) timeout 1800 $(STAGE_MARGIN_TIMER) \
+	    scripts/stage_margins.tcl > $(STAGE_MARGINS_OUT)/$*.log 2>&1 && grep -q "^MARGIN done" \
+	    $(STAGE_MARGINS_OUT)/$*.log || { tail -3 $(STAGE_MARGINS_OUT)/$*.log; rm -f $(STAGE_MARGINS_OUT)/$*.stats; \
+	    echo "stage margins: $* did not finish"; exit 1; }
+	@grep "^MARGIN" $(STAGE_MARGINS_OUT)/$*.log | grep -v done | sed 's/^MARGIN/$*:/'
+
+# The partition alone, then flat, at one corner
+stage-margin-flat.%:
+	@for view in alone flat; do \
+	  spef=$$([ $$view = flat ] && echo $(STAGE_MARGINS_FLAT)/spef/$*/flat.spef \
+	          || echo $(STAGE_MARGINS_FROM)/signoff/tcu_part/parasitics/$*.spef); \
+	  MARGIN_VIEW=$$view MARGIN_CORNER=$* MARGIN_OUT=$(STAGE_MARGINS_OUT)/flat.$* MARGIN_SPEF=$$spef \
+	  MARGIN_INSTANCES="$(MARGIN_PARTITIONS)" MARGIN_PART_NETLIST=$(STAGE_MARGINS_FROM)/signoff/tcu_part/layout/final.v \
+	  MARGIN_TOP_NETLIST=$(STAGE_MARGINS_FROM)/signoff/tcu/layout/final.v CELL_SEQ_DIR=$(STAGE_MARGINS_FLAT)/liberty/$* \
+	  FLOW_HOME=$(FLOW_HOME) timeout 2400 openroad -no_splash -threads 1 -exit scripts/flat_margins.tcl \
+	    > $(STAGE_MARGINS_OUT)/flat.$*.$$view.log 2>&1 && grep -q "^MARGIN done" $(STAGE_MARGINS_OUT)/flat.$*.$$view.log \
+	    || { tail -3 $(STAGE_MARGINS_OUT)/flat.$*.$$view.log; rm -f $(STAGE_MARGINS_OUT)/flat.$*.stats; \
+	         echo "stage margins: flat.$* $$view did not finish"; exit 1; }; \
+	done
+
+# A copy of the build whose partition lacks the sign-off's FF parasitics
+stage-margins-fault:
+	@rm -rf $(STAGE_MARGINS_OUT)/fault && mkdir -p $(STAGE_MARGINS_OUT)/fault/signoff/tcu_part/parasitics
+	@ln -s $(abspath $(STAGE_MARGINS_FROM))/tcu_part $(STAGE_MARGINS_OUT)/fault/tcu_part
+	@ln -s $(abspath $(STAGE_MARGINS_FROM))/signoff/tcu_part/parasitics/SS.spef \
+	    $(STAGE_MARGINS_OUT)/fault/signoff/tcu_part/parasitics/SS.spef
+	@$(MAKE) --no-print-directory stage-margin-tcu_part.FF STAGE_MARGINS_FROM=$(STAGE_MARGINS_OUT)/fault \
+	    STAGE_MARGINS_OUT=$(STAGE_MARGINS_OUT)/fault > $(STAGE_MARGINS_OUT)/fault.log 2>&1 && status=0 || status=$$?; \
+	    cat $(STAGE_MARGINS_OUT)/fault.log; \
+	    [ $$status -ne 0 ] && grep -q "missing input .*parasitics/FF.spef" $(STAGE_MARGINS_OUT)/fault.log \
+	    || { echo "stage-margins-fault: the missing sign-off parasitics were not found"; exit 1; }
+	@echo "stage-margins-fault: the missing input stopped the check"
