@@ -76,6 +76,25 @@ set gated_net [lindex $macro_gates 2]
 set root_gate [[$gated_net getFirstOutput] getInst]
 $root_gate swapMaster [[ord::get_db] findMaster $root_clock_gate]
 
+# Bank clock gates
+# Each drives its bank's flops as a leaf of the tree. The wrapper's cell is
+# too weak for a bank of 67, and the builder then hung a buffer tree below
+# each gate, so the gates take a cell of the same clock pin and five times
+# the drive.
+set banks 0
+foreach inst [$block getInsts] {
+    if {$inst eq $root_gate || ![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[[[$inst findITerm GCLK] getNet] getFirstOutput] eq "NULL"} continue
+    set macro_gate 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        incr macro_gate [[[$iterm getInst] getMaster] isBlock]
+    }
+    if {$macro_gate} continue
+    $inst swapMaster [[ord::get_db] findMaster $bank_clock_gate]
+    incr banks
+}
+puts "cts: $banks bank clock gates take $bank_clock_gate"
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
