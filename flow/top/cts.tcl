@@ -46,6 +46,27 @@ foreach inst [$block getInsts] {
 puts "clock: [expr {[llength $sram_pins] / 2}] register file clock pins share a net with flops"
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+# The merge gate and the bank gates drive flops as leaves of the tree. The
+# wrapper's cell is too weak for a bank of 67, and the builder then hung a
+# buffer tree below each gate and balanced every other register to it, so
+# these gates take a cell of the same clock pin and five times the drive.
+# The register file gates drive a macro pin each and stay as they are.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set macro_gate 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        incr macro_gate [[[$iterm getInst] getMaster] isBlock]
+    }
+    if {$macro_gate} continue
+    $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+    incr gates
+}
+puts "clock: $gates clock gates take ICGx5_ASAP7_75t_SL"
+
+# ============================================================================
 # Clock trees
 # ============================================================================
 # The partitions' clock pins are sinks at the crossing. Where their timing
