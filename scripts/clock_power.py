@@ -57,12 +57,16 @@ def walk(timer, level, corner, release, out):
     final = release / level / "final"
     top = level == "tcu"
     stem = out / f"{level}.{corner}"
-    for path in [final / f"{level}.odb", final / f"{level}.{corner}.spef"]:
+    # The sign-off's extraction, as the flat check reads it: the layout's own
+    # SPEF of a corner is written only with the hand-off views, and a build
+    # that made none keeps an older one.
+    spef = release / "signoff" / level / "parasitics" / f"{corner}.spef"
+    for path in [final / f"{level}.odb", spef]:
         if not path.exists():
             raise CannotRun(f"{path} is missing")
     text = run([*shlex.split(timer), "scripts/clock_insertion.tcl"], f"{stem}.log", TIMEOUT_S,
                env={"CLOCK_CORNER": corner, "CLOCK_OUT": str(stem), "CLOCK_DB": str(final / f"{level}.odb"),
-                    "CLOCK_SPEF": str(final / f"{level}.{corner}.spef"),
+                    "CLOCK_SPEF": str(spef),
                     "CLOCK_SDC": f"constraints/{level}.func.sdc", "CLOCK_PORTS": "clk exp_clk" if top else "clk",
                     "CLOCK_PART_LIB": str(release / "tcu_part/final" / f"tcu_part.{corner}.lib") if top else ""})
     if "CLOCK done" not in text:
