@@ -58,6 +58,7 @@ signoff:
 	$(MAKE) power-inputs         || status=1; \
 	$(MAKE) own-checks           || status=1; \
 	$(MAKE) power-checks         || status=1; \
+	$(MAKE) check-release-goals check-release-goals-fault || status=1; \
 	$(MAKE) rev2-checks          || status=1; \
 	wait $$proofs || { status=1; tail -40 $(BUILD)/long_proofs.log; }; \
 	grep -E '^(formal-.*, exit|fault |test=)' $(BUILD)/long_proofs.log || true; \

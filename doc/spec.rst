@@ -1102,6 +1102,23 @@ Size                        22,000 cells per partition, 14,000 top, 36        Si
 Figures that rest on the typical-only views of the two register files (SRAM
 path slack, macro power) are estimates.
 
+Release 1.4 adds the goals listed below, each held by the sign-off's goals
+or by the release goal check (``make check-release-goals``).
+
+===========================================  ==================  ============================
+Goal                                         Value               Checked by
+===========================================  ==================  ============================
+Mean insertion of ``clk`` at SS, flat        At most 330 ps      Release goal check
+Delay cells on a partition's source links    At most 300         Release goal check
+Delay cells on the top's source links        None                Release goal check
+Partition setup slack at SS                  At least +20 ps     Sign-off goal
+Top setup slack at SS, both revisions        At least +15 ps     Sign-off goal
+Flat setup slack at SS                       At least +15 ps     Release goal check
+Full-load standard-cell power at TT          At most 36.0 mW     Release goal check
+Quarter-rate ratio                           At most 35%         Release goal check
+Idle ratio                                   At most 9%          Release goal check
+===========================================  ==================  ============================
+
 14. RTL freeze
 ==============
 

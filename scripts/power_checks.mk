@@ -139,3 +139,49 @@ stage-margins-fault:
 	    [ $$status -ne 0 ] && grep -q "missing input .*parasitics/FF.spef" $(STAGE_MARGINS_OUT)/fault.log \
 	    || { echo "stage-margins-fault: the missing sign-off parasitics were not found"; exit 1; }
 	@echo "stage-margins-fault: the missing input stopped the check"
+
+# ----------------------------------------------------------------------------
+# Release goals
+# ----------------------------------------------------------------------------
+# Delay cells on the source links of each final layout, then every goal of
+# the release against the figures that the checks above left in the build.
+LINKS_OUT   ?= $(or $(BUILD),build)/checks/links
+LINK_LEFS    = $(CHECK_PDK)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS)
+
+.PHONY: check-link-cells check-release-goals check-release-goals-fault
+
+check-link-cells:
+	@mkdir -p $(LINKS_OUT)
+	LINK_DEF=$(PART_FINAL_DEF) LINK_LEFS="$(LINK_LEFS) $(CHECK_PDK)/lef/fakeregfile_64x64.lef" \
+	    $(CHECK_OPENROAD) scripts/link_cells.tcl > $(LINKS_OUT)/tcu_part.log 2>&1 \
+	    || { tail -5 $(LINKS_OUT)/tcu_part.log; exit 1; }
+	LINK_DEF=$(TOP_FINAL_DEF) LINK_LEFS="$(LINK_LEFS) $(CHECK_PDK)/lef/fakeregfile_128x64.lef $(CHECK_PART_LEF)" \
+	    $(CHECK_OPENROAD) scripts/link_cells.tcl > $(LINKS_OUT)/tcu.log 2>&1 \
+	    || { tail -5 $(LINKS_OUT)/tcu.log; exit 1; }
+	@grep -H LINK_CELLS $(LINKS_OUT)/tcu_part.log $(LINKS_OUT)/tcu.log
+
+check-release-goals: check-link-cells
+	$(CHECK_PYTHON) scripts/release_goals.py --links $(LINKS_OUT)
+
+# Figures that meet every goal must pass, and the same with one partition's
+# source links at 301 delay cells must fail on that goal alone.
+GOALS_FAULT = $(or $(BUILD),build)/checks/goals_fault
+
+check-release-goals-fault:
+	@rm -rf $(GOALS_FAULT) && mkdir -p $(GOALS_FAULT)/flat $(GOALS_FAULT)/power $(GOALS_FAULT)/links
+	@printf 'FIGURE setup_wns_ps 20.0\n' > $(GOALS_FAULT)/flat/func.SS.figures
+	@printf 'pin\tlevel\tearly_ps\tlate_ps\tlatency_ps\na/CLK\ttop\t300.0\t320.0\t310.0\n' \
+	    > $(GOALS_FAULT)/flat/func.SS.arrivals.tsv
+	@printf 'FIGURE cells_mw 30.0\n' > $(GOALS_FAULT)/power/workload.figures
+	@printf 'FIGURE cells_mw 9.0\n' > $(GOALS_FAULT)/power/quarter_rate.figures
+	@printf 'FIGURE cells_mw 2.4\n' > $(GOALS_FAULT)/power/idle.figures
+	@printf 'LINK_CELLS 300\n' > $(GOALS_FAULT)/links/tcu_part.log
+	@printf 'LINK_CELLS 0\n' > $(GOALS_FAULT)/links/tcu.log
+	$(CHECK_PYTHON) scripts/release_goals.py --flat $(GOALS_FAULT)/flat --power $(GOALS_FAULT)/power \
+	    --links $(GOALS_FAULT)/links
+	@printf 'LINK_CELLS 301\n' > $(GOALS_FAULT)/links/tcu_part.log
+	@! $(CHECK_PYTHON) scripts/release_goals.py --flat $(GOALS_FAULT)/flat --power $(GOALS_FAULT)/power \
+	    --links $(GOALS_FAULT)/links > $(GOALS_FAULT)/fault.log 2>&1
+	@cat $(GOALS_FAULT)/fault.log
+	@grep -q "FAIL release goals missed: link_cells_tcu_part$$" $(GOALS_FAULT)/fault.log \
+	    || { echo "check-release-goals-fault: the planted miss was not the only one found"; exit 1; }

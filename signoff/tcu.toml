@@ -53,3 +53,8 @@ needs   = ["build/checks/power_inputs/tcu/report.json", "build/checks/power_inpu
 command = "make CHECKS_SIGNOFF=build/checks/power_inputs check-power-ratios"
 says    = "idle at 100.0% of full load, over 15%"
 release = true
+
+# Top setup slack at SS, release 1.4 goal (TCU specification, section 13)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015

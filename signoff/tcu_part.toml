@@ -107,3 +107,8 @@ needs   = ["build/tcu_part/final/tcu_part.v", "build/tcu/final/tcu.v"]
 command = "make check-slvt CHECK_STAGE=final"
 says    = "SLVT share over 35% at tcu_part"
 release = true
+
+# Partition setup slack at SS, release 1.4 goal (TCU specification, section 13)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020

@@ -101,3 +101,8 @@ needs   = ["build/checks/power_inputs/tcu_rev2/report.json", "build/checks/power
 command = "make CHECKS_SIGNOFF=build/checks/power_inputs rev2-sources check-power-ratios CHECKS_DIR=build/checks_rev2 CHECKS_TOP_RUN=tcu_rev2 CHECKS_TOP_DIR=build/tcu_rev2 CHECKS_DESIGN=designs/tcu_rev2.json"
 says    = "idle at 100.0% of full load, over 15%"
 release = true
+
+# Revised top setup slack at SS, release 1.4 goal (TCU specification, section 13)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
