@@ -99,13 +99,16 @@ if {$views_ready} {
     puts [format "clock: the top's registers asked %.1f ps ahead of the partitions' latest" $ahead]
 }
 
+# The root nets take wider wires: the trunk runs 130 um of M6 from the
+# west port to the crossing, and with the default rule the partitions' pins
+# were reached at 161 ps at SS on the sign-off's extraction, 154 ps with it.
 estimate_parasitics -placement
 clock_tree_synthesis \
     -buf_list                     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
     -root_buf                     BUFx24_ASAP7_75t_SL \
     -sink_clustering_size         12 \
     -sink_clustering_max_diameter 15 \
-    -apply_ndr                    none \
+    -apply_ndr                    root_only \
     {*}$tree_options
 
 # New tree buffers belong to no placement group, so legalizing would push
