@@ -278,7 +278,10 @@ def group_of(name, cell, tree_cells):
 GATE_NAMES = {"u_ctl.u_clock_gate.u_icg": "root", "u_merge_gate.u_icg": "merge"}
 
 # Banks kept whole in the short table; other registers count with their module.
-KEPT = [r"u_outq\.slot", r"u_outq\.mrg_event", r"u_pick/entry", r"u_pick/key_stamp", r"u_pick/pick_"]
+# Release 1.4 holds the entries in the gate blocks (u_outq.g_slot[i].value,
+# u_pick/g_part[p].g_entry[k].value).
+KEPT = [r"u_outq\.slot", r"u_outq\.g_slot", r"u_outq\.mrg_event", r"u_pick/entry", r"u_pick/g_part",
+        r"u_pick/key_stamp", r"u_pick/pick_"]
 
 
 def module_of(bank):

@@ -116,9 +116,15 @@ module tcu_outq #(
       .gated_clk   (slot_clk[i])
     );
 
+    // A register of its own in each block, since an array written on
+    // several clocks reads as a memory of many clocks
+    logic [66:0] value;
+
     always_ff @(posedge slot_clk[i]) begin
-      slot[i] <= pick_entry;
+      value <= pick_entry;
     end
+
+    assign slot[i] = value;
   end
 
   // Head and second entry, read without indexes past the last slot

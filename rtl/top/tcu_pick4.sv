@@ -70,11 +70,17 @@ module tcu_pick4 (
         .gated_clk   (entry_clk[p][k])
       );
 
+      // A register of its own in each block, since an array written on
+      // several clocks reads as a memory of many clocks
+      logic [66:0] value;
+
       always_ff @(posedge entry_clk[p][k]) begin
         if (entry_write[p][k]) begin
-          entry[p][k] <= mrg_event[p];
+          value <= mrg_event[p];
         end
       end
+
+      assign entry[p][k] = value;
     end
   end
 
