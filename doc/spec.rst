@@ -885,9 +885,9 @@ listed below.
 ===========================================  ================================================================  =============================================  ==========
 Gate                                         Registers                                                         Enable                                         Flip-flops
 ===========================================  ================================================================  =============================================  ==========
-``u_outq.g_slot[i].u_gate`` (24)             ``slot[i]``                                                       ``enqueue`` with ``tail`` at i                 24 x 67
+``u_outq.g_slot[i].u_gate`` (24)             ``g_slot[i].value``                                               ``enqueue`` with ``tail`` at i                 24 x 67
 ``u_outq.u_event_gate``                      ``mrg_event``                                                     ``send``                                       67
-``u_pick.g_part[p].g_entry[k].u_gate`` (16)  ``entry[p][k]``                                                   ``mrg_valid[p]`` with ``write_index[p]`` at k  16 x 67
+``u_pick.g_part[p].g_entry[k].u_gate`` (16)  ``g_part[p].g_entry[k].value``                                    ``mrg_valid[p]`` with ``write_index[p]`` at k  16 x 67
 ``u_format.u_transport_gate``                ``transport_source``, ``transport_stamp``, ``transport_payload``  ``pick_valid`` without ``hold``                69
 ``u_format.u_format_gate``                   ``format_source``, ``format_stamp``, ``format_payload``           ``transport_valid`` without ``hold``           85
 ``u_format.u_key_gate``                      ``previous_key``                                                  ``record_write``                               37
@@ -897,11 +897,13 @@ Gate                                         Registers                          
 ===========================================  ================================================================  =============================================  ==========
 
 A partition has 25 bank gates over 1,675 flip-flops, and the top has 22 over
-1,615. The staging registers and the top's pick register keep only their
-unit's gate, because what holds them is the pop at the end of the pick loop,
-which comes too late for a gate enable. The in-step keys load in most
-active cycles and the export offer register in every idle cycle, so neither
-gains from a gate. The count stays on the free-running clock.
+1,615. Each gated entry is a register of its own in its gate's block, since
+an array written on many clocks would read as a memory of many clocks. The
+staging registers and the top's pick register keep only their unit's gate,
+because what holds them is the pop at the end of the pick loop, which comes
+too late for a gate enable. The in-step keys load in most active cycles and
+the export offer register in every idle cycle, so neither gains from a
+gate. The count stays on the free-running clock.
 
 10.4 Skew and insertion
 -----------------------

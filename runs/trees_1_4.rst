@@ -105,6 +105,20 @@ stage at -47.6 ps of setup. With ICGx5, of the same 2.35 fF clock pin and
 five times the drive, the top's final layout met setup by 28.6 ps and hold
 by 8.2 ps on the flow's extraction (run T19).
 
+The partition's whole sign-off run on run P12 passed 26 checks and failed
+two. The record check failed as expected, since the figures moved (setup
++50.7 ps against +1.2 ps, 20.5 against 22.5 mW). The rtl check failed
+because its reader took the output queue's entries, an array written on 24
+gated clocks, as a memory of many clocks that no cell maps:
+
+.. code-block:: text
+
+   run error read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+Each gated entry, of the output queue and of the top's head buffers, is now
+a register of its own in its gate's block (``g_slot[i].value``,
+``g_part[p].g_entry[k].value``), and the array is read from them.
+
 4. Repair margins
 =================
 
