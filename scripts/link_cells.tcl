@@ -2,8 +2,10 @@
 # link_cells.tcl : delay cells on the source links of one layout
 # ============================================================================
 # Run by OpenROAD from the project's root on LINK_DEF, with the LEFs in
-# LINK_LEFS. Counts the delay cells in the logic that the source link inputs
-# drive, up to the first register, and prints LINK_CELLS.
+# LINK_LEFS. Counts the delay cells and the hold buffers in the logic that
+# the source link inputs drive, up to the first register, and prints
+# LINK_CELLS. Repair names its hold buffers hold*, and at the top, where the
+# delay cells are barred, they are plain buffers.
 
 foreach lef $::env(LINK_LEFS) {
     read_lef $lef
@@ -34,7 +36,7 @@ while {[llength $queue]} {
         dict set seen [$inst getName] 1
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isSequential]} continue
-        if {[string match HB* [$master getName]]} {
+        if {[string match HB* [$master getName]] || [string match hold* [$inst getName]]} {
             incr cells
         }
         foreach output [$inst getITerms] {
