@@ -293,20 +293,24 @@ proc remove_partition_stage {} {
     estimate_parasitics -placement
 }
 
+# A stage is kept only if it brings the partitions closer at both corners:
+# one that trades SS for FF moved the partitions 14 ps behind the top at FF,
+# and the top's hold repair then put 2,615 buffers on their inputs.
 if {$views_ready} {
-    set best_cell  ""
-    set best_worst 1e9
+    set best_cell ""
+    set best_slow ""
+    set best_fast ""
     foreach cell [concat {""} $partition_stage_cells] {
         if {$cell ne ""} {
             add_partition_stage $cell $partition_clocks
         }
         lassign [partition_offsets $partition_pins] slow fast
-        set worst [expr {max(abs($slow), abs($fast))}]
         puts [format "clock: partitions against the top's mean with %s, %+.1f ps SS, %+.1f ps FF" \
             [expr {$cell eq "" ? "no stage" : $cell}] $slow $fast]
-        if {$worst < $best_worst} {
-            set best_worst $worst
-            set best_cell  $cell
+        if {$best_slow eq "" || (abs($slow) < abs($best_slow) && abs($fast) < abs($best_fast))} {
+            set best_slow $slow
+            set best_fast $fast
+            set best_cell $cell
         }
         if {$cell ne ""} {
             remove_partition_stage
