@@ -104,7 +104,7 @@ set clock_max_slew     60        ;# ps at register clock pins, slow corner
 set clock_max_skew     30        ;# ps between register clock pins, tree alone
 set root_clock_gate    ICGx8DC_ASAP7_75t_SL ;# partition root gate, drives the gated tree
 set bank_clock_gate    ICGx5_ASAP7_75t_SL ;# register bank gates, leaves of the tree
-set capture_clock_offset -30      ;# ps, source-link capture registers ahead of the rest, at SS
+set capture_clock_offset -38      ;# ps asked, source-link capture registers ahead of the rest, at SS
 set macro_clock_gate   ICGx8DC_ASAP7_75t_SL ;# register file clock gates, for their 25 fF pins
 set tree_options       {}        ;# the tool layer adds its own
 set setup_margin       3         ;# ps, placement parasitics read setup 2.3 ps long (99%)
