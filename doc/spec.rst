@@ -736,12 +736,14 @@ the port's input buffer and one AND-OR gate, about 20 ps, while the hold
 check asks for the late against early derate on the two clock paths (5% of
 each, about 13 ps with a 130 ps tree), 8 ps of uncertainty and the flop's
 hold time of 5 to 10 ps. The partition's tree therefore clocks the 520
-registers that capture the source links 30 ps ahead of the partition's mean
-at SS, about 24 ps at FF, which covers that need with no delay cell and leaves about
-13 ps. The offset stays within the port skew check's 45 ps at every corner.
+registers that capture the source links ahead of the partition's mean. The
+tree builder is asked for 38 ps at SS and builds about 31 ps at SS and 20 ps
+at FF, which covers most of that need with no delay cell. The offset stays
+within the port skew check's 45 ps at every corner. Asked 30 ps, the
+builder gave 25 to 36 ps at SS from one netlist to the next.
 The top guarantees at least one port buffer (BUFx2, 10 ps at FF) and its
 wire on every link, which the flat hold check at FF counts, so that flat
-hold keeps about 23 ps less the difference between the two levels' means
+hold keeps about 19 ps less the difference between the two levels' means
 at FF, at most 13 ps (the 20 ps of SS).
 
 The capture registers drive the register files' write data through one
@@ -849,8 +851,9 @@ since it drives the whole gated tree, whose first level lies behind it.
 
 Below the root gate, three levels of buffers reach leaves of up to 64
 flip-flops. The 520 registers that capture the source links are clocked
-30 ps ahead of the rest at SS (section 8.4). The tree builds that offset as
-skew, and the port skew check holds it within 45 ps at every corner.
+about 31 ps ahead of the rest at SS (section 8.4). The tree builds that
+offset as skew, and the port skew check holds it within 45 ps at every
+corner.
 
 Each register file port has a clock gate of its own, enabled by that port's
 access. The capture registers drive the files' write data, so the write
@@ -926,14 +929,20 @@ Total                                                          90 ps
 The expected mean insertion of each segment at SS is listed below against
 release 1.3 (runs P11 and T18, clock and power run record, section 1).
 
-=============================================  ===========  ===========
-Segment                                        Release 1.3  Release 1.4
-=============================================  ===========  ===========
-Top port to the partitions' ``clk`` pins       150 ps       115 ps
-Partition pin to the root gate's output        87 ps        60 ps
-Root gate output to the flip-flops             174 ps       135 ps
-Mean over all flip-flops of both levels        413 ps       310 ps
-=============================================  ===========  ===========
+=============================================  ===========  ===========  ===========
+Segment                                        Release 1.3  Planned      Runs P13,
+                                                                         T20
+=============================================  ===========  ===========  ===========
+Top port to the partitions' ``clk`` pins       150 ps       115 ps       129 ps
+Partition pin to the root gate's output        87 ps        60 ps        99 ps
+Root gate output to the flip-flops             174 ps       135 ps       130 ps
+Mean over all flip-flops of both levels        413 ps       310 ps       349 ps
+=============================================  ===========  ===========  ===========
+
+On runs P13 and T20 the partition's root gate sits behind two BUFx24 and
+the wire from the pin, and the top's registers behind the merge and bank
+gates sit at 376 ps, 20 ps after the partitions' mean, which the skew
+through the hierarchy (108.6 ps at SS) does not leave room for.
 
 11. Power targets
 =================

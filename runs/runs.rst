@@ -35,7 +35,19 @@ P9    Source links 525 ps            timing only     +9.5    0      +11.4   --  
 P10   No hold margin on global       sign-off PASS   +17.0   0      +11.4   0         0     3,051 um2
       routes
 P11   Age-state picks (release 1.2)  sign-off PASS   +1.2    0      +12.2   0         0     3,063 um2
+P12   SLVT tree, early capture,      sign-off, rtl   +50.7   0      +6.4    4         0     2,881 um2
+      bank gates (release 1.4)       failed
+P13   Gated entries as registers,    sign-off,       +48.1   0      +7.1    1         0     2,904 um2
+      capture asked 38 ps            record failed
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+
+Runs P12 and P13 are development builds of release 1.4, not its clean
+rebuild (``trees_1_4.rst``). Run P12's whole sign-off passed 26 checks and
+failed the rtl check, which read the gated output queue entries as a
+memory of many clocks, and the record. Run P13 gives the entries registers
+of their own and asks the capture registers 38 ps ahead. Its whole
+sign-off passed every check but the record, whose figures moved, with a
+full-load power of 20.4 mW (estimate).
 
 Run P11 is the partition of release 1.2, rebuilt with release 1.1's
 scripts and outline from the RTL whose picks rank by age in the age state
@@ -86,7 +98,19 @@ T17   Age-state picks, partition     sign-off PASS   +26.4   0      +8.7    --  
       P11 (release 1.2)
 T18   Idle report masked (release    sign-off PASS   +21.3   0      +8.3    --        0     1,935 um2
       1.3), partition P11
+T19   SLVT tree, bank gates,         final           +28.6   0      +8.2    239       0     --
+      partition P12
+T20   Wider root wires, stage rule,  sign-off,       +42.0   0      +2.3    254       0     2,133 um2
+      partition P13                  levels failed
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+
+Runs T19 and T20 are development builds of release 1.4 (``trees_1_4.rst``).
+Run T19's figures are the layout tool's, and the flat, skew and power
+checks ran on it. Run T20's whole sign-off passed 28 checks and failed two:
+the levels check, since the partition of run P13 had no whole run of its
+own, and the record, whose figures moved. Without that run the top counts
+no power for its partitions, so its 23.8 mW and 1.03% of drop leave them
+out.
 
 Run T18 is the top of release 1.3, with the partition of run P11, whose
 layout the rebuild made again, equal by content, and with release 1.2's

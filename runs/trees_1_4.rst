@@ -13,10 +13,10 @@ every repair margin from the stage's parasitics. The plan is in the TCU
 specification, sections 8.4, 10 and 11, and its review in the TCU design
 review, section 4. Each try below was judged at the tree stage on the
 layout flow's own placement parasitics, and the kept ones at the ECO, on
-the flow's extraction. Runs P12 and T19 are the development build of the
-kept changes, measured with the sign-off's extraction by the flat timing,
-skew, insertion and power ratio checks. They are not the release's clean
-rebuild.
+the flow's extraction. Runs P12, P13, T19 and T20 are development builds
+of the kept changes, measured with the sign-off's extraction by the flat
+timing, skew, insertion and power ratio checks. They are not the release's
+clean rebuild.
 
 1. Partition tree
 =================
@@ -163,42 +163,75 @@ root nets brought the pins from 161.5 to 153.8 ps (late arrival at SS) and
 the top's final setup from +28.6 to +36.3 ps, and is kept. Run T19 was
 made before it.
 
-6. Results of runs P12 and T19
-==============================
+6. Results of the development builds
+====================================
 
-The development build's figures are listed below against release 1.3
-(runs P11 and T18). Slack, skew and insertion are the flat check's, power
-the power ratio check's, both on the sign-off's extraction. Power rests on
-the register files' typical-only views and is an estimate.
+Runs P12 and T19 are the first build of the kept changes. Run P13 gives the
+gated entries registers of their own (section 3) and asks the capture
+registers 38 ps ahead: asked 30 ps, the builder gave them 25 ps at SS on
+that netlist, and 302 delay cells came back on the source links. Run T20,
+on P13's views, adds the wider root wires, and keeps a stage ahead of the
+partitions' pins only if it brings both corners closer: the old choice, the
+smaller of the larger offsets, took a BUFx3 that moved the partitions from
+-1.6 to +14.3 ps behind the top at FF, the top's hold repair put 2,615
+buffers on their inputs, and global routing failed. Renaming the entries
+also moved the partition's tree from 213 to 233 ps of mean insertion at the
+ECO, with no other change.
 
-=============================================  ===========  ===========  ==============
-Figure                                         P11, T18     P12, T19     Goal
-=============================================  ===========  ===========  ==============
-Mean insertion of ``clk`` at SS, flat          413 ps       357 ps       330 ps
-Mean insertion of ``clk`` at FF, flat          245 ps       237 ps       --
-Skew of ``clk``, SS and FF                     30.0 / 22.7  78.0 / 56.8  100 ps
-Delay cells on the source links, a partition   1,137        95           300
-Partition setup at SS (flow, ECO)              -1.1 ps      +39.2 ps     +20 ps
-Flat setup at SS                               +23.3 ps     +47.9 ps     +15 ps
-Flat hold at FF                                +8.3 ps      +5.4 ps      0
-Full-load standard-cell power                  39.29 mW     29.48 mW     36.0 mW
-Quarter-rate ratio                             38.6%        37.2%        35%
-Idle ratio                                     8.9%         11.4%        9%
-Partition cells                                21,920       19,544       --
-=============================================  ===========  ===========  ==============
+The figures are listed below against release 1.3 (runs P11 and T18).
+Slack, skew and insertion are the flat check's, power the power ratio
+check's, both on the sign-off's extraction. Power rests on the register
+files' typical-only views and is an estimate.
 
-The full-load power fell by 9.8 mW, 8.2 mW of it in the partitions, whose
+=============================================  ===========  ===========  ===========  ==============
+Figure                                         P11, T18     P12, T19     P13, T20     Goal
+=============================================  ===========  ===========  ===========  ==============
+Mean insertion of ``clk`` at SS, flat          413 ps       357 ps       349 ps       330 ps
+Mean insertion of ``clk`` at FF, flat          245 ps       237 ps       230 ps       --
+Skew of ``clk`` at SS and FF                   30.0 / 22.7  78.0 / 56.8  108.6 /      100 ps
+                                                                         70.4
+Delay cells on a partition's source links      1,056        95           72           300
+Delay and hold cells on the top's links        0            3            0            0
+Partition setup at SS (sign-off)               +1.2 ps      +50.7 ps     +48.1 ps     +20 ps
+Top setup at SS (sign-off)                     +21.3 ps     --           +42.0 ps     +15 ps
+Flat setup at SS                               +23.3 ps     +47.9 ps     +59.0 ps     +15 ps
+Flat hold at FF                                +8.3 ps      +5.4 ps      +2.3 ps      0
+Full-load standard-cell power                  39.29 mW     29.48 mW     28.81 mW     36.0 mW
+Quarter-rate ratio                             38.6%        37.2%        37.2%        35%
+Idle ratio                                     8.9%         11.4%        11.4%        9%
+Partition cells                                21,920       19,544       19,811       --
+=============================================  ===========  ===========  ===========  ==============
+
+Run P13's whole sign-off passed every check but the record, whose figures
+moved. Run T20's passed every check but the levels check, since P13 had not
+yet had its whole run when T20's ran, and the record. The register
+revision 2 ECO on run T20 keeps every frozen view once the names of the
+cells that it removes are those of the new netlist, and meets its goals
+(27 cells added, 6 removed, 211 nets rerouted, +41.4 ps of setup), on a
+sign-off run of the frozen, slack, goals and equivalence checks only.
+
+The skew check fails on run T20: 108.6 ps at SS, from the partitions'
+ungated capture registers at 308 ps to the top's head buffer entries of
+partition 3 at 417 ps. Those entries' bank gates drive three levels of the
+top's small leaves, and the top's registers sit 20 ps after the
+partitions'. A stage ahead of the partitions' pins that would close that
+gap moves them at least 14 ps behind the top at FF, which the top's hold
+repair answers with thousands of buffers.
+
+The full-load power fell by 10.5 mW, most of it in the partitions, whose
 output queue entries are no longer clocked in every cycle (6.24 mW a
-partition, against 8.28 mW). The power with tracing off fell by 0.14 mW
-only, so the idle ratio rose from 8.9% to 11.4%, as the TCU specification,
-section 11, foresees for savings inside the partitions. The clock tree and
-gates take 1.67 mW with tracing off, against 1.34 mW in release 1.3: the
-ungated branches of the SLVT trees, padded to the gated trees' insertion,
-and the larger root cells toggle in every cycle.
+partition on run P12, against 8.28 mW). The power with tracing off fell by
+0.22 mW only, so the idle ratio rose from 8.9% to 11.4%, as the TCU
+specification, section 11, foresees for savings inside the partitions. The
+clock tree and gates take 1.67 mW with tracing off on run P12, against
+1.34 mW in release 1.3: the ungated branches of the SLVT trees, padded to
+the gated trees' insertion, and the larger root cells toggle in every
+cycle.
 
 7. Not done
 ===========
 
-The sign-off's whole runs, the clean rebuild and the release runs were not
-run on these layouts. The top's tree and the power left on with tracing off
-are the open goals of the release.
+The clean rebuild, the revised top's whole sign-off run and the release
+runs were not made on these layouts. The power ratio check ran on runs P12,
+T19, P13 and T20. The skew through the hierarchy, the flat insertion and
+the power left on with tracing off are open.
