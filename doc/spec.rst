@@ -71,9 +71,12 @@ wrapper or through the Gray-coded pointers of the export buffer.
 -------------------
 
 Each clock domain has a reset (``rst_n``, ``exp_rst_n``), asserted low and
-asynchronous at the port. All flip-flops use synchronous resets, because
+asynchronous at the port. Every flip-flop that is reset takes a synchronous
+reset, because
 ASAP7 has no scan flop with an asynchronous reset and each flip-flop must be
-a mux-D scan flop. ``tcu_reset`` synchronizes each reset in its domain with
+a mux-D scan flop. Data registers whose contents are read only behind a
+valid flag (the staging and queue entries, the head buffers, the export
+stage's skid slots) take no reset. ``tcu_reset`` synchronizes each reset in its domain with
 a two-stage ``tcu_sync`` and also synchronizes the result into the other
 domain. The trace reset reaches a partition through a register at the top, a
 register near the channel crossing and the partition's input register, which
@@ -693,8 +696,10 @@ the top's do, from the mean clock arrival at the flops. A source link
 crosses the top only through one port buffer and about 5 um of wire. Its
 budget at the partition is the top's 455 ps plus 70 ps, which holds the
 port buffer and wire (32 ps at SS), the late against early derate on the
-top's own tree up to the partition's clock pin (about 17 ps of its 170 ps
-at SS), and up to 20 ps between the partitions' mean arrival and the top's.
+top's own tree up to the partition's clock pin (about 12 ps of its 115 ps
+at SS), and up to 20 ps between the partitions' mean arrival and the top's
+(10 ps of balance in the top's tree and 10 ps between the partition's
+timing view and its layout, section 10.4), 64 ps in all.
 The other partition ports face top registers near the crossing, within
 40 um of wire. On the top's side a register's clock-to-output or setup, one
 buffer, the wire and the derate on the top's tree take about 250 to 270 ps.
@@ -723,13 +728,45 @@ Ports                                   Dir     Delay (max)     Left inside  Der
 ``scan_in``, ``scan_en``, ``scan_out``  both    2.5 ns, shift                As the top's scan ports
 ======================================  ======  ==============  ===========  ====================================
 
-The minimum delays are 0. Hold on the source links is repaired inside the
-partition only, and the top's port buffer adds its delay to the margin.
-Each source data pin has a delay cell of its own beside the pin, so that the
-data bits carry their hold delay ahead of the ingress logic, where the
-valid and enable paths would take it too. Hold across the boundary is
-checked by flat timing of the routed levels, with a margin of 6 ps kept
-inside the partition.
+The minimum delays are 0, as the partition's limits require, so the
+partition counts none of the top's port buffer and wire in its hold checks.
+Hold on the source links is met inside the partition by its clock instead of
+delay cells. At FF a source data bit reaches its capture register through
+the port's input buffer and one AND-OR gate, about 20 ps, while the hold
+check asks for the late against early derate on the two clock paths (5% of
+each, about 13 ps with a 130 ps tree), 8 ps of uncertainty and the flop's
+hold time of 5 to 10 ps. The partition's tree therefore clocks the 520
+registers that capture the source links ahead of the partition's mean. The
+tree builder is asked for 38 ps at SS and builds about 31 ps at SS and 20 ps
+at FF, which covers most of that need with no delay cell. The offset stays
+within the port skew check's 45 ps at every corner. Asked 30 ps, the
+builder gave 25 to 36 ps at SS from one netlist to the next.
+The top guarantees at least one port buffer (BUFx2, 10 ps at FF) and its
+wire on every link, which the flat hold check at FF counts, so that flat
+hold keeps about 19 ps less the difference between the two levels' means
+at FF, at most 13 ps (the 20 ps of SS).
+
+The capture registers drive the register files' write data through one
+inverter, and the register file model asks for 50 ps of hold. The register
+files are clocked on a branch of their own (section 10.2), which brings the
+near files' write clocks ahead of the capture registers and the far ones
+within 10 ps of them at FF, and hold repair puts a delay cell on the write
+data where that leaves a miss. The scan paths out of the capture registers
+take hold repair like every other shift path.
+
+The repair margins of the layout stages follow from how far each stage's
+parasitics read from the sign-off's extraction, over every end of runs P11
+and T18 (stage margin run record, section 1). Before the ECO, hold is
+repaired to the mean of that optimism, 1 ps on placement and 2 ps on global
+routes in the partition, 0 and 4 ps at the top, since the 99th percentile
+would pad thousands of short paths that extraction then reads longer.
+Setup, which repair touches only near the limit, takes the 99th percentile
+at every stage: 3 ps in the partition, 4 ps at the top's tree and 2 ps at
+its ECO, none where the stage reads setup short. The ECOs take the 99th
+percentile of their extraction's hold optimism, 4 ps in the partition and
+6 ps at the top. Hold across the boundary is checked by flat timing of the
+routed levels, which reads register paths inside a partition within 0.01 ps
+of the partition alone and source-link hold 4 to 6 ps longer.
 
 9. Power grid and IR drop
 =========================
@@ -766,39 +803,146 @@ routed design.
 10. Clock distribution
 ======================
 
-The trace clock enters on the west edge. A short branch feeds the count
-register there, and the trunk runs along the west arm to the crossing. At
-the crossing it feeds the four partitions' ``clk`` pins, the registers in
-the channel arms, and a branch east to the east column. Each partition's
-clock passes one root clock gate (``tcu_clock_gate``) just inside its pin.
-The gate's enable is the partition's reset, any source taking part, any
-event held, any credit owed to or by the top, or the drain time that lets
-the idle report pass the registers that the top reads. The ingress valid,
-discard and credit flip-flops, the partition's input registers and the
-gate's enable logic stay on the ungated branch. The ingress registers that
-face the source links are balanced within 30 ps of each other, as the port
-skew check requires.
+Both levels build their trees from SLVT buffers (BUFx4 to BUFx24), so that
+the two trees slow alike from FF to SS, and their insertion is short, which
+also narrows the late against early derate on every path. The clock wires
+run on M4 to M6 in the partition and M4 to M7 at the top.
 
-SRAM enables are driven only for real accesses. The top gates its pick,
-formatter and export write side while all four partitions report idle, and
-the export domain's read side while the buffer is empty. A reset forces the
-gates open. The count and its distribution keep running with tracing off.
+10.1 Top
+--------
+
+The trace clock enters on the west edge at channel height. A root buffer at
+the port drives the trunk along the west arm of the horizontal channel. At
+the crossing the tree feeds the four partitions' ``clk`` pins, which face
+the channel in two pairs, a buffer at each pair, and the branches to the
+channel arms and the east column. The partitions' pins are reached about
+115 ps after the port at SS.
+
+The tree builder balances the top's registers against a partition's latest
+register, which the partition's timing view gives, while the port budgets of
+both levels count from the mean. The top's registers are asked ahead by the
+difference between the view's latest and mean insertion (about 16 ps at SS),
+so that they land on the partitions' mean. A buffer stage ahead of the
+partitions' pins is then tried in three sizes and kept only if it brings
+the partitions' mean closer to the top's at both corners.
+
+The merge gate (``tcu_clock_gate``) clocks the top's pick, transport,
+formatter and export write side. It is open while any partition is active,
+while a record is in the pick, transport or formatter register, and while
+the trace reset, the export buffer's write pointer reset or the export reset
+seen in the trace clock is asserted, so that a reset reaches the registers
+behind it. The export domain's read gate is open while the buffer holds a
+record, while the read register holds one, and while a reset blocks the
+read side. The register block runs on the free-running clock. The export
+clock enters on the east edge and feeds only the east column.
+
+10.2 Partition
+--------------
+
+The partition's ``clk`` pin lies on its inner edge. A root buffer there
+drives the ungated branch and the root clock gate. The root gate's enable is
+the partition's reset, any source taking part, any event held, any credit
+owed to or by the top, or the drain time that lets the idle report pass the
+registers that the top reads. The ingress valid, discard and credit
+flip-flops, the initial-credit timer, the partition's input registers and
+the gate's enable logic stay on the ungated branch, about 90 flip-flops. A
+reset forces the gate open. In layout the root gate takes the ICGx8DC cell,
+since it drives the whole gated tree, whose first level lies behind it.
+
+Below the root gate, three levels of buffers reach leaves of up to 64
+flip-flops. The 520 registers that capture the source links are clocked
+about 31 ps ahead of the rest at SS (section 8.4). The tree builds that
+offset as skew, and the port skew check holds it within 45 ps at every
+corner.
+
+Each register file port has a clock gate of its own, enabled by that port's
+access. The capture registers drive the files' write data, so the write
+clock must reach each file no later than the capture registers. The
+register file gates are taken off the tree before it is built, since the
+builder would balance them with the flip-flops, and each column of gates
+(the two facing files of a pair) takes a chain of four inverters of its own
+from the root gate, evenly spaced along the row above the files, so that the
+clock keeps its sense. The last stage is split, a strong inverter for the
+write gates and a small one for the read gates. The far columns lie over 100 um of M5 from the root gate,
+about 40 ps at FF, so their write clocks reach the files within 10 ps of
+the capture registers, and the remaining hold is repaired on the write data.
+
+10.3 Bank clock gates
+---------------------
+
+Wide register banks that hold their value in most cycles have a clock gate
+of their own, whose enable is the load term that the bank already had. The
+bank gates sit behind the root gate in a partition. At the top the entry and
+formatter gates sit behind the merge gate, the register block's gate is on
+the free-running clock and the export stage's gates are on the export
+clock. In layout every bank gate takes the ICGx5 cell, whose clock pin is
+that of the wrapper's ICGx1 and which drives a bank of 67 flip-flops as a
+leaf of the tree. In the
+output queue and the export stage the gate alone holds the bank, while the
+head buffers, the formatter and the register block keep the load term on
+their flip-flops as well. Every bank gate takes ``scan_en`` on its test
+enable, as the other gates do. Each unit with bank gates is proved to hold
+the same register values as its release 1.3 form. The bank gates are
+listed below.
+
+===========================================  ================================================================  =============================================  ==========
+Gate                                         Registers                                                         Enable                                         Flip-flops
+===========================================  ================================================================  =============================================  ==========
+``u_outq.g_slot[i].u_gate`` (24)             ``g_slot[i].value``                                               ``enqueue`` with ``tail`` at i                 24 x 67
+``u_outq.u_event_gate``                      ``mrg_event``                                                     ``send``                                       67
+``u_pick.g_part[p].g_entry[k].u_gate`` (16)  ``g_part[p].g_entry[k].value``                                    ``mrg_valid[p]`` with ``write_index[p]`` at k  16 x 67
+``u_format.u_transport_gate``                ``transport_source``, ``transport_stamp``, ``transport_payload``  ``pick_valid`` without ``hold``                69
+``u_format.u_format_gate``                   ``format_source``, ``format_stamp``, ``format_payload``           ``transport_valid`` without ``hold``           85
+``u_format.u_key_gate``                      ``previous_key``                                                  ``record_write``                               37
+``u_regs.u_enable_gate``                     ``ctl_enable``, ``ctl_enable_prev``, ``change_count``             Reset, or a write of ``ENABLE``                96
+``u_export.u_gate_1``                        ``data_1``                                                        Load of the first skid slot                    128
+``u_export.u_gate_2``                        ``data_2``                                                        Load of the second skid slot                   128
+===========================================  ================================================================  =============================================  ==========
+
+A partition has 25 bank gates over 1,675 flip-flops, and the top has 22 over
+1,615. Each gated entry is a register of its own in its gate's block, since
+an array written on many clocks would read as a memory of many clocks. The
+staging registers and the top's pick register keep only their unit's gate,
+because what holds them is the pop at the end of the pick loop, which comes
+too late for a gate enable. The in-step keys load in most active cycles and
+the export offer register in every idle cycle, so neither gains from a
+gate. The count stays on the free-running clock.
+
+10.4 Skew and insertion
+-----------------------
 
 Skew through the hierarchy must stay within 100 ps, shared as listed below.
-The gates add depth to the partition's tree, which this budget absorbs.
+The capture registers' offset is skew on purpose, and the port skew check
+holds it within 45 ps of the partition's mean at every corner. The last two
+rows are the 20 ps between the two levels' means of section 8.4.
 
 =============================================================  ============
 Part                                                           Skew
 =============================================================  ============
-Inside a partition, gated and ungated branches                 40 ps
-Top tree, between partition pins and the top's registers       40 ps
-Difference between a partition's timing view and its layout    20 ps
-Total                                                          100 ps
+Inside a partition, spread of the tree and its gated branches  25 ps
+Capture registers ahead of the partition's mean                45 ps
+Top tree, between partition pins and the top's registers       10 ps
+Difference between a partition's timing view and its layout    10 ps
+Total                                                          90 ps
 =============================================================  ============
 
-The top's tree is balanced to the insertion delay that the partitions'
-routed timing views give. The export clock enters on the east edge and
-feeds only the east column.
+The expected mean insertion of each segment at SS is listed below against
+release 1.3 (runs P11 and T18, clock and power run record, section 1).
+
+=============================================  ===========  ===========  ===========
+Segment                                        Release 1.3  Planned      Runs P13,
+                                                                         T20
+=============================================  ===========  ===========  ===========
+Top port to the partitions' ``clk`` pins       150 ps       115 ps       129 ps
+Partition pin to the root gate's output        87 ps        60 ps        99 ps
+Root gate output to the flip-flops             174 ps       135 ps       130 ps
+Mean over all flip-flops of both levels        413 ps       310 ps       349 ps
+=============================================  ===========  ===========  ===========
+
+On runs P13 and T20 the partition's root gate sits behind two BUFx24 and
+the wire from the pin, and the top's registers behind the merge and bank
+gates sit at 376 ps, 20 ps after the partitions' mean, which the skew
+through the hierarchy (108.6 ps at SS) does not leave room for.
 
 11. Power targets
 =================
@@ -860,6 +1004,60 @@ Other logic                           0.45 mW   12.9%
 ====================================  ========  ========
 
 
+The full-load standard-cell power of release 1.3 (runs P11 and T18, 39.3
+mW) divides as listed below (clock and power run record, section 1). The
+flip-flop clock pins' share is the internal power that a flip-flop draws
+from its clock pin, and the clock tree's share holds the wire and pin
+capacitance that its buffers charge.
+
+=================================  ===========  ========  ========
+Group                              Partitions   Top       Share
+=================================  ===========  ========  ========
+Clock tree buffers and gates       9.36 mW      1.95 mW   28.8%
+Flip-flop clock pins               18.73 mW     2.61 mW   54.3%
+Flip-flop data and internal power  2.93 mW      0.70 mW   9.3%
+Combinational and delay cells      2.05 mW      0.96 mW   7.7%
+Total                              33.07 mW     6.23 mW   39.29 mW
+=================================  ===========  ========  ========
+
+Most flip-flops hold their value in most cycles: the output queue's entries
+change in 0.35% of the cycles at full load and the staging registers in
+1.5%, yet both are clocked in every cycle. The bank gates of section 10.3
+stop that for the output queue and the top's head buffers and formatter.
+The staging registers are held by the pop at the end of the pick loop, too
+late for a gate's enable, and stay clocked.
+
+Savings inside the partitions lower the full-load power four times as much
+as the quarter-rate power (the ratio is 38.6%, over a quarter) and leave
+the idle power as it is, so they raise both ratios. Savings at the top's
+registers lower the full-load and quarter-rate power alike, which lowers
+the quarter-rate ratio. They lower the idle ratio only where they reach the
+idle power, at the register block and the export stage, since the entry
+and formatter gates sit behind the merge gate, which is closed with
+tracing off. Release 1.3 meets the idle goal of 9% (8.9%). The goals of
+release 1.4 (full load at most 36.0 mW, the quarter-rate ratio at most 35%
+and the idle ratio at most 9%) therefore need the power that stays on with
+tracing off to fall with the full-load power: the register block, the
+export stage and the partitions' ungated branch. The expected figures are
+listed below. At 28.0 mW the goals need the idle power at 2.52 mW or less
+and the quarter-rate power at 9.8 mW or less.
+
+=======================================  ===========  ============  ==========
+Change                                   Full load    Quarter rate  Idle
+=======================================  ===========  ============  ==========
+Release 1.3                              39.3 mW      15.2 mW       3.49 mW
+Partition output queue and stream gates  -8.4 mW      -2.1 mW
+Top entry, formatter and export gates    -1.7 mW      -1.7 mW       -0.2 mW
+Register block gates                     -0.2 mW      -0.2 mW       -0.2 mW
+Trees of both levels                     -1.0 mW      -0.4 mW       -0.1 mW
+Expected                                 28.0 mW      10.8 mW       3.0 mW
+Ratio                                                 39%           11%
+=======================================  ===========  ============  ==========
+
+With these changes the full-load goal is met, and both ratios stay within
+the specification's limits but miss the release's goals by about 4 and 2
+points, unless the power left on with tracing off falls further.
+
 12. Test
 ========
 
@@ -914,6 +1112,23 @@ Size                        22,000 cells per partition, 14,000 top, 36        Si
 
 Figures that rest on the typical-only views of the two register files (SRAM
 path slack, macro power) are estimates.
+
+Release 1.4 adds the goals listed below, each held by the sign-off's goals
+or by the release goal check (``make check-release-goals``).
+
+===========================================  ==================  ============================
+Goal                                         Value               Checked by
+===========================================  ==================  ============================
+Mean insertion of ``clk`` at SS, flat        At most 330 ps      Release goal check
+Delay cells on a partition's source links    At most 300         Release goal check
+Delay cells on the top's source links        None                Release goal check
+Partition setup slack at SS                  At least +20 ps     Sign-off goal
+Top setup slack at SS, both revisions        At least +15 ps     Sign-off goal
+Flat setup slack at SS                       At least +15 ps     Release goal check
+Full-load standard-cell power at TT          At most 36.0 mW     Release goal check
+Quarter-rate ratio                           At most 35%         Release goal check
+Idle ratio                                   At most 9%          Release goal check
+===========================================  ==================  ============================
 
 14. RTL freeze
 ==============

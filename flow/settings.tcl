@@ -98,16 +98,25 @@ set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer  BUFx24_ASAP7_75t_SL
 set clock_max_slew     60        ;# ps at register clock pins, slow corner
 set clock_max_skew     30        ;# ps between register clock pins, tree alone
-set macro_clock_levels 3         ;# register file clocks, tree levels above the flops' leaves
-set macro_clock_gate   ICGx8DC_ASAP7_75t_L ;# register file clock gates, for their 25 fF pins
+set root_clock_gate    ICGx8DC_ASAP7_75t_SL ;# partition root gate, drives the gated tree
+set bank_clock_gate    ICGx5_ASAP7_75t_SL ;# register bank gates, leaves of the tree
+set capture_clock_offset -38      ;# ps asked, source-link capture registers ahead of the rest, at SS
+set macro_clock_gate   ICGx8DC_ASAP7_75t_SL ;# register file clock gates, for their 25 fF pins
 set tree_options       {}        ;# the tool layer adds its own
-set setup_margin       15        ;# ps, for extraction after routing
-set hold_margin        12        ;# ps: 6 for flat timing at the top, the rest for routing
-set route_hold_margin  0         ;# ps, on global routes, which read hold about 10 ps short
+set setup_margin       3         ;# ps, placement parasitics read setup 2.3 ps long (99%)
+set hold_margin        1         ;# ps, placement parasitics read hold 0.6 ps long (mean)
+set route_hold_margin  2         ;# ps, global routes read hold 1.7 ps long (mean)
+
+# Register file clock chains, root gate to each column of register file gates.
+# Inverters lose less than buffers on the long wires. The stages must be even
+# in number, the split last stage counted once.
+set macro_clock_chain  {INVx4_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx8_ASAP7_75t_SL}
+set macro_write_driver INVx8_ASAP7_75t_SL ;# last stage, write gates
+set macro_read_driver  INVx3_ASAP7_75t_SL ;# last stage, read gates
 
 # Delay cells for hold repair, which the placement bars with *xp*
 set hold_cells         {HB*xp67_ASAP7_75t_R}
@@ -127,5 +136,5 @@ set fill_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # ----------------------------------------------------------------------------
 # ECO on the routed layout
 # ----------------------------------------------------------------------------
-set eco_setup_margin   5         ;# ps
-set eco_hold_margin    8         ;# ps: 6 for flat timing at the top, 2 for extraction
+set eco_setup_margin   0         ;# ps, extraction reads setup short of the sign-off's
+set eco_hold_margin    4         ;# ps, extraction reads hold 3.4 ps long at the write data (99%)

@@ -57,12 +57,16 @@ def walk(timer, level, corner, release, out):
     final = release / level / "final"
     top = level == "tcu"
     stem = out / f"{level}.{corner}"
-    for path in [final / f"{level}.odb", final / f"{level}.{corner}.spef"]:
+    # The sign-off's extraction, as the flat check reads it: the layout's own
+    # SPEF of a corner is written only with the hand-off views, and a build
+    # that made none keeps an older one.
+    spef = release / "signoff" / level / "parasitics" / f"{corner}.spef"
+    for path in [final / f"{level}.odb", spef]:
         if not path.exists():
             raise CannotRun(f"{path} is missing")
     text = run([*shlex.split(timer), "scripts/clock_insertion.tcl"], f"{stem}.log", TIMEOUT_S,
                env={"CLOCK_CORNER": corner, "CLOCK_OUT": str(stem), "CLOCK_DB": str(final / f"{level}.odb"),
-                    "CLOCK_SPEF": str(final / f"{level}.{corner}.spef"),
+                    "CLOCK_SPEF": str(spef),
                     "CLOCK_SDC": f"constraints/{level}.func.sdc", "CLOCK_PORTS": "clk exp_clk" if top else "clk",
                     "CLOCK_PART_LIB": str(release / "tcu_part/final" / f"tcu_part.{corner}.lib") if top else ""})
     if "CLOCK done" not in text:
@@ -274,7 +278,10 @@ def group_of(name, cell, tree_cells):
 GATE_NAMES = {"u_ctl.u_clock_gate.u_icg": "root", "u_merge_gate.u_icg": "merge"}
 
 # Banks kept whole in the short table; other registers count with their module.
-KEPT = [r"u_outq\.slot", r"u_outq\.mrg_event", r"u_pick/entry", r"u_pick/key_stamp", r"u_pick/pick_"]
+# Release 1.4 holds the entries in the gate blocks (u_outq.g_slot[i].value,
+# u_pick/g_part[p].g_entry[k].value).
+KEPT = [r"u_outq\.slot", r"u_outq\.g_slot", r"u_outq\.mrg_event", r"u_pick/entry", r"u_pick/g_part",
+        r"u_pick/key_stamp", r"u_pick/pick_"]
 
 
 def module_of(bank):

@@ -22,6 +22,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
+set views_ready [expr {[file exists [file join $::env(TOP_PART_VIEWS) tcu_part.SS.insertion]]
+                       && [file exists [file join $::env(TOP_PART_VIEWS) tcu_part.FF.insertion]]}]
 
 # ============================================================================
 # Register file clocks
@@ -44,24 +46,69 @@ foreach inst [$block getInsts] {
 puts "clock: [expr {[llength $sram_pins] / 2}] register file clock pins share a net with flops"
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+# The merge gate and the bank gates drive flops as leaves of the tree. The
+# wrapper's cell is too weak for a bank of 67, and the builder then hung a
+# buffer tree below each gate and balanced every other register to it, so
+# these gates take a cell of the same clock pin and five times the drive.
+# The register file gates drive a macro pin each and stay as they are.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set macro_gate 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        incr macro_gate [[[$iterm getInst] getMaster] isBlock]
+    }
+    if {$macro_gate} continue
+    $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+    incr gates
+}
+puts "clock: $gates clock gates take ICGx5_ASAP7_75t_SL"
+
+# ============================================================================
 # Clock trees
 # ============================================================================
 # The partitions' clock pins are sinks at the crossing. Where their timing
 # views are read, the tree allows for the insertion delay that they give.
 # The sign-off holds clock pins to 60 ps at the typical corner. Leaves of 25
 # to 30 flops spread along the pick's narrow column reached 99 ps there, so
-# the leaves are kept small and short. The buffers are low-threshold, as in
-# the partitions, so that both trees slow alike from FF to SS; with regular
-# ones the partitions' flops sat 16 ps ahead of the top's at SS and 16 ps
-# behind at FF.
+# the leaves are kept small and short. The buffers are SLVT, as in the
+# partitions, so that both trees slow alike from FF to SS; with regular ones
+# the partitions' flops sat 16 ps ahead of the top's at SS and 16 ps behind
+# at FF.
 set_max_transition -clock_path 70 [all_clocks]
+
+# Partition latency
+# The builder balances the top's registers against a partition's latest
+# register, which its view gives, while the port budgets of both levels
+# count from the mean. The top's own registers are asked ahead by the
+# difference at SS, so that they land on the partitions' mean.
+if {$views_ready} {
+    set view [open [file join $::env(TOP_PART_VIEWS) tcu_part.SS.lib]]
+    set text [read $view]
+    close $view
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([0-9.]+)} $text -> latest]} {
+        error "clock: no max_clock_tree_path in the partition's SS view"
+    }
+    set view [open [file join $::env(TOP_PART_VIEWS) tcu_part.SS.insertion]]
+    set mean [string trim [read $view]]
+    close $view
+    set ahead [expr {$mean - $latest}]
+    set_clock_latency $ahead [all_registers -clock clk -clock_pins]
+    puts [format "clock: the top's registers asked %.1f ps ahead of the partitions' latest" $ahead]
+}
+
+# The root nets take wider wires: the trunk runs 130 um of M6 from the
+# west port to the crossing, and with the default rule the partitions' pins
+# were reached at 161 ps at SS on the sign-off's extraction, 154 ps with it.
 estimate_parasitics -placement
 clock_tree_synthesis \
-    -buf_list                     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf                     BUFx12_ASAP7_75t_L \
+    -buf_list                     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+    -root_buf                     BUFx24_ASAP7_75t_SL \
     -sink_clustering_size         12 \
     -sink_clustering_max_diameter 15 \
-    -apply_ndr                    none \
+    -apply_ndr                    root_only \
     {*}$tree_options
 
 # New tree buffers belong to no placement group, so legalizing would push
@@ -221,8 +268,6 @@ foreach inst [$block getInsts] {
     dict lappend partition_clocks [[$iterm getNet] getName] "[$inst getName]/clk"
     lappend partition_pins "[$inst getName]/clk"
 }
-set views_ready [expr {[file exists [file join $::env(TOP_PART_VIEWS) tcu_part.SS.insertion]]
-                       && [file exists [file join $::env(TOP_PART_VIEWS) tcu_part.FF.insertion]]}]
 proc add_partition_stage {cell clocks} {
     dict for {net pins} $clocks {
         insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
@@ -248,20 +293,24 @@ proc remove_partition_stage {} {
     estimate_parasitics -placement
 }
 
+# A stage is kept only if it brings the partitions closer at both corners:
+# one that trades SS for FF moved the partitions 14 ps behind the top at FF,
+# and the top's hold repair then put 2,615 buffers on their inputs.
 if {$views_ready} {
-    set best_cell  ""
-    set best_worst 1e9
+    set best_cell ""
+    set best_slow ""
+    set best_fast ""
     foreach cell [concat {""} $partition_stage_cells] {
         if {$cell ne ""} {
             add_partition_stage $cell $partition_clocks
         }
         lassign [partition_offsets $partition_pins] slow fast
-        set worst [expr {max(abs($slow), abs($fast))}]
         puts [format "clock: partitions against the top's mean with %s, %+.1f ps SS, %+.1f ps FF" \
             [expr {$cell eq "" ? "no stage" : $cell}] $slow $fast]
-        if {$worst < $best_worst} {
-            set best_worst $worst
-            set best_cell  $cell
+        if {$best_slow eq "" || (abs($slow) < abs($best_slow) && abs($fast) < abs($best_fast))} {
+            set best_slow $slow
+            set best_fast $fast
+            set best_cell $cell
         }
         if {$cell ne ""} {
             remove_partition_stage
@@ -292,8 +341,10 @@ set_false_path -from [get_ports scan_en]
 # ============================================================================
 # Repair
 # ============================================================================
+# Margins: placement parasitics read setup 3.1 ps long of the sign-off's at
+# 99% of the ends, and hold 0.0 ps long on the mean (runs/stage_margins.rst).
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin 4
 
 # The source inputs are kept as placed, but may take hold buffers between
 # their port buffer and the partition pin. Their hold is repaired inside the
@@ -309,7 +360,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         }
     }
 }
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0
 set link_cells 0
 foreach net $links {
     $net setDoNotTouch 1
