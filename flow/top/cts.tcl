@@ -71,9 +71,13 @@ puts "clock: $gates clock gates take ICGx5_ASAP7_75t_SL"
 # ============================================================================
 # The partitions' clock pins are sinks at the crossing. Where their timing
 # views are read, the tree allows for the insertion delay that they give.
-# The sign-off holds clock pins to 60 ps at the typical corner. Leaves of 25
-# to 30 flops spread along the pick's narrow column reached 99 ps there, so
-# the leaves are kept small and short. The buffers are SLVT, as in the
+# The sign-off holds clock pins to 60 ps at the typical corner. With LVT
+# buffers, leaves of 25 to 30 flops spread along the pick's narrow column
+# reached 99 ps there. Leaves of 12 under the SLVT buffers gave each head
+# buffer bank three levels below its gate, whose flops then came 40 ps
+# after the top's mean at SS on the sign-off's extraction and took the skew
+# through the hierarchy to 108.6 ps, so the leaves take up to 24 flops
+# within 25 um. The buffers are SLVT, as in the
 # partitions, so that both trees slow alike from FF to SS; with regular ones
 # the partitions' flops sat 16 ps ahead of the top's at SS and 16 ps behind
 # at FF.
@@ -106,8 +110,8 @@ estimate_parasitics -placement
 clock_tree_synthesis \
     -buf_list                     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
     -root_buf                     BUFx24_ASAP7_75t_SL \
-    -sink_clustering_size         12 \
-    -sink_clustering_max_diameter 15 \
+    -sink_clustering_size         24 \
+    -sink_clustering_max_diameter 25 \
     -apply_ndr                    root_only \
     {*}$tree_options
 
