@@ -931,18 +931,20 @@ release 1.3 (runs P11 and T18, clock and power run record, section 1).
 
 =============================================  ===========  ===========  ===========
 Segment                                        Release 1.3  Planned      Runs P13,
-                                                                         T20
+                                                                         T21
 =============================================  ===========  ===========  ===========
-Top port to the partitions' ``clk`` pins       150 ps       115 ps       129 ps
+Top port to the partitions' ``clk`` pins       150 ps       115 ps       102 ps
 Partition pin to the root gate's output        87 ps        60 ps        99 ps
 Root gate output to the flip-flops             174 ps       135 ps       130 ps
-Mean over all flip-flops of both levels        413 ps       310 ps       349 ps
+Mean over all flip-flops of both levels        413 ps       310 ps       323 ps
 =============================================  ===========  ===========  ===========
 
-On runs P13 and T20 the partition's root gate sits behind two BUFx24 and
+On runs P13 and T21 the partition's root gate sits behind two BUFx24 and
 the wire from the pin, and the top's registers behind the merge and bank
-gates sit at 376 ps, 20 ps after the partitions' mean, which the skew
-through the hierarchy (108.6 ps at SS) does not leave room for.
+gates sit at 348 ps, 28 ps after the partitions' mean, over the 20 ps that
+section 8.4 allows between the levels; the flat check, which times every
+path across the boundary, passes with +59.0 ps of setup and +4.0 ps of
+hold. The skew through the hierarchy is 92.1 ps at SS.
 
 11. Power targets
 =================

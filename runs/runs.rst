@@ -102,15 +102,19 @@ T19   SLVT tree, bank gates,         final           +28.6   0      +8.2    239 
       partition P12
 T20   Wider root wires, stage rule,  sign-off,       +42.0   0      +2.3    254       0     2,133 um2
       partition P13                  levels failed
+T21   Leaves of up to 24, partition  sign-off,       +41.9   0      +4.0    233       0     2,051 um2
+      P13                            levels failed
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 
-Runs T19 and T20 are development builds of release 1.4 (``trees_1_4.rst``).
+Runs T19 to T21 are development builds of release 1.4 (``trees_1_4.rst``).
 Run T19's figures are the layout tool's, and the flat, skew and power
 checks ran on it. Run T20's whole sign-off passed 28 checks and failed two:
 the levels check, since the partition of run P13 had no whole run of its
 own, and the record, whose figures moved. Without that run the top counts
 no power for its partitions, so its 23.8 mW and 1.03% of drop leave them
-out.
+out. Run T21 takes leaves of up to 24 flip-flops, which brings the skew
+through the hierarchy from 108.6 to 92.1 ps at SS; its whole sign-off failed
+the same two checks.
 
 Run T18 is the top of release 1.3, with the partition of run P11, whose
 layout the rebuild made again, equal by content, and with release 1.2's

@@ -150,6 +150,8 @@ Try   Change                                                    Pins at SS    Ou
                                                                               builder
 4     2, the top's registers asked ahead by the view's latest   114 ps        Kept, no stage
       less its mean
+5     On release 1.4's netlist, leaves of up to 24 flip-flops   102 ps        Kept (run T21)
+      within 25 um instead of 12 within 15 um                   (sign-off)
 ====  ========================================================  ============  ================
 
 On release 1.4's netlist the top's registers, behind the merge and bank
@@ -184,54 +186,57 @@ check's, both on the sign-off's extraction. Power rests on the register
 files' typical-only views and is an estimate.
 
 =============================================  ===========  ===========  ===========  ==============
-Figure                                         P11, T18     P12, T19     P13, T20     Goal
+Figure                                         P11, T18     P12, T19     P13, T21     Goal
 =============================================  ===========  ===========  ===========  ==============
-Mean insertion of ``clk`` at SS, flat          413 ps       357 ps       349 ps       330 ps
-Mean insertion of ``clk`` at FF, flat          245 ps       237 ps       230 ps       --
-Skew of ``clk`` at SS and FF                   30.0 / 22.7  78.0 / 56.8  108.6 /      100 ps
-                                                                         70.4
+Mean insertion of ``clk`` at SS, flat          413 ps       357 ps       323 ps       330 ps
+Mean insertion of ``clk`` at FF, flat          245 ps       237 ps       218 ps       --
+Skew of ``clk`` at SS and FF                   30.0 / 22.7  78.0 / 56.8  92.1 / 57.7  100 ps
 Delay cells on a partition's source links      1,056        95           72           300
 Delay and hold cells on the top's links        0            3            0            0
 Partition setup at SS (sign-off)               +1.2 ps      +50.7 ps     +48.1 ps     +20 ps
-Top setup at SS (sign-off)                     +21.3 ps     --           +42.0 ps     +15 ps
+Top setup at SS (sign-off)                     +21.3 ps     --           +41.9 ps     +15 ps
 Flat setup at SS                               +23.3 ps     +47.9 ps     +59.0 ps     +15 ps
-Flat hold at FF                                +8.3 ps      +5.4 ps      +2.3 ps      0
-Full-load standard-cell power                  39.29 mW     29.48 mW     28.81 mW     36.0 mW
-Quarter-rate ratio                             38.6%        37.2%        37.2%        35%
-Idle ratio                                     8.9%         11.4%        11.4%        9%
+Flat hold at FF                                +8.3 ps      +5.4 ps      +4.0 ps      0
+Full-load standard-cell power                  39.29 mW     29.48 mW     28.67 mW     36.0 mW
+Quarter-rate ratio                             38.6%        37.2%        36.9%        35%
+Idle ratio                                     8.9%         11.4%        10.8%        9%
 Partition cells                                21,920       19,544       19,811       --
 =============================================  ===========  ===========  ===========  ==============
 
 Run P13's whole sign-off passed every check but the record, whose figures
 moved. Run T20's passed every check but the levels check, since P13 had not
-yet had its whole run when T20's ran, and the record. The register
+yet had its whole run when T20's ran, and the record. Run T21, the same top
+with leaves of up to 24, passed the same checks and failed the same two,
+with setup +41.9 ps and hold +4.0 ps. The register
 revision 2 ECO on run T20 keeps every frozen view once the names of the
 cells that it removes are those of the new netlist, and meets its goals
 (27 cells added, 6 removed, 211 nets rerouted, +41.4 ps of setup), on a
 sign-off run of the frozen, slack, goals and equivalence checks only.
 
-The skew check fails on run T20: 108.6 ps at SS, from the partitions'
+The skew check failed on run T20: 108.6 ps at SS, from the partitions'
 ungated capture registers at 308 ps to the top's head buffer entries of
-partition 3 at 417 ps. Those entries' bank gates drive three levels of the
-top's small leaves, and the top's registers sit 20 ps after the
-partitions'. A stage ahead of the partitions' pins that would close that
-gap moves them at least 14 ps behind the top at FF, which the top's hold
-repair answers with thousands of buffers.
+partition 3 at 417 ps, with a mean insertion of 349 ps. Those entries' bank
+gates drove three levels of the top's leaves of 12, and the top's registers
+sat 30 ps after the partitions'. A stage ahead of the partitions' pins that
+would close that gap moved them at least 14 ps behind the top at FF, which
+the top's hold repair answers with thousands of buffers. With leaves of up
+to 24 (run T21) the top's registers come 28 ps earlier, the partitions'
+pins are reached at 102 ps instead of 129 ps, and the skew is 92.1 ps.
 
-The full-load power fell by 10.5 mW, most of it in the partitions, whose
+The full-load power fell by 10.6 mW, most of it in the partitions, whose
 output queue entries are no longer clocked in every cycle (6.24 mW a
 partition on run P12, against 8.28 mW). The power with tracing off fell by
-0.22 mW only, so the idle ratio rose from 8.9% to 11.4%, as the TCU
+0.40 mW only, so the idle ratio rose from 8.9% to 10.8%, as the TCU
 specification, section 11, foresees for savings inside the partitions. The
-clock tree and gates take 1.67 mW with tracing off on run P12, against
-1.34 mW in release 1.3: the ungated branches of the SLVT trees, padded to
-the gated trees' insertion, and the larger root cells toggle in every
-cycle.
+clock tree and gates take 1.42 mW with tracing off on runs P13 and T21
+(1.67 mW on P12 and T19), against 1.34 mW in release 1.3: the ungated
+branches of the SLVT trees, padded to the gated trees' insertion, and the
+larger root cells toggle in every cycle.
 
 7. Not done
 ===========
 
 The clean rebuild, the revised top's whole sign-off run and the release
-runs were not made on these layouts. The power ratio check ran on runs P12,
-T19, P13 and T20. The skew through the hierarchy, the flat insertion and
-the power left on with tracing off are open.
+runs were not made on these layouts. The power ratio check ran on runs P12
+and T19, P13 and T20, and P13 and T21. The power left on with tracing off,
+and with it both ratios, is open.
