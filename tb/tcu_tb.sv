@@ -120,7 +120,6 @@ module tcu_tb;
   bit          sampled_req       = 0;
   logic [31:0] sampled_rdata     = '0;
   longint      req_rise_cycle   = 0;
-  logic [31:0] req_rise_count   = '0;
   longint      req_fall_cycle   = 0;
   longint      ack_rise_cycle   = 0;
   logic [31:0] ack_rise_count   = '0;
@@ -207,7 +206,6 @@ module tcu_tb;
       end
       if (cfg_req && !sampled_req) begin
         req_rise_cycle  = at;
-        req_rise_count  = count;
         reset_since_req = low;
       end
       if (!cfg_req && sampled_req) begin
@@ -2409,9 +2407,8 @@ module tcu_tb;
     // count
     for (int k = 0; k < 3; k++) begin
       reg_read(REG_COUNT, value);
-      if ($signed(value - req_rise_count) < 0 || $signed(ack_rise_count - value) < 0) begin
-        error($sformatf("COUNT %08h outside the transfer, counts %08h to %08h", value, req_rise_count,
-                        ack_rise_count));
+      if (value != ack_rise_count - 32'd1) begin
+        error($sformatf("COUNT %08h, the count in the cycle of the read is %08h", value, ack_rise_count - 32'd1));
       end
       cycles(k);
     end

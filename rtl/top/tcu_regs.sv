@@ -56,9 +56,10 @@ module tcu_regs (
 
   localparam logic [31:0] ID_VALUE          = 32'h5443_5501;
 
-  // The access is performed one cycle before cfg_ack rises, when the count
-  // at the port is eight ahead of format_count. E is that count plus 16.
-  localparam logic [31:0] ACK_COUNT_OFFSET  = 32'd8;
+  // The access is performed in the cycle before cfg_ack rises, in which the
+  // count at the port is seven ahead of format_count (count_stage[7]). E is
+  // the count in the cycle in which cfg_ack rises plus 16, so 24 ahead.
+  localparam logic [31:0] ACK_COUNT_OFFSET  = 32'd7;
   localparam logic [31:0] CHANGE_OFFSET     = 32'd24;
 
   // Cycles that a change stays open after cfg_ack rises, less one
