@@ -66,8 +66,8 @@ diff -ru a/rtl/top/tcu_regs.sv b/rtl/top/tcu_regs.sv
 -  localparam logic [31:0] ID_VALUE          = 32'h5443_5501;
 +  localparam logic [31:0] ID_VALUE          = 32'h5443_5502;
  
-   // The access is performed one cycle before cfg_ack rises, when the count
-   // at the port is eight ahead of format_count. E is that count plus 16.
+   // The access is performed in the cycle before cfg_ack rises, in which the
+   // count at the port is seven ahead of format_count (count_stage[7]). E is
 @@ -182,24 +184,37 @@
    logic        late_flag;
    logic        order_flag;
