@@ -72,12 +72,13 @@ Reset          Minimum length                Notes
 =============  ============================  ===============================================
 
 After ``rst_n`` rises, no credit is returned for 16 cycles, the 64 initial
-credits of each source follow one a cycle, and ``STATUS.READY`` is set
-about 85 cycles after the release.
+credits of each source follow one a cycle, and ``STATUS.READY`` reads 1
+from 2 cycles after the last initial credit (TCU interface specification,
+sections 4.3 and 5.2).
 
-The sync count ``sync_count`` must increase by exactly one in each trace
-cycle while the unit is in use. It must be the same count from which the
-sources take their stamps.
+The sync count ``sync_count`` must increase by exactly one in every trace
+clock cycle while ``rst_n`` is high. It must be the same count from which
+the sources take their stamps.
 
 3. Source links
 ===============
@@ -99,8 +100,8 @@ Reset release     Its link logic leaves reset within 8 cycles after ``rst_n``
                   rises at the block's port.
 ================  ===============================================================
 
-A credit returns 3 cycles after its event arrives. A source whose own delay
-from a credit pulse to the event that it allows is under 61 cycles can
+A credit returns 2 cycles after its event arrives. A source whose own delay
+from a credit pulse to the event that it allows is under 62 cycles can
 therefore send in each cycle. A source that breaks the lateness rule sets
 ``STATUS.LATE`` and its bit of ``LATE_SOURCES``, and its events may then
 leave out of order.
@@ -148,9 +149,13 @@ The register port is a four-phase request and acknowledge transfer on
 ``clk``. No transfer is acknowledged while the trace domain is in reset.
 
 A trace starts with a write to ``ENABLE``. The write waits for
-``STATUS.READY`` after a reset and for the close of an earlier change. Its
-acknowledge can therefore take about 85 cycles after a reset, and up to 80
-cycles after an earlier write. ``CHANGE_COUNT`` then gives
+``STATUS.READY`` after a reset and for the close of an earlier change.
+A write that waits for ``READY`` after a reset is acknowledged in cycle
+c + 82 or c + 83, c being the cycle in which ``rst_n`` rises (TCU interface
+specification, section 10.1).
+A write that waits for an earlier change is performed in the cycle in which
+the count reaches E + 64 of that change and acknowledged in the next, 81
+cycles after the earlier write's ``cfg_ack``. ``CHANGE_COUNT`` then gives
 the effective count E. Events stamped from E on follow the new setting, and
 earlier ones the old setting. To end a trace, write 0 to ``ENABLE`` and
 read ``STATUS`` until ``CHANGING`` is 0, ``IDLE`` is 0xF and ``EMPTY`` is 1.

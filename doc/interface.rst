@@ -20,9 +20,11 @@ and the derivation of the sizes are in the TCU specification (spec.rst).
 Two register revisions are described. They differ only in the registers of
 section 5.2.
 
-Two clocks are used. The trace clock ``clk`` runs at 1.1 GHz and clocks the
-sources, the sync count, the register port and the merge. The export link
-clock ``exp_clk`` runs at 800 MHz and is asynchronous to ``clk``.
+Two clocks are used. The trace clock ``clk`` clocks the sources, the sync
+count, the register port and the merge, and the export link clock
+``exp_clk`` clocks the export link. In functional mode ``clk`` runs at
+1.1 GHz and ``exp_clk`` at 800 MHz, in any phase. Other frequencies are
+outside this specification.
 
 2. Top-level ports
 ==================
@@ -64,9 +66,11 @@ Scan chains 0 to 15 run through the partitions (chains 4N to 4N+3 through
 =============
 
 ``sync_count`` is the chip's global sync count. It must increase by exactly
-one in every trace clock cycle while the unit is in use. The unit derives
+one in every trace clock cycle while ``rst_n`` is high. The unit derives
 the count of each pipeline stage from it, and a count that stops or jumps
-breaks the ordering and the stamps.
+breaks the ordering and the stamps. The order check of section 8.4 spans
+traces, so a count that jumps back between two traces sets ``ORDER`` on the
+first record of the next trace.
 
 In this document "the count at cycle t" is the value of ``sync_count`` at
 the port in cycle t.
@@ -110,9 +114,9 @@ Reset             The source's link logic is reset by ``rst_n``, and leaves rese
 4.3 Credits
 -----------
 
-After a reset each source holds no credit. No credit is returned in the
-first 16 cycles after ``rst_n`` rises at the port. The unit then owes each
-source 64 initial credits, and returns them in consecutive cycles.
+After a reset each source holds no credit, and the unit owes each source 64
+initial credits. The first initial credit is in cycle c + 16 or c + 17
+(cycle c of section 10.1), and the 64 follow in consecutive cycles.
 
 The unit keeps one count of credits owed for each source. The count is
 increased by the initial credits, by each event whose buffer entry is freed
@@ -122,7 +126,9 @@ the count is above zero. A source therefore never holds more than 64
 credits, and gets back every credit that it spends.
 
 An event is discarded when its source is disabled for that event's stamp
-(section 6.2). Its credit is returned as for any other event.
+(section 6.2). Its credit is returned as for any other event. With no other
+credit owed, the credit of a discarded event, or of one that passes through
+an empty buffer, is returned 2 cycles after the event arrives.
 
 4.4 Late events
 ---------------
@@ -130,9 +136,10 @@ An event is discarded when its source is disabled for that event's stamp
 The unit latches the count in the cycle in which each event arrives. An
 event that arrives more than 48 counts after its stamp is late. It is kept
 and exported, but it may then leave out of order. Each late event sets bit
-``LATE`` of ``STATUS`` and its source's bit of ``LATE_SOURCES``. The late
-check compares the stamp with the arrival count as in section 7.2, so an
-event more than 32,816 counts late does not set them.
+``LATE`` of ``STATUS`` and its source's bit of ``LATE_SOURCES``. A late
+event that is discarded sets neither. The late check compares the stamp
+with the arrival count as in section 7.2, so an event more than 32,816
+counts late does not set them.
 
 An event more than 16384 counts late starts its partition's age state
 (section 8.3) without the unit's. Until a head at the top reaches 16384
@@ -152,25 +159,29 @@ The register port is a four-phase request and acknowledge transfer in the
 trace clock domain.
 
 1. The requester drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and
-   then raises ``cfg_req``. It holds them stable until ``cfg_ack`` is high.
+   raises ``cfg_req``. The three are sampled with ``cfg_req``, so they may
+   be driven in the cycle in which it rises. They must stay stable until
+   ``cfg_ack`` is high and are free from then on.
 2. The unit performs the access and raises ``cfg_ack``. For a read,
    ``cfg_rdata`` is valid for as long as ``cfg_ack`` is high.
 3. The requester lowers ``cfg_req``.
 4. The unit lowers ``cfg_ack``. The requester may raise ``cfg_req`` again
    once it has seen ``cfg_ack`` low.
 
-``cfg_ack`` rises no earlier than 2 cycles after ``cfg_req`` rises and
-falls 1 to 3 cycles after ``cfg_req`` falls. A read has no side effect.
+``cfg_ack`` rises exactly 2 cycles after ``cfg_req`` rises, unless the
+access waits (section 5.3), and falls 1 to 3 cycles after ``cfg_req``
+falls. A read has no side effect.
 ``cfg_rdata`` is 0 while ``cfg_ack`` is low and during the acknowledge of a
 write. Address bits 1:0 are ignored.
 An address that is not in the map reads 0 and ignores writes, and its
 transfer completes normally.
 
 No transfer is accepted while the trace domain is in reset: ``cfg_ack``
-stays low. A request that is held high through a reset is served once the
-reset has ended. A reset in the middle of a transfer ends it: ``cfg_ack``
-falls, and whether a write took effect is not defined, since the reset
-clears every register that a write reaches.
+stays low. A request held through a reset is acknowledged in cycle c + 5
+or c + 6 (section 10.1), unless the access waits (section 5.3). A reset in
+the middle of a transfer ends it: ``cfg_ack`` falls, and whether a write
+took effect is not defined, since the reset clears every register that a
+write reaches.
 
 5.2 Register map
 ----------------
@@ -217,7 +228,8 @@ Bit    Name            Access  Rev   Set when
 7:4    ``IDLE``        RO      1, 2  Bit N: partition N reports idle and none of its records is on the way to the export buffer
 8      ``EMPTY``       RO      1, 2  The export buffer is empty, as seen from the trace clock side
 9      ``CHANGING``    RO      1, 2  An enable change is open (section 6.2)
-10     ``READY``       RO      1, 2  All initial credits have been returned
+10     ``READY``       RO      1, 2  All initial credits have been returned. Reads 1 from 2 cycles after
+                                     the last initial credit (section 4.3), cycle c + 81 or c + 82
 11     ``FULL``        RW1C    2     The merge had a record to write and the export buffer had no room
 31:12  reserved        RO      1, 2  0
 =====  ==============  ======  ====  ===================================================================
@@ -240,15 +252,24 @@ export link. When ``exp_ready`` is held low and events keep arriving, the
 merge stops once the buffer is full, and ``FULL`` is set.
 
 ``RECORDS`` and ``DISCARDS`` count modulo 2^32 and return their value in the
-cycle in which the read is performed.
+cycle in which the read is performed. ``LATE`` and ``LATE_SOURCES`` show a
+late event in reads performed from 4 cycles after it arrives, ``DISCARDS``
+a discarded event from 6 cycles after, and ``RECORDS`` and ``ORDER`` a
+record from the cycle after it is written into the export buffer.
 
 ``IDLE`` and ``EMPTY`` together tell software that a run's stream is
 complete. Bit N of ``IDLE`` reads 1 when the top has registered partition
 N's idle report (section 11.2) and none of the records taken from that
 partition is between the top's pick and the export buffer. The report lags
-the partition's state by two cycles. ``EMPTY`` reads 1 when every record written into the export
-buffer has been read from it toward the export link, as the trace clock
-side sees it, and while the trace side sees the export domain in reset.
+the partition's state by two cycles. Bit N of ``IDLE`` reads 1 in every read
+performed 4 or more cycles after the later of the close of the change that
+disabled the partition (the cycle in which the count reaches E + 64) and the
+write of its last record into the export buffer. ``EMPTY`` reads 1 when
+every record written into the export buffer has been read from it toward
+the export link, as the trace clock side sees it, and while the trace side
+sees the export domain in reset. ``EMPTY`` reads 1 in every read performed 2
+or more trace cycles after the last record written into the buffer has been
+put on offer.
 
 A read performed in trace cycle r (the cycle before ``cfg_ack`` rises) that
 returns ``IDLE`` at 0xF and ``EMPTY`` at 1 shows that every event that a
@@ -332,11 +353,13 @@ the same events and the same writes at the same counts therefore export the
 same records, however the events' arrival times differ within the 48-count
 bound.
 
-The unit holds only the settings before and after the last change. An
-event stamped before an earlier change is therefore judged by the setting
-before the last change. A stamp more than 32768 counts before E compares as
-at or after E (section 7.2), so such an event is judged by the new setting.
-Both cases arise only for late events (section 4.4).
+The change judges the events that arrive from the cycle in which its
+``cfg_ack`` rises. Once it has closed, every event is judged by the new
+setting. The unit holds only the settings before and after the last change,
+so an event stamped before an earlier change is judged by the setting before
+the last change. A stamp more than 32768 counts before E compares as at or
+after E (section 7.2), so such an event is judged by the new setting. Only
+late events (section 4.4) can meet any of these cases.
 
 A source that the change enables takes part in the ordering from the
 cycle in which the change reaches its partition. The change stays open
@@ -376,10 +399,11 @@ events are that far apart.
 An uncontended event reaches the export buffer no later than 11 trace cycles
 after it becomes eligible. From the export buffer to ``exp_valid`` it takes
 at most 1 trace cycle and 5 export cycles while ``exp_ready`` is high and
-the buffer is otherwise empty. Measured at the ports, an uncontended event
-is on offer at the export link within 11 x 0.909 ns + 0.909 ns + 5 x 1.25 ns
-of the cycle in which the count reaches S + 48, or of its arrival if that is
-later.
+the buffer is otherwise empty. At the ports, an uncontended event is on
+offer at the export link within 11 x 0.909 ns + 0.909 ns + 5 x 1.25 ns,
+measured from the rising edge of ``clk`` that begins the cycle in which the
+count reaches S + 48, or in which the event arrives if that is later, to the
+rising edge of ``exp_clk`` that puts the record on offer.
 
 7.4 Throughput
 --------------
@@ -506,9 +530,17 @@ low.
 
 ``rst_n`` resets the trace domain and ``exp_rst_n`` the export domain. Each
 is asserted low, asynchronous at the port and synchronized in its own domain
-and into the other one. Both clocks must run during a reset. The minimum
-lengths below cover the synchronizers, the path into the partitions, the
-partitions' clock gates and the deepest pipeline that each reset clears.
+and into the other one. In this document cycle f is the trace cycle in which
+``rst_n`` falls at the port and cycle c the one in which it rises.
+
+Both clocks must run during a reset. ``exp_clk`` may stop while neither
+reset is asserted. The export link then waits as while ``exp_ready`` is low.
+
+The minimum lengths below cover the synchronizers, the path into the
+partitions, the partitions' clock gates and the deepest pipeline that each
+reset clears. They count each crossing into the other domain at the
+frequencies of section 1, so the length of ``rst_n`` holds for an
+``exp_clk`` of 800 MHz.
 
 ==============  ============================  =========================================
 Reset           Minimum length                 Counted in
@@ -516,6 +548,10 @@ Reset           Minimum length                 Counted in
 ``rst_n``       32 trace cycles                cycles of ``clk`` while low
 ``exp_rst_n``   16 export cycles               cycles of ``exp_clk`` while low
 ==============  ============================  =========================================
+
+After ``rst_n`` falls, ``src_credit`` can still pulse and ``cfg_ack`` can
+still rise up to cycle f + 5. From cycle f + 6 both are low until the reset
+ends.
 
 10.2 What each reset does
 -------------------------
@@ -528,9 +564,13 @@ Reset                 Effect
 ``rst_n`` alone       Every trace domain register is cleared: partitions, merge,
                       formatter and registers. Held events are lost, and credits are
                       withdrawn (the sources are reset too). The export buffer is
-                      emptied on both sides. A record on offer at the export link
-                      stays on offer until it is transferred. After the reset the
-                      initial credits of section 4.3 are returned.
+                      emptied on both sides. Until the reset reaches the export
+                      domain the export side reads on, so up to 6 records of events
+                      accepted before the reset, each put on offer within 6 export
+                      cycles after ``rst_n`` falls, still leave in order. A record
+                      on offer stays on offer until it is transferred or an export
+                      reset clears it. After the reset the initial credits of
+                      section 4.3 are returned.
 ``exp_rst_n`` alone   The export link stage is cleared and ``exp_valid`` falls. The
                       export buffer is emptied on both sides, and the records in it
                       are lost. The merge stops while the export domain is in reset,
@@ -540,8 +580,8 @@ Both                  Both of the above. No record stays on offer.
 ====================  =================================================================
 
 ``exp_valid`` is low from the fourth rising edge of ``exp_clk`` after
-``exp_rst_n`` falls until at least one cycle after the export domain leaves reset, unless
-a record was on offer when ``rst_n`` alone was asserted.
+``exp_rst_n`` falls until at least one cycle after the export domain leaves
+reset.
 
 11. Partition interface
 =======================

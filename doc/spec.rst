@@ -78,34 +78,34 @@ a mux-D scan flop. Data registers whose contents are read only behind a
 valid flag (the staging and queue entries, the head buffers, the export
 stage's skid slots) take no reset. ``tcu_reset`` synchronizes each reset in its domain with
 a two-stage ``tcu_sync`` and also synchronizes the result into the other
-domain. The trace reset reaches a partition through a register at the top, a
-register near the channel crossing and the partition's input register, which
-is on the ungated clock. A reset forces the root clock gates open, to let a
+domain. The trace reset reaches a partition through two registers at the
+top, ``trace_rst_n``, which also resets the top's trace registers, and
+``part_rst_n``, one for each partition. The partition takes its ``rst_n``
+straight to its units. A reset forces the root clock gates open, to let a
 synchronous reset reach a partition whose gate was closed.
 
 The minimum length of a reset covers its synchronizer, the path into the
 partitions, the root clock gate, the clearing edge and the return of the
 export buffer pointers across the clocks. The steps of ``rst_n`` are listed
-below in trace cycles. The path into the export domain starts once the
-reset register at the top is set and runs beside the path into the
-partitions.
+below in trace cycles. The path into the export domain starts at
+``trace_rst_n`` and runs beside the path into the partitions.
 
 =========  =======================================================  ======  ====
 Path       Step                                                     Cycles  Done
 =========  =======================================================  ======  ====
 Both       Port synchronizer, two stages and the asynchronous edge  3       3
-Both       Reset register at the top                                1       4
-Partition  Register near the crossing, partition input register     2       6
-Partition  Root clock gate forced open                              1       7
-Partition  First gated edge clears the partition's registers        1       8
+Both       Register ``trace_rst_n`` at the top                      1       4
+Partition  Register ``part_rst_n`` at the top                       1       5
+Partition  Root clock gate forced open                              1       6
+Partition  First gated edge clears the partition's registers        1       7
 Export     Crossing into the export domain, 3 export cycles         5       9
            (3.75 ns)
 Export     Read side cleared, 1 export cycle (1.25 ns)              2       11
 Export     Read pointer back through the trace side's synchronizer  3       14
 =========  =======================================================  ======  ====
 
-The longest path is 14 trace cycles. The steps of ``exp_rst_n`` are listed
-below in export cycles.
+The partition path takes 7 trace cycles and the export path 14, the
+longest. The steps of ``exp_rst_n`` are listed below in export cycles.
 
 =======================================================  ======  ====
 Step of ``exp_rst_n``                                    Cycles  Done
@@ -126,15 +126,18 @@ Both clocks must run during a reset.
 2.3 Reset release and initial credits
 -------------------------------------
 
-After ``rst_n`` rises at the port, the ingress leaves reset 5 or 6 trace
-cycles later (two synchronizer stages, one possible cycle for the
-asynchronous edge and the three registers of section 2.2). Each ingress then
-waits 11 cycles before it returns its 64 initial credits, one a cycle,
-which keeps the first 16 cycles free of credit pulses. A source's
-link logic leaves reset no later than 8 cycles after ``rst_n`` rises, which
-leaves 8 cycles of margin. The last initial credit leaves about 80 cycles
-after the release, and ``STATUS.READY`` is set a few cycles later, once the
-four ``sts_ready`` outputs have reached the register block.
+After ``rst_n`` rises at the port in cycle c (TCU interface specification,
+section 10.1), the ingress leaves reset 4 or 5 trace cycles later (two
+synchronizer stages, one possible cycle for the asynchronous edge and the
+two registers of section 2.2). The partition's initial credit timer starts
+the 64 initial credits of each ingress 11 cycles later, and the credit pulse
+register sends the first in cycle c + 16 or c + 17 and the rest one a
+cycle. A source's link logic leaves reset no later than 8 cycles after
+``rst_n`` rises, which leaves 8 cycles of margin. The last initial credit
+leaves in cycle c + 79 or c + 80. Each partition's ``sts_ready`` register
+rises in the next cycle and the register block's input register in the one
+after, so ``STATUS.READY`` reads 1 from 2 cycles after the last initial
+credit (cycle c + 81 or c + 82).
 
 3. Units
 ========
@@ -329,14 +332,18 @@ on ``ctl_enable``, ``ctl_enable_prev``, ``ctl_change_count`` and
 ``ctl_change_open``. The ingress selects the setting by the event's stamp
 while the change is open, and uses the new setting once it has closed.
 
-The margin of 16 counts covers the 4 cycles from the register write to the
-ingress compare (register block, ``ctl_`` register near the crossing,
-partition input register, ingress), because the first event stamped E can
-arrive when the count at the port reaches E. The change closes at E + 64.
-The last event stamped before E arrives by E + 47 and is compared at the
-ingress 2 cycles later, which leaves 15 counts of margin. While the change
-is open, a source that it disabled takes part in the ordering, and a
-further write to ``ENABLE`` waits.
+The register block's enable words load at the edge that raises the write's
+``cfg_ack`` and feed the partitions' input registers directly. These load
+at the next edge, as does the link register with the event that arrived in
+the cycle in which ``cfg_ack`` rose, and the ingress compares the two in the
+following cycle. The change therefore judges the events that arrive from
+the cycle in which ``cfg_ack`` rises, when the count at the port is E - 16.
+The first event stamped E can arrive when the count reaches E, which leaves
+16 counts of margin. The change closes at E + 64 over the same path, and
+events that arrive up to the count E + 63 are still judged by their stamps.
+The last event stamped before E arrives by E + 47, which also leaves 16
+counts of margin. While the change is open, a source that it disabled takes
+part in the ordering, and a further write to ``ENABLE`` waits.
 
 A write to ``ENABLE`` also waits until the initial credits have all been
 returned (``STATUS.READY``). A source discards the events that it retired
@@ -413,9 +420,10 @@ Each source holds at most 64 credits against its 64-entry buffer. An event
 spends its credit at the source. The credit is returned when the event's
 buffer entry is freed, as it moves into staging or passes there through the
 bypass, or when the event is discarded. The buffer cannot overflow. With
-traffic flowing, a credit comes back 3 trace cycles after the event arrives
-(ingress, staging, credit pulse register). A source whose own
-credit-to-event latency is under 61 cycles can send in each cycle.
+traffic flowing, a credit comes back 2 trace cycles after the event arrives
+(ingress register, credit pulse register), since the credit pulse register
+is loaded at the edge at which the event enters staging. A source whose own
+credit-to-event latency is under 62 cycles can send in each cycle.
 
 The partition sends an event to the top only while it holds one of 4
 credits, one for each entry of its head buffer. The round trip takes 4
@@ -844,10 +852,10 @@ drives the ungated branch and the root clock gate. The root gate's enable is
 the partition's reset, any source taking part, any event held, any credit
 owed to or by the top, or the drain time that lets the idle report pass the
 registers that the top reads. The ingress valid, discard and credit
-flip-flops, the initial-credit timer, the partition's input registers and
-the gate's enable logic stay on the ungated branch, about 90 flip-flops. A
-reset forces the gate open. In layout the root gate takes the ICGx8DC cell,
-since it drives the whole gated tree, whose first level lies behind it.
+flip-flops, the initial-credit timer and the gate's enable logic stay on
+the ungated branch, about 90 flip-flops. A reset forces the gate open. In
+layout the root gate takes the ICGx8DC cell, since it drives the whole
+gated tree, whose first level lies behind it.
 
 Below the root gate, three levels of buffers reach leaves of up to 64
 flip-flops. The 520 registers that capture the source links are clocked
