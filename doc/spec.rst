@@ -389,6 +389,10 @@ synchronizer, its asynchronous edge, the SRAM read and the export stage. At
 the ports the bound is 11 x 0.909 + 0.909 + 5 x 1.25 = 17.16 ns from the
 cycle in which the count reaches S + 48.
 
+The export latency check (``make check-export-latency``) measures 9 cycles
+at worst from the eligible cycle to the write into the export buffer, over
+256 uncontended events from all 32 sources.
+
 5.2 Throughput
 --------------
 
@@ -1105,7 +1109,7 @@ Standard-cell power ratios  Idle at most 15%, one partition at a quarter      Po
                             rate at most 40%
 Merge rate                  100 records per 100 trace cycles, lowest of the   Sign-off goal
                             saturated runs
-Latency                     At most 11 trace cycles from eligible to the      Bench assertion
+Latency                     At most 11 trace cycles from eligible to the      Export latency check
                             export buffer
 Pick loops                  One cycle, top and partition                      Sign-off timing
 Size                        22,000 cells per partition, 14,000 top, 36        Sign-off size

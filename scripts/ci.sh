@@ -54,6 +54,10 @@ step part_function  signoff_only tcu_part lock,design,bench
 # design, which the sign-off's bench may not reach
 step bench_gates    make bench
 
+# Eligible to export buffer write of uncontended events, and its fault
+step export_latency       make check-export-latency
+step export_latency_fault make check-export-latency-fault
+
 # Register revision 2: design and bench on the patched copy, and the proof
 # of its FULL flag with its fault
 rev2_function() {
@@ -78,8 +82,8 @@ wait $lane
 cat "$LOGS/mutant_lane.out"
 
 # Verdict
-steps=(top_function part_function bench_gates rev2_function rev2_formal mutant_runs mutant_proofs
-       part_flow part_floorplan part_equiv top_synth part_early top_early)
+steps=(top_function part_function bench_gates export_latency export_latency_fault rev2_function rev2_formal
+       mutant_runs mutant_proofs part_flow part_floorplan part_equiv top_synth part_early top_early)
 passed=0
 failures=()
 for name in "${steps[@]}"; do
