@@ -124,7 +124,7 @@ def insertion(arguments):
     with ThreadPoolExecutor(max_workers=min(arguments.threads, 4)) as pool:
         trees = dict(zip(jobs, pool.map(lambda job: walk(arguments.timer, *job, release, out), jobs)))
     flat = {corner: read_table(release / "checks/flat" / f"func.{corner}.arrivals.tsv",
-                               ["pin", "level", "early_ps", "late_ps", "latency_ps"]) for corner in CORNERS}
+                               ["pin", "level", "kind", "early_ps", "late_ps", "latency_ps"]) for corner in CORNERS}
 
     report = []
     say = report.append
@@ -189,11 +189,12 @@ def insertion(arguments):
             f" CLK arrival {spread([row['latency'] for row in gates])}")
         say(f"   register-file clock pins: {len(files)}, arrival {spread([row['latency'] for row in files])}")
 
-        rows = flat[corner]
-        say(f"-- flat, both levels joined ({len(rows)} flops): latency mean std min max")
-        say(f"   all        {spread([float(row['latency_ps']) for row in rows])}")
-        for level in ["top", *PARTITIONS]:
-            say(f"   {level:10} {spread([float(row['latency_ps']) for row in rows if row['level'] == level])}")
+        for kind, label in (("flop", "flops"), ("regfile", "register file clock pins")):
+            rows = [row for row in flat[corner] if row["kind"] == kind]
+            say(f"-- flat, both levels joined ({len(rows)} {label}): latency mean std min max")
+            say(f"   all        {spread([float(row['latency_ps']) for row in rows])}")
+            for level in ["top", *PARTITIONS]:
+                say(f"   {level:10} {spread([float(row['latency_ps']) for row in rows if row['level'] == level])}")
         say("")
 
     text = "\n".join(report)

@@ -18,6 +18,7 @@ SESSION_TIMEOUT_S = 3600
 STITCH_TIMEOUT_S = 1800
 CLASSES = ["top", "crossing", "partition"]
 OUT = CHECKS / "flat"
+LATE_PIN = ""
 
 
 class Missing(Exception):
@@ -127,7 +128,7 @@ def session(mode, corner, top, part, joined, gates):
     stitch_key, files, _ = joined[corner]
     inputs = [script, Path("scripts/flat_design.tcl"), sdc, top["netlist"], part["netlist"]]
     gate_folder, gate_key = gates[corner]
-    key = signature(inputs, mode, corner, stitch_key, gate_folder, gate_key)
+    key = signature(inputs, mode, corner, stitch_key, gate_folder, gate_key, LATE_PIN)
     stamp = Path(f"{stem}.stamp")
     figures = Path(f"{stem}.figures")
     if stamp.exists() and figures.exists() and stamp.read_text() == key:
@@ -140,7 +141,7 @@ def session(mode, corner, top, part, joined, gates):
                    env={"FLAT_CORNER": corner, "FLAT_SDC": str(sdc), "FLAT_OUT": str(stem),
                         "FLAT_TOP_NETLIST": str(top["netlist"]), "FLAT_PART_NETLIST": str(part["netlist"]),
                         "FLAT_SPEF": " ".join(map(str, files)), "FLAT_INSTANCES": " ".join(PARTITIONS),
-                        "CELL_SEQ_DIR": str(gate_folder)})
+                        "CELL_SEQ_DIR": str(gate_folder), "FLAT_LATE_PIN": LATE_PIN})
     except CannotRun:
         found = [line for line in log.read_text(errors="replace").splitlines()
                  if line.startswith("FLAT missing parasitics")] if log.exists() else []
@@ -252,64 +253,85 @@ def check_timing(threads, faults, stock_gates=False):
 # ----------------------------------------------------------------------------
 def latencies(path):
     rows = path.read_text().splitlines()
-    if not rows or rows[0].split("\t") != ["pin", "level", "early_ps", "late_ps", "latency_ps"]:
+    if not rows or rows[0].split("\t") != ["pin", "level", "kind", "early_ps", "late_ps", "latency_ps"]:
         raise CannotRun(f"{path} has no header")
-    found = {}
+    found = []
     for row in rows[1:]:
         words = row.split("\t")
-        if len(words) != 5:
+        if len(words) != 6 or words[2] not in ("flop", "regfile"):
             raise CannotRun(f"unreadable line in {path}: {row!r}")
-        found.setdefault(words[1], []).append(float(words[4]))
+        found.append((words[1], words[2], float(words[5]), words[0]))
     return found
 
 
-def check_skew(threads, faults):
-    pairs = [("func", "SS"), ("func", "FF")]
-    print("clock skew of clk through the hierarchy, flat run in mode func")
+def span(values):
+    return max(values) - min(values) if values else float("nan")
+
+
+def check_skew(threads, faults, corners):
+    pairs = [("func", corner) for corner in corners]
+    print("clock skew of clk through the hierarchy, flat run in mode func, over every flip-flop and register"
+          " file clock pin of clk")
     results = sessions(pairs, threads, faults)
-    print(f"  {'corner':6} {'registers':>9} {'insertion min':>14} {'mean':>8} {'max':>8} {'skew':>8}"
-          f" {'top skew':>9} {'partitions':>11}  (ps)")
+    print(f"  {'corner':6} {'flops':>6} {'files':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7}"
+          f" {'flops':>7} {'files':>13} {'top':>7} {'partition':>9}  (ps)")
     misses = []
     for (mode, corner), figures in results.items():
         if figures["clk_registers_without_arrival"] > 0:
-            raise CannotRun(f"{corner}: {figures['clk_registers_without_arrival']:.0f} registers of clk have no arrival")
+            raise CannotRun(f"{corner}: {figures['clk_registers_without_arrival']:.0f} sinks of clk have no arrival")
         found = latencies(OUT / f"{mode}.{corner}.arrivals.tsv")
-        values = [value for level in found.values() for value in level]
-        if not values or "top" not in found or any(name not in found for name in PARTITIONS):
-            raise CannotRun(f"{corner}: registers of clk missing at the top or in a partition")
-        skew = max(values) - min(values)
-        inner = max(max(found[name]) - min(found[name]) for name in PARTITIONS)
-        print(f"  {corner:6} {len(values):9d} {min(values):14.1f} {statistics.mean(values):8.1f} {max(values):8.1f}"
-              f" {skew:8.1f} {max(found['top']) - min(found['top']):9.1f} {inner:11.1f}")
+        levels = {level for level, _, _, _ in found}
+        files = [value for _, kind, value, _ in found if kind == "regfile"]
+        flops = [value for _, kind, value, _ in found if kind == "flop"]
+        if "top" not in levels or any(name not in levels for name in PARTITIONS):
+            raise CannotRun(f"{corner}: sinks of clk missing at the top or in a partition")
+        for level in ("top", *PARTITIONS):
+            if not any(where == level and kind == "regfile" for where, kind, _, _ in found):
+                raise CannotRun(f"{corner}: no register file clock pin of clk in {level}")
+        values = flops + files
+        low = min(found, key=lambda row: row[2])
+        high = max(found, key=lambda row: row[2])
+        skew = high[2] - low[2]
+        inner = max(span([value for where, _, value, _ in found if where == name]) for name in PARTITIONS)
+        print(f"  {corner:6} {len(flops):6d} {len(files):6d} {min(values):7.1f} {statistics.mean(values):7.1f}"
+              f" {max(values):7.1f} {skew:7.1f} {span(flops):7.1f} {min(files):6.1f}-{max(files):6.1f}"
+              f" {span([value for where, _, value, _ in found if where == 'top']):7.1f} {inner:9.1f}")
+        print(f"  {corner:6} earliest {low[1]} {low[3]} {low[2]:.1f} ps, latest {high[1]} {high[3]} {high[2]:.1f} ps")
         if skew > SKEW_LIMIT_PS:
             misses.append(f"{corner} {skew:.1f} ps")
-    print("  latency at each register: midway between early and late arrival;"
-          f" per register in {OUT}/func.CORNER.arrivals.tsv")
+    print("  flops: skew over the flip-flops alone; files: register file clock pin latencies;"
+          " top, partition: skew inside the level")
+    print("  latency at each sink: midway between early and late arrival;"
+          f" per sink in {OUT}/func.CORNER.arrivals.tsv")
     if misses:
         fail(f"skew over {SKEW_LIMIT_PS:.0f} ps: " + ", ".join(misses))
-    print(f"PASS clock skew: at most {SKEW_LIMIT_PS:.0f} ps at SS and FF")
+    print(f"PASS clock skew: at most {SKEW_LIMIT_PS:.0f} ps at " + " and ".join(corners))
 
 
 def main():
-    global OUT
+    global OUT, LATE_PIN
     parser = argparse.ArgumentParser()
     parser.add_argument("check", choices=["timing", "skew"])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", type=Path, default=OUT)
     parser.add_argument("--drop-pin", action="append", default=[], metavar="INSTANCE/PIN")
     parser.add_argument("--bound-pin", action="append", default=[], metavar="INSTANCE/PIN")
+    parser.add_argument("--late-pin", metavar="PIN=PS",
+                        help="delay the clock at one sink by PS ps on its net (a fault of the skew check)")
+    parser.add_argument("--corner", action="append", choices=["SS", "FF"], help="skew at these corners only")
     parser.add_argument("--stock-gate-views", action="store_true",
                         help="read the kit's clock gate views unchanged (a fault of the check)")
     arguments = parser.parse_args()
     OUT = arguments.out
     faults = [word for pin in arguments.drop_pin for word in ("--drop-pin", pin)]
     faults += [word for pin in arguments.bound_pin for word in ("--bound-pin", pin)]
+    LATE_PIN = arguments.late_pin or ""
     try:
         threads = max(1, min(arguments.threads, 4))
         if arguments.check == "timing":
             check_timing(threads, faults, arguments.stock_gate_views)
         else:
-            check_skew(threads, faults)
+            check_skew(threads, faults, arguments.corner or ["SS", "FF"])
     except Missing as error:
         fail(f"nets without parasitics or bound: {error}")
     except CannotRun as error:

@@ -87,6 +87,33 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# A planted fault of the skew check: one sink's clock net given a delay
+if {[info exists ::env(FLAT_LATE_PIN)] && $::env(FLAT_LATE_PIN) ne ""} {
+    lassign [split $::env(FLAT_LATE_PIN) =] name delay
+    set late_pin {}
+    foreach instance [get_cells -hierarchical -filter "ref_name=~fakeregfile*"] {
+        foreach pin [get_pins -of_objects $instance] {
+            if {[get_full_name $pin] eq $name} {
+                set late_pin $pin
+            }
+        }
+    }
+    if {$late_pin eq ""} {
+        error "no register file pin $name for the planted delay"
+    }
+    set driver {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $late_pin]] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
+            set driver $pin
+        }
+    }
+    if {$driver eq ""} {
+        error "no driver of $name for the planted delay"
+    }
+    set_annotated_delay -net -from $driver -to $late_pin $delay
+    puts "planted: [get_full_name $driver] to $name delayed $delay ps"
+}
+
 # ----------------------------------------------------------------------------
 # Registers without a clock
 # ----------------------------------------------------------------------------
@@ -198,19 +225,36 @@ foreach {kind delay} {setup max hold min} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock arrival at the registers of clk
+# Clock arrival at the sinks of clk
 # ----------------------------------------------------------------------------
-# Each register's latency is taken midway between its early and late
-# arrival, so the derates do not count as skew. Macros and clock gates are
-# left out.
+# Every clock pin of clk that ends a timing path is a sink: the flip-flops
+# and the register files' ports clocked by clk. The clock gates are tree
+# cells and count only through the sinks behind them. Each sink's latency is
+# taken midway between its early and late arrival, so the derates do not
+# count as skew.
 set arrivals [open $out.arrivals.tsv w]
-puts $arrivals "pin\tlevel\tearly_ps\tlate_ps\tlatency_ps"
+puts $arrivals "pin\tlevel\tkind\tearly_ps\tlate_ps\tlatency_ps"
 set missing 0
 set count   0
+set regfile_pins 0
 set sum     0.0
+set sinks   {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set master [get_property [$pin instance] ref_name]
-    if {[string match fakeregfile* $master] || [string match ICG* $master]} continue
+    if {[string match ICG* $master] || [string match fakeregfile* $master]} continue
+    lappend sinks $pin flop
+}
+
+# The timer gives one clock pin of each register file, so both ports are
+# taken by their names, each if clk reaches it.
+foreach instance [get_cells -hierarchical -filter "ref_name=~fakeregfile*"] {
+    foreach pin [get_pins -of_objects $instance] {
+        if {[get_property $pin lib_pin_name] ni {wclk rclk}} continue
+        if {[lsearch -exact [get_full_name [get_property $pin clocks]] clk] < 0} continue
+        lappend sinks $pin regfile
+    }
+}
+foreach {pin kind} $sinks {
     set name  [get_full_name $pin]
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
@@ -219,7 +263,11 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
         continue
     }
     set latency [expr {($early + $late) / 2}]
-    puts $arrivals [format "%s\t%s\t%.2f\t%.2f\t%.2f" $name [level $pin] $early $late $latency]
+    puts $arrivals [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f" $name [level $pin] $kind $early $late $latency]
+    if {$kind eq "regfile"} {
+        incr regfile_pins
+        continue
+    }
     incr count
     set sum [expr {$sum + $latency}]
     if {$count == 1 || $latency < $lowest} {
@@ -232,6 +280,7 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 close $arrivals
 figure clk_registers $count
 figure clk_registers_without_arrival $missing
+figure clk_regfile_pins $regfile_pins
 if {$count} {
     figure clk_insertion_mean_ps [format %.1f [expr {$sum / $count}]]
     figure clk_skew_ps [format %.1f [expr {$highest - $lowest}]]

@@ -11,7 +11,7 @@ FLAT_OUT          ?= $(or $(BUILD),build)/checks/flat
 FLAT_DROP_PIN     ?=
 FLAT_OPTIONS       = --out $(FLAT_OUT) $(addprefix --drop-pin ,$(FLAT_DROP_PIN))
 
-.PHONY: check-flat-timing check-skew check-power-ratios check-ir-maps power-checks power-inputs \
+.PHONY: check-flat-timing check-skew check-skew-fault check-power-ratios check-ir-maps power-checks power-inputs \
         clock-insertion power-groups
 
 # The files of each whole sign-off run that the power ratio check reads,
@@ -40,6 +40,20 @@ check-flat-timing:
 # Skew of clk over every register of both levels, from the same flat runs
 check-skew:
 	$(CHECK_PYTHON) scripts/flat_timing.py skew --threads $(CHECK_THREADS) $(FLAT_OPTIONS)
+
+# The same at SS with one partition register file's write clock pin 120 ps
+# late on its net, which must fail
+SKEW_FAULT_OUT ?= $(or $(BUILD),build)/checks/flat_skew_fault
+SKEW_FAULT_PIN ?= u_part0/g_source[4].u_srcbuf.u_ram.u_macro/wclk
+
+check-skew-fault:
+	@$(CHECK_PYTHON) scripts/flat_timing.py skew --threads $(CHECK_THREADS) --out $(SKEW_FAULT_OUT) --corner SS \
+	    --late-pin '$(SKEW_FAULT_PIN)=120' > $(SKEW_FAULT_OUT).log 2>&1 && status=0 || status=$$?; \
+	    cat $(SKEW_FAULT_OUT).log; \
+	    [ $$status -ne 0 ] && grep -q "^FAIL skew over 100 ps: SS" $(SKEW_FAULT_OUT).log \
+	    && grep -qF "latest regfile $(SKEW_FAULT_PIN)" $(SKEW_FAULT_OUT).log \
+	    || { echo "check-skew-fault: the late register file pin was not found"; exit 1; }
+	@echo "check-skew-fault: the late register file pin failed the check"
 
 # Idle and quarter-rate standard-cell power against full load, from the
 # bench on the final netlists
@@ -170,7 +184,7 @@ GOALS_FAULT = $(or $(BUILD),build)/checks/goals_fault
 check-release-goals-fault:
 	@rm -rf $(GOALS_FAULT) && mkdir -p $(GOALS_FAULT)/flat $(GOALS_FAULT)/power $(GOALS_FAULT)/links
 	@printf 'FIGURE setup_wns_ps 20.0\n' > $(GOALS_FAULT)/flat/func.SS.figures
-	@printf 'pin\tlevel\tearly_ps\tlate_ps\tlatency_ps\na/CLK\ttop\t300.0\t320.0\t310.0\n' \
+	@printf 'pin\tlevel\tkind\tearly_ps\tlate_ps\tlatency_ps\na/CLK\ttop\tflop\t300.0\t320.0\t310.0\n' \
 	    > $(GOALS_FAULT)/flat/func.SS.arrivals.tsv
 	@printf 'FIGURE cells_mw 30.0\n' > $(GOALS_FAULT)/power/workload.figures
 	@printf 'FIGURE cells_mw 9.0\n' > $(GOALS_FAULT)/power/quarter_rate.figures

@@ -52,16 +52,17 @@ def mean_latency(path):
     if not path.exists():
         raise CannotRun(f"{path} is missing")
     lines = path.read_text().splitlines()
-    if not lines or lines[0].split("\t") != ["pin", "level", "early_ps", "late_ps", "latency_ps"]:
+    if not lines or lines[0].split("\t") != ["pin", "level", "kind", "early_ps", "late_ps", "latency_ps"]:
         raise CannotRun(f"{path} has no header line")
     latencies = []
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != 5:
-            raise CannotRun(f"{path} line {number} is not five fields")
-        latencies.append(float(fields[4]))
+        if len(fields) != 6 or fields[2] not in ("flop", "regfile"):
+            raise CannotRun(f"{path} line {number} is not six fields of a flop or register file pin")
+        if fields[2] == "flop":
+            latencies.append(float(fields[5]))
     if not latencies:
-        raise CannotRun(f"{path} lists no register")
+        raise CannotRun(f"{path} lists no flip-flop")
     return statistics.mean(latencies)
 
 
