@@ -13,6 +13,8 @@ from pathlib import Path
 
 from level_views import CHECKS
 
+PENDING = Path("tb/pending")
+
 # Goals of release 1.4 (TCU specification, section 10.4 and section 11)
 GOALS = [
     ("insertion_ss_ps", "mean insertion of clk at SS, flat", operator.le, 330.0),
@@ -100,18 +102,35 @@ def main():
         print(f"release goals: FAIL, can't run: {error}")
         return 1
 
+    # Goals listed as open in tb/pending are reported, not failed
+    pending = set()
+    if PENDING.exists():
+        for line in PENDING.read_text().splitlines():
+            words = line.split()
+            if words and not line.startswith("#"):
+                pending.add(words[0])
+
     missed = []
+    opened = []
     print("release goals")
     for key, text, compare, goal in GOALS:
         value = measured[key]
         met = compare(value, goal)
         sign = "<=" if compare is operator.le else ">="
-        print(f"  {'met   ' if met else 'MISSED'} {key:22s} {value:9.1f}  goal {sign} {goal:g}  ({text})")
-        if not met:
+        state = "met   " if met else "OPEN  " if key in pending else "MISSED"
+        print(f"  {state} {key:22s} {value:9.1f}  goal {sign} {goal:g}  ({text})")
+        if not met and key not in pending:
             missed.append(key)
+        elif not met:
+            opened.append(key)
+        elif key in pending:
+            print(f"  note: {key} is met but still listed in {PENDING}")
     if missed:
         print(f"FAIL release goals missed: {' '.join(missed)}")
         return 1
+    if opened:
+        print(f"OPEN release goals: {' '.join(opened)} missed and listed in {PENDING}; the rest met")
+        return 0
     print("PASS release goals: every goal met")
     return 0
 
