@@ -110,7 +110,7 @@ if {[info exists ::env(FLAT_LATE_PIN)] && $::env(FLAT_LATE_PIN) ne ""} {
     if {$driver eq ""} {
         error "no driver of $name for the planted delay"
     }
-    set_annotated_delay -net -from $driver -to $late_pin $delay
+    set_assigned_delay -net -from $driver -to $late_pin $delay
     puts "planted: [get_full_name $driver] to $name delayed $delay ps"
 }
 

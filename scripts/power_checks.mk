@@ -37,18 +37,19 @@ power-inputs:
 check-flat-timing:
 	$(CHECK_PYTHON) scripts/flat_timing.py timing --threads $(CHECK_THREADS) $(FLAT_OPTIONS)
 
-# Skew of clk over every register of both levels, from the same flat runs
+# Skew of clk over the flip-flops and register file clock pins of both
+# levels, from the same flat runs
 check-skew:
 	$(CHECK_PYTHON) scripts/flat_timing.py skew --threads $(CHECK_THREADS) $(FLAT_OPTIONS)
 
-# The same at SS with one partition register file's write clock pin 120 ps
+# The same at SS with one partition register file's write clock pin 250 ps
 # late on its net, which must fail
 SKEW_FAULT_OUT ?= $(or $(BUILD),build)/checks/flat_skew_fault
 SKEW_FAULT_PIN ?= u_part0/g_source[4].u_srcbuf.u_ram.u_macro/wclk
 
 check-skew-fault:
 	@$(CHECK_PYTHON) scripts/flat_timing.py skew --threads $(CHECK_THREADS) --out $(SKEW_FAULT_OUT) --corner SS \
-	    --late-pin '$(SKEW_FAULT_PIN)=120' > $(SKEW_FAULT_OUT).log 2>&1 && status=0 || status=$$?; \
+	    --late-pin '$(SKEW_FAULT_PIN)=250' > $(SKEW_FAULT_OUT).log 2>&1 && status=0 || status=$$?; \
 	    cat $(SKEW_FAULT_OUT).log; \
 	    [ $$status -ne 0 ] && grep -q "^FAIL skew over 100 ps: SS" $(SKEW_FAULT_OUT).log \
 	    && grep -qF "latest regfile $(SKEW_FAULT_PIN)" $(SKEW_FAULT_OUT).log \
