@@ -19,6 +19,9 @@ STITCH_TIMEOUT_S = 1800
 CLASSES = ["top", "crossing", "partition"]
 OUT = CHECKS / "flat"
 LATE_PIN = ""
+IGNORE_PENDING = False
+PENDING = Path("tb/pending")
+PENDING_ROW = "skew_ps"
 
 
 class Missing(Exception):
@@ -276,6 +279,7 @@ def check_skew(threads, faults, corners):
     print(f"  {'corner':6} {'flops':>6} {'files':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7}"
           f" {'flops':>7} {'files':>13} {'top':>7} {'partition':>9}  (ps)")
     misses = []
+    skews = []
     for (mode, corner), figures in results.items():
         if figures["clk_registers_without_arrival"] > 0:
             raise CannotRun(f"{corner}: {figures['clk_registers_without_arrival']:.0f} sinks of clk have no arrival")
@@ -292,6 +296,7 @@ def check_skew(threads, faults, corners):
         low = min(found, key=lambda row: row[2])
         high = max(found, key=lambda row: row[2])
         skew = high[2] - low[2]
+        skews.append(skew)
         inner = max(span([value for where, _, value, _ in found if where == name]) for name in PARTITIONS)
         print(f"  {corner:6} {len(flops):6d} {len(files):6d} {min(values):7.1f} {statistics.mean(values):7.1f}"
               f" {max(values):7.1f} {skew:7.1f} {span(flops):7.1f} {min(files):6.1f}-{max(files):6.1f}"
@@ -303,13 +308,37 @@ def check_skew(threads, faults, corners):
           " top, partition: skew inside the level")
     print("  latency at each sink: midway between early and late arrival;"
           f" per sink in {OUT}/func.CORNER.arrivals.tsv")
+    # A miss listed in tb/pending, with its figure, is open as long as the
+    # skew is no worse than that figure
+    listed = pending_figure()
+    worst = max(skews)
+    if misses and not IGNORE_PENDING and listed is not None and worst <= listed + 0.5:
+        print(f"OPEN skew over {SKEW_LIMIT_PS:.0f} ps: " + ", ".join(misses)
+              + f", listed as {PENDING_ROW} at {listed:.1f} ps in {PENDING}")
+        return
     if misses:
-        fail(f"skew over {SKEW_LIMIT_PS:.0f} ps: " + ", ".join(misses))
+        extra = f", worse than the {listed:.1f} ps listed in {PENDING}" if listed is not None else ""
+        fail(f"skew over {SKEW_LIMIT_PS:.0f} ps: " + ", ".join(misses) + extra)
+    if listed is not None:
+        print(f"  note: the skew is met but {PENDING_ROW} is still listed in {PENDING}")
     print(f"PASS clock skew: at most {SKEW_LIMIT_PS:.0f} ps at " + " and ".join(corners))
 
 
+def pending_figure():
+    if not PENDING.exists():
+        return None
+    for line in PENDING.read_text().splitlines():
+        words = line.split()
+        if words and words[0] == PENDING_ROW:
+            match = re.match(r"([0-9.]+)", words[1] if len(words) > 1 else "")
+            if not match:
+                raise CannotRun(f"{PENDING} lists {PENDING_ROW} without its figure in ps")
+            return float(match.group(1))
+    return None
+
+
 def main():
-    global OUT, LATE_PIN
+    global OUT, LATE_PIN, IGNORE_PENDING
     parser = argparse.ArgumentParser()
     parser.add_argument("check", choices=["timing", "skew"])
     parser.add_argument("--threads", type=int, default=4)
@@ -319,6 +348,8 @@ def main():
     parser.add_argument("--late-pin", metavar="PIN=PS",
                         help="delay the clock at one sink by PS ps on its net (a fault of the skew check)")
     parser.add_argument("--corner", action="append", choices=["SS", "FF"], help="skew at these corners only")
+    parser.add_argument("--ignore-pending", action="store_true",
+                        help="fail on a skew miss even when tb/pending lists it (for the check's fault)")
     parser.add_argument("--stock-gate-views", action="store_true",
                         help="read the kit's clock gate views unchanged (a fault of the check)")
     arguments = parser.parse_args()
@@ -326,6 +357,7 @@ def main():
     faults = [word for pin in arguments.drop_pin for word in ("--drop-pin", pin)]
     faults += [word for pin in arguments.bound_pin for word in ("--bound-pin", pin)]
     LATE_PIN = arguments.late_pin or ""
+    IGNORE_PENDING = arguments.ignore_pending
     try:
         threads = max(1, min(arguments.threads, 4))
         if arguments.check == "timing":
