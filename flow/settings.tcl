@@ -113,10 +113,13 @@ set route_hold_margin  2         ;# ps, global routes read hold 1.7 ps long (mea
 
 # Register file clock chains, root gate to each column of register file gates.
 # Inverters lose less than buffers on the long wires. The stages must be even
-# in number, the split last stage counted once.
-set macro_clock_chain  {INVx4_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx8_ASAP7_75t_SL}
-set macro_write_driver INVx8_ASAP7_75t_SL ;# last stage, write gates
-set macro_read_driver  INVx3_ASAP7_75t_SL ;# last stage, read gates
+# in number, the split last stage counted once. They are regular Vt: with
+# SLVT stages the write clocks reached the files 28 ps ahead of the capture
+# registers at SS, and the files set the low end of the skew through the
+# hierarchy. Regular stages put them 5 ps ahead at SS and 12 ps at FF.
+set macro_clock_chain  {INVx4_ASAP7_75t_R INVx8_ASAP7_75t_R INVx8_ASAP7_75t_R}
+set macro_write_driver INVx8_ASAP7_75t_R ;# last stage, write gates
+set macro_read_driver  INVx3_ASAP7_75t_R ;# last stage, read gates
 
 # Delay cells for hold repair, which the placement bars with *xp*
 set hold_cells         {HB*xp67_ASAP7_75t_R}

@@ -232,6 +232,12 @@ detailed_placement
 # both corners, or none. The partition's mean arrival at each corner comes
 # with its views.
 set partition_stage_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# The top's registers, behind the merge and bank gates, land later on the
+# sign-off's extraction than on the placement estimate, by 19.1 ps at SS and
+# 14.1 ps at FF against the partitions' mean (runs/trees_1_4.rst, run T22).
+# The stage is judged with the top's mean moved by as much.
+set top_mean_later {SS 19.1 FF 14.1}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
@@ -251,7 +257,7 @@ proc partition_offsets {pins} {
         set stream [open $file]
         set inside [string trim [read $stream]]
         close $stream
-        set top [mean_clock_arrival clk $corner]
+        set top [expr {[mean_clock_arrival clk $corner] + [dict get $::top_mean_later $corner]}]
         set worst 0.0
         foreach pin $pins {
             set offset [expr {[pin_latency $pin $corner] + $inside - $top}]
