@@ -38,10 +38,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Source links
+# The links' hold is repaired here, none at the top. Their minimum delay is
+# counted from 15 ps before the partition's mean, since the top's tree can
+# reach the partition's clock pin that much after the top's mean at FF,
+# where the source's data is launched.
 set src_inputs  [get_ports {src_valid src_data}]
 set src_outputs [get_ports src_credit]
 set_input_delay  {*}$outside -max 525 $src_inputs
-set_input_delay  {*}$outside -min 0   $src_inputs
+set_input_delay  {*}$outside -min -15 $src_inputs
 set_output_delay {*}$outside -max 525 $src_outputs
 set_output_delay {*}$outside -min 0   $src_outputs
 
