@@ -742,6 +742,13 @@ Ports                                   Dir     Delay (max)     Left inside  Der
 
 The minimum delays are 0, as the partition's limits require, so the
 partition counts none of the top's port buffer and wire in its hold checks.
+The source inputs are the exception, with a minimum delay of -15 ps. The
+top launches the source data from its own mean clock arrival, and when its
+tree keeps a stage ahead of the partitions' pins (section 10.1) the
+partitions' flip-flops sit after that mean at FF, by 9.4 ps on runs P17 and
+T29. The partition therefore
+repairs the links' hold for data that arrives 15 ps early, so that the top
+needs no hold cell on them.
 Hold on the source links is met inside the partition by its clock instead of
 delay cells. At FF a source data bit reaches its capture register through
 the port's input buffer and one AND-OR gate, about 20 ps, while the hold
@@ -749,8 +756,9 @@ check asks for the late against early derate on the two clock paths (5% of
 each, about 13 ps with a 130 ps tree), 8 ps of uncertainty and the flop's
 hold time of 5 to 10 ps. The partition's tree therefore clocks the 520
 registers that capture the source links ahead of the partition's mean. The
-tree builder is asked for 38 ps at SS and builds about 31 ps at SS and 20 ps
-at FF, which covers most of that need with no delay cell. The offset stays
+tree builder is asked for 38 ps at SS and builds about 31 ps at SS and 19 ps
+at FF, which covers most of that need. The 15 ps of the top's tree are
+met by delay cells on the links (543 in a partition on run P17). The offset stays
 within the port skew check's 45 ps at every corner. Asked 30 ps, the
 builder gave 25 to 36 ps at SS from one netlist to the next.
 The top guarantees at least one port buffer (BUFx2, 10 ps at FF) and its
@@ -760,10 +768,9 @@ at FF, at most 13 ps (the 20 ps of SS).
 
 The capture registers drive the register files' write data through one
 inverter, and the register file model asks for 50 ps of hold. The register
-files are clocked on a branch of their own (section 10.2), which brings the
-near files' write clocks ahead of the capture registers and the far ones
-within 10 ps of them at FF, and hold repair puts a delay cell on the write
-data where that leaves a miss. The scan paths out of the capture registers
+files are clocked on a branch of their own (section 10.2), which brings
+their write clocks about 10 ps ahead of the capture registers at FF, and
+hold repair puts a delay cell on the write data where that leaves a miss. The scan paths out of the capture registers
 take hold repair like every other shift path.
 
 The repair margins of the layout stages follow from how far each stage's
@@ -816,8 +823,8 @@ routed design.
 ======================
 
 Both levels build their trees from SLVT buffers (BUFx4 to BUFx24), so that
-the two trees slow alike from FF to SS, and their insertion is short, which
-also narrows the late against early derate on every path. The clock wires
+their insertion is short, which also narrows the late against early derate
+on every path. The clock wires
 run on M4 to M6 in the partition and M4 to M7 at the top.
 
 10.1 Top
@@ -836,7 +843,11 @@ both levels count from the mean. The top's registers are asked ahead by the
 difference between the view's latest and mean insertion (about 16 ps at SS),
 so that they land on the partitions' mean. A buffer stage ahead of the
 partitions' pins is then tried in three sizes and kept only if it brings
-the partitions' mean closer to the top's at both corners.
+the partitions' mean closer to the top's at both corners. The placement
+estimate reads the top's gated branches short, so the stage is judged with
+the top's mean moved 19.1 ps later at SS and 14.1 ps later at FF, the
+difference between the estimate and the sign-off's extraction on run T22.
+The top keeps a BUFx3 stage on run T29.
 
 The merge gate (``tcu_clock_gate``) clocks the top's pick, transport,
 formatter and export write side. It is open while any partition is active,
@@ -875,9 +886,13 @@ builder would balance them with the flip-flops, and each column of gates
 (the two facing files of a pair) takes a chain of four inverters of its own
 from the root gate, evenly spaced along the row above the files, so that the
 clock keeps its sense. The last stage is split, a strong inverter for the
-write gates and a small one for the read gates. The far columns lie over 100 um of M5 from the root gate,
-about 40 ps at FF, so their write clocks reach the files within 10 ps of
-the capture registers, and the remaining hold is repaired on the write data.
+write gates and a small one for the read gates. The chains' inverters are
+regular Vt, which slow more from FF to SS than the SLVT tree, so that the
+write clocks stay ahead of the capture registers at FF, where hold is
+checked, and reach the files about as the capture registers do at SS,
+where they would otherwise set the low end of the skew (section 10.4). The
+far columns lie over 100 um of M5 from the root gate, and the remaining
+hold is repaired on the write data.
 
 10.3 Bank clock gates
 ---------------------

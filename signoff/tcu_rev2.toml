@@ -23,7 +23,7 @@ keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # The cells of the read mux's bit 11, which read 0 in revision 1 and are left
 # without a load, are removed; the new register is a new sink of the clock
 # leaf of u_regs.age_flag.
-except = ["_05828_", "_05831_", "_05832_", "_05833_", "_05834_", "rebuffer1675",
+except = ["_05864_", "_05865_", "_05866_", "_05870_", "_05871_", "_05872_", "rebuffer1694",
           "u_regs.full_flag$_DFF_P_"]
 reason = "register revision 2 is a functional ECO of the signed-off top; the partitions and the floorplan stay as released, and the only removed cells and the only new clock sink are those of the change"
 
