@@ -48,6 +48,7 @@ SKEW_FAULT_OUT ?= $(or $(BUILD),build)/checks/flat_skew_fault
 SKEW_FAULT_PIN ?= u_part0/g_source[4].u_srcbuf.u_ram.u_macro/wclk
 
 check-skew-fault:
+	@mkdir -p $(dir $(SKEW_FAULT_OUT))
 	@$(CHECK_PYTHON) scripts/flat_timing.py skew --threads $(CHECK_THREADS) --out $(SKEW_FAULT_OUT) --corner SS --ignore-pending \
 	    --late-pin '$(SKEW_FAULT_PIN)=250' > $(SKEW_FAULT_OUT).log 2>&1 && status=0 || status=$$?; \
 	    cat $(SKEW_FAULT_OUT).log; \
