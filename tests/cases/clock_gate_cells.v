@@ -46,3 +46,21 @@ module ICGx8DC_ASAP7_75t_L (GCLK, ENA, SE, CLK);
 
   ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 endmodule
+
+module ICGx5_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx8DC_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
