@@ -21,9 +21,10 @@ register revision 1, and its revision 2 top, made as an ECO of release
 1.3's routed top. Release 1.3 replaces release 1.2, whose idle report could
 read complete one cycle early (section 5), and releases 1.0.1 and 1.1, whose
 picks can stop for good after a long export stall (section 6). The figures
-below are those of release 1.3's revision 1 top unless a revision is named.
-Every figure names the run that made it; the runs are listed in the
-project's run table.
+below are those of release 1.3's revision 1 top (runs P11 and T18) unless
+another run is named. Section 2 gives the clocks of the layouts with
+``COUNT`` corrected (runs P17 and T29). Every figure names the run that
+made it; the runs are listed in the project's run table.
 Figures of power and IR drop rest on the register files' typical-only
 views and are estimates.
 
@@ -40,24 +41,25 @@ Export clock   ``exp_clk``  800 MHz     Asynchronous to ``clk``
 =============  ===========  ==========  ===========================================
 
 The insertion delays from each clock port to the mean arrival at the flops
-are listed below, from the sign-off of run T18, for the trace clock counting
+are listed below, from the sign-off of run T29, for the trace clock counting
 the partitions' own trees as their views give them. The port budgets of
 section 4 count from these arrivals.
 
 =============  ==========  ==========  ==========
 Clock          SS          TT          FF
 =============  ==========  ==========  ==========
-``clk``        415 ps      305 ps      243 ps
-``exp_clk``    182 ps      132 ps      104 ps
+``clk``        345 ps      267 ps      225 ps
+``exp_clk``    143 ps      108 ps      89 ps
 =============  ==========  ==========  ==========
 
-The insertion files of the hand-off views give 397, 293 and 234 ps for
-``clk`` and 175, 127 and 101 ps for ``exp_clk``, from the layout flow's own
+The insertion files of the hand-off views give 325, 252 and 214 ps for
+``clk`` and 118, 92 and 78 ps for ``exp_clk``, from the layout flow's own
 extraction of the same layout. Flat over both levels (own check ``make
-check-skew`` on runs P11 and T18), the trace clock reaches its 19,357 flops
-with a mean insertion of 413 ps at SS and 245 ps at FF, and within 30.0 ps
-at SS and 22.7 ps at FF, against a limit of 100 ps. The top's own flops lie
-within 23.9 and 21.6 ps, and each partition's within 23.4 and 18.3 ps.
+check-skew`` on runs P17 and T29), the trace clock reaches its 19,357 flops
+with a mean insertion of 354 ps at SS and 234 ps at FF. Its skew, over the
+flops and the 68 clock pins of ``clk`` on the register files, is 54.3 ps at
+SS and 48.0 ps at FF, against a limit of 100 ps (48.1 and 35.6 ps over the
+flops alone). The register files' pins lie from 313.0 to 359.4 ps at SS.
 
 Both clocks must run whenever either reset is asserted, and in scan shift
 both run at 100 MHz. The resets are listed below. Each is asserted low and

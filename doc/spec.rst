@@ -745,8 +745,8 @@ partition counts none of the top's port buffer and wire in its hold checks.
 The source inputs are the exception, with a minimum delay of -15 ps. The
 top launches the source data from its own mean clock arrival, and when its
 tree keeps a stage ahead of the partitions' pins (section 10.1) the
-partitions' flip-flops sit after that mean at FF, by 9.4 ps on runs P17 and
-T29. The partition therefore
+partitions' flip-flops sit after that mean at FF, by 10.8 ps on runs P17
+and T29. The partition therefore
 repairs the links' hold for data that arrives 15 ps early, so that the top
 needs no hold cell on them.
 Hold on the source links is met inside the partition by its clock instead of
@@ -756,7 +756,7 @@ check asks for the late against early derate on the two clock paths (5% of
 each, about 13 ps with a 130 ps tree), 8 ps of uncertainty and the flop's
 hold time of 5 to 10 ps. The partition's tree therefore clocks the 520
 registers that capture the source links ahead of the partition's mean. The
-tree builder is asked for 38 ps at SS and builds about 31 ps at SS and 19 ps
+tree builder is asked for 38 ps at SS and builds about 31 ps at SS and 20 ps
 at FF, which covers most of that need. The 15 ps of the top's tree are
 met by delay cells on the links (543 in a partition on run P17). The offset stays
 within the port skew check's 45 ps at every corner. Asked 30 ps, the
@@ -938,40 +938,49 @@ gate. The count stays on the free-running clock.
 10.4 Skew and insertion
 -----------------------
 
-Skew through the hierarchy must stay within 100 ps, shared as listed below.
-The capture registers' offset is skew on purpose, and the port skew check
-holds it within 45 ps of the partition's mean at every corner. The last two
-rows are the 20 ps between the two levels' means of section 8.4.
+Skew through the hierarchy must stay within 100 ps over every clock pin of
+``clk`` that ends a timing path: the flip-flops of both levels, both clock
+pins of the partitions' register files and the write clocks of the top's.
+The clock gates are tree cells and count through the sinks behind them.
+The skew is shared as listed below. The capture registers' offset is skew
+on purpose, and the port skew check holds it within 45 ps of the
+partition's mean at every corner. The register files' write clocks stay
+ahead of the capture registers at FF for the files' hold (section 8.4).
+The last two rows are the 20 ps between the two levels' means of section
+8.4.
 
 =============================================================  ============
 Part                                                           Skew
 =============================================================  ============
 Inside a partition, spread of the tree and its gated branches  25 ps
 Capture registers ahead of the partition's mean                45 ps
+Register files' write clocks ahead of the capture registers    10 ps
 Top tree, between partition pins and the top's registers       10 ps
 Difference between a partition's timing view and its layout    10 ps
-Total                                                          90 ps
+Total                                                          100 ps
 =============================================================  ============
 
 The expected mean insertion of each segment at SS is listed below against
 release 1.3 (runs P11 and T18, clock and power run record, section 1).
 
 =============================================  ===========  ===========  ===========
-Segment                                        Release 1.3  Planned      Runs P13,
-                                                                         T21
+Segment                                        Release 1.3  Planned      Runs P17,
+                                                                         T29
 =============================================  ===========  ===========  ===========
-Top port to the partitions' ``clk`` pins       150 ps       115 ps       102 ps
-Partition pin to the root gate's output        87 ps        60 ps        99 ps
+Top port to the partitions' ``clk`` pins       150 ps       115 ps       135 ps
+Partition pin to the root gate's output        87 ps        60 ps        98 ps
 Root gate output to the flip-flops             174 ps       135 ps       130 ps
-Mean over all flip-flops of both levels        413 ps       310 ps       323 ps
+Mean over all flip-flops of both levels        413 ps       310 ps       354 ps
 =============================================  ===========  ===========  ===========
 
-On runs P13 and T21 the partition's root gate sits behind two BUFx24 and
-the wire from the pin, and the top's registers behind the merge and bank
-gates sit at 348 ps, 28 ps after the partitions' mean, over the 20 ps that
-section 8.4 allows between the levels; the flat check, which times every
-path across the boundary, passes with +59.0 ps of setup and +4.0 ps of
-hold. The skew through the hierarchy is 92.1 ps at SS.
+On runs P17 and T29 the top keeps a BUFx3 stage ahead of the partitions'
+pins (section 10.1), and the partition's root gate sits behind two BUFx24
+and the wire from the pin. The top's registers sit 10.7 ps ahead of the
+partitions' mean at SS and 10.8 ps at FF. The partitions' write clocks
+reach their files from 313.0 ps at SS, 1.7 ps after the capture registers
+on average, and 10.5 ps ahead of them at FF. The skew through the hierarchy
+is 54.3 ps at SS and 48.0 ps at FF, 48.1 and 35.6 ps over the flip-flops
+alone (``make check-skew`` on the sign-off's extraction).
 
 11. Power targets
 =================
@@ -1116,7 +1125,8 @@ Trace clock                 1.1 GHz at SS (0.63 V, 100 C), hold also at FF,   Si
 Export link clock           800 MHz, asynchronous, uncertainty 38 ps          Sign-off timing
 Scan shift                  100 MHz, modes ``func`` and ``shift``             Sign-off timing, scan shift
                                                                               simulation
-Clock skew                  At most 100 ps through the hierarchy              Flat timing script
+Clock skew                  At most 100 ps through the hierarchy, over the    Flat timing script
+                            flip-flops and the register files' clock pins
 Port budgets                455 ps source links, 500 ps sync count, 410 ps    Sign-off constraints
                             register port, 500 ps export link (section 8.3)
 SLVT cells                  At most 35% at each level, LVT free               Vt share script
@@ -1170,7 +1180,9 @@ the age state and the staging's eligibility in it, for the stop of the
 drain run and the rows of the TCU design review, section 2, and rebuilt
 both levels. Release 1.3 changed the idle report of ``STATUS`` for rows A10
 and A11 of that review, in the top only, and rebuilt the top and its
-revision.
+revision. The correction of ``COUNT`` to the count of the cycle in which
+the read is performed changed the top only, and both levels and the
+revision were rebuilt with it.
 
 15. Register revision 2
 =======================

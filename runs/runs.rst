@@ -39,7 +39,19 @@ P12   SLVT tree, early capture,      sign-off, rtl   +50.7   0      +6.4    4   
       bank gates (release 1.4)       failed
 P13   Gated entries as registers,    sign-off,       +48.1   0      +7.1    1         0     2,904 um2
       capture asked 38 ps            record failed
+P14   Register file chains of        final           --      --     --      --        0     --
+      regular Vt
+P15   P14, capture asked 48 ps       final           --      --     --      --        0     --
+P16   P14, source links' hold from   final           --      --     --      --        0     --
+      10 ps before the mean
+P17   P14, the same from 15 ps       sign-off PASS   +41.5   0      +6.1    1         0     2,928 um2
+      before the mean
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+
+Runs P14 to P16 were built only to lay out tops on them (``trees_1_4.rst``,
+section 7). Run P17 is the partition of the clean rebuild of commit 81dbfca
+(``count_layout.rst``), whose whole sign-off passed 28 checks with a
+full-load power of 20.3 mW and a static drop of 0.206% (limit 0.4%).
 
 Runs P12 and P13 are development builds of release 1.4, not its clean
 rebuild (``trees_1_4.rst``). Run P12's whole sign-off passed 26 checks and
@@ -104,7 +116,25 @@ T20   Wider root wires, stage rule,  sign-off,       +42.0   0      +2.3    254 
       partition P13                  levels failed
 T21   Leaves of up to 24, partition  sign-off,       +41.9   0      +4.0    233       0     2,051 um2
       P13                            levels failed
+T22   ``COUNT`` corrected, trees of  final           --      --     --      300       0     --
+      T21, partition P13
+T23   Stage judged on the            global route,   --      --     --      6,314     --    --
+      extraction, partition P14      failed
+T24   Leaves of 40, partition P14    global route    --      --     --      32,010    --    --
+T25   Leaves of 32, partition P14    global route    --      --     --      17,752    --    --
+T26   Leaves of 40, partition P15    global route    --      --     --      36,765    --    --
+T27   Leaves of 32, partition P15    global route    --      --     --      25,224    --    --
+T28   Partition P16                  global route    --      --     --      16,226    --    --
+T29   Partition P17                  sign-off PASS   +44.3   0      +5.6    332       0     2,087 um2
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+
+Runs T22 to T29 lay out the top with ``COUNT`` corrected
+(``count_layout.rst``). Global routing failed on runs T23 to T28, with the
+source links' hold repaired at the top (``trees_1_4.rst``, section 7). Run
+T22's skew over the flip-flops and the register files was 137.2 ps at SS.
+Run T29 is the top of the clean rebuild of commit 81dbfca, whose whole
+sign-off passed 30 checks with a full-load power of 105.0 mW and a static
+drop of 1.41% (limit 2.0%), both estimates, and a skew of 54.3 ps at SS.
 
 Runs T19 to T21 are development builds of release 1.4 (``trees_1_4.rst``).
 Run T19's figures are the layout tool's, and the flat, skew and power
@@ -157,7 +187,12 @@ E2    The same ECO on T17, repair    sign-off PASS   +25.5   0      +8.7    --  
       after routing only
 E3    The same ECO on T18, design    sign-off PASS   +21.1   0      +8.3    --        0     1,938 um2
       repair held to the change
+E4    The same ECO on T29            sign-off PASS   +43.7   0      +5.3    --        0     2,089 um2
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
+
+Run E4 is the revised top of the clean rebuild of commit 81dbfca. It adds
+28 cells, removes 7 and reroutes 183 nets, within its goals, and its whole
+sign-off passed 31 checks.
 
 Run E3 is the revised top of release 1.3, made on run T18 in the clean
 rebuild of commit fa11445 with the ECO stage that repairs only the nets of
