@@ -22,9 +22,11 @@ register revision 1, and its revision 2 top, made as an ECO of release
 read complete one cycle early (section 5), and releases 1.0.1 and 1.1, whose
 picks can stop for good after a long export stall (section 6). The figures
 below are those of release 1.3's revision 1 top (runs P11 and T18) unless
-another run is named. Section 2 gives the clocks of the layouts with
-``COUNT`` corrected (runs P17 and T29). Every figure names the run that
-made it; the runs are listed in the project's run table.
+another run is named. The clocks, port timing, supply and power (sections
+2, 4, 8 and 9) are given for the layouts with ``COUNT`` corrected (runs
+P17 and T29).
+Every figure names the run that made it; the runs are listed in the
+project's run table.
 Figures of power and IR drop rest on the register files' typical-only
 views and are estimates.
 
@@ -121,12 +123,12 @@ that the chip takes outside the block, so the block meets the rest of the
 cycle less the clock's uncertainty.
 
 =============================  ==============  ===========  ===========  ==================
-Ports                          Clock           ``func``     ``shift``    Worst setup, T18
+Ports                          Clock           ``func``     ``shift``    Worst setup, T29
 =============================  ==============  ===========  ===========  ==================
-Source links, in and out       ``clk``         455 ps       2.5 ns       +21.3 ps
-``sync_count``                 ``clk``         500 ps       2.5 ns
-Register port, in and out      ``clk``         410 ps       2.5 ns
-Export link, in and out        ``exp_clk``     500 ps       2.5 ns
+Source links, in and out       ``clk``         455 ps       2.5 ns       +74.2 ps
+``sync_count``                 ``clk``         500 ps       2.5 ns       +141.3 ps
+Register port, in and out      ``clk``         410 ps       2.5 ns       +173.3 ps
+Export link, in and out        ``exp_clk``     500 ps       2.5 ns       +277.9 ps
 Scan ports                     ``clk``,        450 ps,      2.5 ns
                                ``exp_clk``     chain 18
                                                625 ps
@@ -135,11 +137,12 @@ Scan ports                     ``clk``,        450 ps,      2.5 ns
 The resets ``rst_n`` and ``exp_rst_n`` are bounded at 500 ps from their
 clock's edge to the first synchronizer stage, with no hold check.
 
-The top's worst setup slack of run T18 (+21.3 ps at SS) lies on the
-source links, and its worst hold slack is +8.3 ps at FF. The block's
-timing view, read back at SS and FF (``make views-check`` on run T18),
-times every port group within 1.0 ps of the block's own timing on its
-layout, against the check's limit of 5 ps. The views of both levels time
+The top's worst setup slack of run T29 (+44.3 ps at SS) lies inside its
+pick, and its worst hold slack is +5.6 ps at FF. The block's timing view,
+read back at SS and FF (``make views-check`` on run T29), times every port
+group within 1.2 ps of the block's own timing on its layout, against the
+check's limit of 5 ps. The table's worst setup of each port group is that
+timing's at SS, on the layout flow's extraction. The views of both levels time
 the inputs of a gate that share a net one at a time, as the sign-off's
 timer does. The view's delay arcs carry no derate, so the chip's own 5%
 derate must be applied to it as to any cell.
@@ -244,20 +247,20 @@ export buffer in the east column. The IR analysis takes each bump as points
 every 2 um along the M9 straps of its net under a 16 um pad.
 
 The static drop is listed below. The figures at full load are the
-sign-off's (runs T18 and P11), and those at 1.25 times full load come from
+sign-off's (runs T29 and P17), and those at 1.25 times full load come from
 the own check ``make check-ir-maps`` on the same layouts, which scales the
 sign-off's drop maps and adds the two levels. The worst drop of the top lies
-over the partitions next to the vertical channel, at (186, 140) um on
-``VDD`` and (186, 49) um on ``VSS``.
+at the east edge, at (286, 79) um on ``VDD``, and over the partitions next
+to the vertical channel, at (186, 49) um on ``VSS``.
 
 =====================  ===================  ==============  ==============
 Level                  Limit                VDD             VSS
 =====================  ===================  ==============  ==============
-Top, full load         2.0%                 --              1.57%
-Partition, full load   0.4%                 0.35%           --
-Top, 1.25 x            2.5%                 1.47%           1.96%
-Partition, 1.25 x      0.5%                 0.43%           0.20%
-Both, 1.25 x           3.0%                 1.91%           2.16%
+Top, full load         2.0%                 --              1.41%
+Partition, full load   0.4%                 --              0.21%
+Top, 1.25 x            2.5%                 1.41%           1.76%
+Partition, 1.25 x      0.5%                 0.25%           0.26%
+Both, 1.25 x           3.0%                 1.65%           2.02%
 =====================  ===================  ==============  ==============
 
 The sign-off reports the worse rail of each level at full load. Maps of
@@ -267,8 +270,8 @@ both rails at both levels are in ``doc/ir/``.
 ========
 
 Full load has all sources bursting and the export link draining
-(``+test=workload``). The sign-off's power at full load is 115.7 mW for the
-block (run T18), of which each partition takes 22.5 mW (run P11). The
+(``+test=workload``). The sign-off's power at full load is 105.0 mW for the
+block (run T29), of which each partition takes 20.3 mW (run P17). The
 register files count as the specification states them, 1.5 mW for each
 ``fakeregfile_64x64`` and 2.5 mW for each ``fakeregfile_128x64``, 58 mW in
 all, on top of what their Liberty gives.
@@ -276,20 +279,20 @@ all, on top of what their Liberty gives.
 The unit is on each part but used only by testers, so its standard-cell
 power with tracing off matters most. The standard-cell power of the routed
 block at TT is listed below for the three bench runs, from ``make
-check-power-ratios`` on runs P11 and T18 with seed 1.
+check-power-ratios`` on runs P17 and T29 with seed 1.
 
 =================  ========================  ============  =======  =======
 Case               Run                       Cells         Ratio    Limit
 =================  ========================  ============  =======  =======
-Full load          ``+test=workload``        39.29 mW      100%
-Tracing off        ``+test=idle``            3.49 mW       8.9%     15%
-Quarter rate       ``+test=quarter_rate``    15.16 mW      38.6%    40%
+Full load          ``+test=workload``        28.63 mW      100%
+Tracing off        ``+test=idle``            3.19 mW       11.1%    15%
+Quarter rate       ``+test=quarter_rate``    10.61 mW      37.1%    40%
 =================  ========================  ============  =======  =======
 
-With tracing off, 38% of the standard-cell power is in the clock tree up to
-the root gates, 14% in the register block, 12% in the ungated ingress
-flip-flops and logic, 12% in the export side, 9% in the count register and
-its copies, and the rest in other logic. The windows, the share of pins
+With tracing off, 47% of the standard-cell power is in the clock trees and
+clock gates, 13% in the ungated ingress flip-flops and logic, 12% in the
+register block, 10% in the count register and its copies, 5% in the export
+side, and the rest in other logic. The windows, the share of pins
 annotated and the method are given in the TCU specification, section 11.
 
 10. Scan
@@ -324,9 +327,9 @@ their test enable, so every register file is clocked on every shift edge.
 ==================
 
 ``make views`` builds the views listed below under ``build/handoff/`` from
-a clean checkout: ``tcu_part/`` for the partition, ``tcu/`` for the top of
-release 1.3 with register revision 1, and ``tcu_rev2/`` for its register
-revision 2 top. Both tops have the same cell name, pins
+a clean checkout: ``tcu_part/`` for the partition, ``tcu/`` for the top
+with register revision 1, and ``tcu_rev2/`` for its register revision 2
+top. Both tops have the same cell name, pins
 and outline, and take the same partition views. Each timing view is
 written in a session of its own corner, from constraints without drivers.
 
