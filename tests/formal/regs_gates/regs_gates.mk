@@ -8,8 +8,17 @@ REGS_GATES_RTL := rtl/top/tcu_regs.sv
 
 .PHONY: formal-regs_gates formal-regs_gates-fault
 
+# Release 1.3 read COUNT one count late. The copy takes the correction, so
+# that the proof compares the gate alone.
+define regs_count_correction
+	@sed -i -e "s/ACK_COUNT_OFFSET  = 32'd8;/ACK_COUNT_OFFSET  = 32'd7;/" $(1)
+	@[ $$(grep -c "ACK_COUNT_OFFSET  = 32'd7;" $(1)) -eq 1 ] \
+	    || { echo "formal-regs_gates: the COUNT offset of release 1.3 was not found in $(1)"; exit 1; }
+endef
+
 formal-regs_gates:
 	$(call release_1_3_copy,tcu_regs,rtl/top/tcu_regs.sv,$(REGS_GATES_DIR)/proof_rtl/tcu_regs_release_1_3.sv)
+	$(call regs_count_correction,$(REGS_GATES_DIR)/proof_rtl/tcu_regs_release_1_3.sv)
 	$(call formal_tasks,regs_gates,$(REGS_GATES_DIR)/proof,300,REGS_GATES_RTL=$(REGS_GATES_RTL) REGS_GATES_RELEASE=$(REGS_GATES_DIR)/proof_rtl/tcu_regs_release_1_3.sv,$(REGS_GATES_SBY),,pass)
 
 # ----------------------------------------------------------------------------
@@ -19,6 +28,7 @@ formal-regs_gates:
 # enable words and the proof must fail on them, with a trace.
 formal-regs_gates-fault:
 	$(call release_1_3_copy,tcu_regs,rtl/top/tcu_regs.sv,$(REGS_GATES_DIR)/fault_rtl/tcu_regs_release_1_3.sv)
+	$(call regs_count_correction,$(REGS_GATES_DIR)/fault_rtl/tcu_regs_release_1_3.sv)
 	@sed -e 's/\.enable      (!rst_n | enable_load)/.enable      (enable_load)/' \
 	    $(REGS_GATES_RTL) > $(REGS_GATES_DIR)/fault_rtl/tcu_regs.sv
 	@[ $$(diff $(REGS_GATES_RTL) $(REGS_GATES_DIR)/fault_rtl/tcu_regs.sv | grep -c '^>') -eq 1 ] \
