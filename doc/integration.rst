@@ -300,7 +300,7 @@ annotated and the method are given in the TCU specification, section 11.
 
 Scan is mux-D with 19 chains on ``scan_in`` and ``scan_out`` and one
 ``scan_en``. The chains are listed below, from the own scan shift check on
-the final netlists of runs P11 and T18, which shifted all 19,788 scan flops.
+the final netlists of runs P17 and T29, which shifted all 19,788 scan flops.
 The scan flops have only an inverted output, so a chain with an odd number
 of stages inverts.
 
