@@ -180,7 +180,8 @@ check-release-goals: check-link-cells
 	$(CHECK_PYTHON) scripts/release_goals.py --links $(LINKS_OUT)
 
 # Figures that meet every goal must pass, and the same with one partition's
-# source links at 301 delay cells must fail on that goal alone.
+# source links at 301 delay cells must fail on that goal alone. Both read an
+# empty list of open goals, so that no listed goal hides the planted miss.
 GOALS_FAULT = $(or $(BUILD),build)/checks/goals_fault
 
 check-release-goals-fault:
@@ -193,11 +194,12 @@ check-release-goals-fault:
 	@printf 'FIGURE cells_mw 2.4\n' > $(GOALS_FAULT)/power/idle.figures
 	@printf 'LINK_CELLS 300\n' > $(GOALS_FAULT)/links/tcu_part.log
 	@printf 'LINK_CELLS 0\n' > $(GOALS_FAULT)/links/tcu.log
+	@: > $(GOALS_FAULT)/pending
 	$(CHECK_PYTHON) scripts/release_goals.py --flat $(GOALS_FAULT)/flat --power $(GOALS_FAULT)/power \
-	    --links $(GOALS_FAULT)/links
+	    --links $(GOALS_FAULT)/links --pending $(GOALS_FAULT)/pending
 	@printf 'LINK_CELLS 301\n' > $(GOALS_FAULT)/links/tcu_part.log
 	@! $(CHECK_PYTHON) scripts/release_goals.py --flat $(GOALS_FAULT)/flat --power $(GOALS_FAULT)/power \
-	    --links $(GOALS_FAULT)/links > $(GOALS_FAULT)/fault.log 2>&1
+	    --links $(GOALS_FAULT)/links --pending $(GOALS_FAULT)/pending > $(GOALS_FAULT)/fault.log 2>&1
 	@cat $(GOALS_FAULT)/fault.log
 	@grep -q "FAIL release goals missed: link_cells_tcu_part$$" $(GOALS_FAULT)/fault.log \
 	    || { echo "check-release-goals-fault: the planted miss was not the only one found"; exit 1; }

@@ -82,6 +82,8 @@ def main():
     parser.add_argument("--flat", type=Path, default=CHECKS / "flat")
     parser.add_argument("--power", type=Path, default=CHECKS / "power")
     parser.add_argument("--links", type=Path, default=CHECKS / "links")
+    parser.add_argument("--pending", type=Path, default=PENDING,
+                        help="the list of open goals (a check's fault passes an empty one)")
     args = parser.parse_args()
     try:
         flat = args.flat / "func.SS.figures"
@@ -104,8 +106,8 @@ def main():
 
     # Goals listed as open in tb/pending are reported, not failed
     pending = set()
-    if PENDING.exists():
-        for line in PENDING.read_text().splitlines():
+    if args.pending.exists():
+        for line in args.pending.read_text().splitlines():
             words = line.split()
             if words and not line.startswith("#"):
                 pending.add(words[0])
@@ -124,12 +126,12 @@ def main():
         elif not met:
             opened.append(key)
         elif key in pending:
-            print(f"  note: {key} is met but still listed in {PENDING}")
+            print(f"  note: {key} is met but still listed in {args.pending}")
     if missed:
         print(f"FAIL release goals missed: {' '.join(missed)}")
         return 1
     if opened:
-        print(f"OPEN release goals: {' '.join(opened)} missed and listed in {PENDING}; the rest met")
+        print(f"OPEN release goals: {' '.join(opened)} missed and listed in {args.pending}; the rest met")
         return 0
     print("PASS release goals: every goal met")
     return 0
