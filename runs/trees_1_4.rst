@@ -280,13 +280,16 @@ from 15 ps before its mean moves that hold into the partition, which takes
 543 delay cells on its source links (72 on P13) and leaves 17 hold cells on
 the top's. Run T29 routes with an overflow of 332 and keeps a BUFx3 stage
 ahead of the partitions' pins. Flat timing on the layout tool's extraction
-gives +39.1 ps of setup at SS and +7.5 ps of hold at FF. The release's
-clean rebuild makes the same layouts as runs P17 and T29.
+gives +39.1 ps of setup at SS and +7.5 ps of hold at FF. The clean
+rebuild of commit 81dbfca made the same layouts, and on the sign-off's
+extraction the skew is 54.3 ps at SS and 48.0 ps at FF.
 
 8. Not done
 ===========
 
-The clean rebuild, the revised top's whole sign-off run and the release
-runs were not made on these layouts. The power ratio check ran on runs P12
-and T19, P13 and T20, and P13 and T21. The power left on with tracing off,
-and with it both ratios, is open.
+The layouts of runs P17, T29 and E4 passed their whole sign-off runs and
+every own check in the clean rebuild of commit 81dbfca
+(``count_layout.rst``), but no release run was made on them. The power
+left on with tracing off, and with it both ratios, is open, and so are the
+mean insertion and the delay cells on the source links against the
+release 1.4 goals.
