@@ -75,10 +75,10 @@ Reset          Minimum length                Notes
 ``exp_rst_n``  16 cycles of ``exp_clk``      Records in the export buffer are lost
 =============  ============================  ===============================================
 
-After ``rst_n`` rises, no credit is returned for 16 cycles, the 64 initial
-credits of each source follow one a cycle, and ``STATUS.READY`` reads 1
-from 2 cycles after the last initial credit (TCU interface specification,
-sections 4.3 and 5.2).
+After ``rst_n`` rises in cycle c, the 64 initial credits of each source
+start in cycle c + 16 or c + 17 and follow one a cycle, and
+``STATUS.READY`` reads 1 from 2 cycles after the last initial credit (TCU
+interface specification, sections 4.3 and 5.2).
 
 The sync count ``sync_count`` must increase by exactly one in every trace
 clock cycle while ``rst_n`` is high. It must be the same count from which
