@@ -29,8 +29,14 @@ removes.
 =======
 
 Runs P17, T29 and E4 are the layouts of the clean rebuild of commit
-81dbfca, made by ``make signoff`` with the sign-off run with ``--record``,
-from an empty build. An earlier clean rebuild of commit 930be94, with the
+ab46db7, made by ``make signoff`` from an empty build, which ended with no
+failed step: every sign-off run passed with its record compared, and every
+own check, long proof and planted fault gave its expected verdict. The
+clean rebuild of commit 81dbfca before it made the same layouts with the
+sign-off run with ``--record``, which wrote ``runs/signoff.csv``. Its
+release goal check's fault failed, since the open goals of ``tb/pending``
+hid the planted miss, and the check now reads an empty list in its fault.
+An earlier clean rebuild of commit 930be94, with the
 revision 2 frozen list and ``tb/pending`` of commit 93a20f4 taken in before
 the runs that read them, made the same layouts and passed the same
 sign-off runs. Its scan shift check could not build the netlists, since
@@ -69,8 +75,8 @@ Block power at full load (sign-off)            115.7 mW      --            105.0
 Revision 2 cells added, removed, rerouted      31, 6, 196    --            28, 7, 183
 =============================================  ============  ============  ============
 
-Every sign-off run passed: ``tcu_part`` 28 checks, ``tcu`` 30 and
-``tcu_rev2`` 31, the record written, not compared. The register files'
+Every sign-off run passed: ``tcu_part`` 29 checks, ``tcu`` 31 and
+``tcu_rev2`` 32, the record among them. The register files'
 write clocks reach the files from 313.0 ps at SS, against 254.9 ps on the
 development run of the old trees (run T22), where they set a skew of
 137.2 ps. The top now keeps a BUFx3 stage ahead of the partitions' clock

@@ -49,8 +49,8 @@ P17   P14, the same from 15 ps       sign-off PASS   +41.5   0      +6.1    1   
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 
 Runs P14 to P16 were built only to lay out tops on them (``trees_1_4.rst``,
-section 7). Run P17 is the partition of the clean rebuild of commit 81dbfca
-(``count_layout.rst``), whose whole sign-off passed 28 checks with a
+section 7). Run P17 is the partition of the clean rebuild of commit ab46db7
+(``count_layout.rst``), whose whole sign-off passed 29 checks with a
 full-load power of 20.3 mW and a static drop of 0.206% (limit 0.4%).
 
 Runs P12 and P13 are development builds of release 1.4, not its clean
@@ -132,8 +132,8 @@ Runs T22 to T29 lay out the top with ``COUNT`` corrected
 (``count_layout.rst``). Global routing failed on runs T23 to T28, with the
 source links' hold repaired at the top (``trees_1_4.rst``, section 7). Run
 T22's skew over the flip-flops and the register files was 137.2 ps at SS.
-Run T29 is the top of the clean rebuild of commit 81dbfca, whose whole
-sign-off passed 30 checks with a full-load power of 105.0 mW and a static
+Run T29 is the top of the clean rebuild of commit ab46db7, whose whole
+sign-off passed 31 checks with a full-load power of 105.0 mW and a static
 drop of 1.41% (limit 2.0%), both estimates, and a skew of 54.3 ps at SS.
 
 Runs T19 to T21 are development builds of release 1.4 (``trees_1_4.rst``).
@@ -190,9 +190,9 @@ E3    The same ECO on T18, design    sign-off PASS   +21.1   0      +8.3    --  
 E4    The same ECO on T29            sign-off PASS   +43.7   0      +5.3    --        0     2,089 um2
 ====  =============================  ==============  ======  =====  ======  ========  ====  ===========
 
-Run E4 is the revised top of the clean rebuild of commit 81dbfca. It adds
+Run E4 is the revised top of the clean rebuild of commit ab46db7. It adds
 28 cells, removes 7 and reroutes 183 nets, within its goals, and its whole
-sign-off passed 31 checks.
+sign-off passed 32 checks.
 
 Run E3 is the revised top of release 1.3, made on run T18 in the clean
 rebuild of commit fa11445 with the ECO stage that repairs only the nets of

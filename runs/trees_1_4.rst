@@ -281,14 +281,14 @@ from 15 ps before its mean moves that hold into the partition, which takes
 the top's. Run T29 routes with an overflow of 332 and keeps a BUFx3 stage
 ahead of the partitions' pins. Flat timing on the layout tool's extraction
 gives +39.1 ps of setup at SS and +7.5 ps of hold at FF. The clean
-rebuild of commit 81dbfca made the same layouts, and on the sign-off's
+rebuild of commit ab46db7 made the same layouts, and on the sign-off's
 extraction the skew is 54.3 ps at SS and 48.0 ps at FF.
 
 8. Not done
 ===========
 
 The layouts of runs P17, T29 and E4 passed their whole sign-off runs and
-every own check in the clean rebuild of commit 81dbfca
+every own check in the clean rebuild of commit ab46db7
 (``count_layout.rst``), but no release run was made on them. The power
 left on with tracing off, and with it both ratios, is open, and so are the
 mean insertion and the delay cells on the source links against the
