@@ -80,9 +80,9 @@ start in cycle c + 16 or c + 17 and follow one a cycle, and
 ``STATUS.READY`` reads 1 from 2 cycles after the last initial credit (TCU
 interface specification, sections 4.3 and 5.2).
 
-The sync count ``sync_count`` must increase by exactly one in every trace
-clock cycle while ``rst_n`` is high. It must be the same count from which
-the sources take their stamps.
+The sync count ``sync_count`` must step by one in the cycles that the TCU
+interface specification, section 3, gives, which begin before ``rst_n``
+rises. It must be the same count from which the sources take their stamps.
 
 3. Source links
 ===============

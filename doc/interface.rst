@@ -66,9 +66,13 @@ Scan chains 0 to 15 run through the partitions (chains 4N to 4N+3 through
 =============
 
 ``sync_count`` is the chip's global sync count. It must increase by exactly
-one in every trace clock cycle while ``rst_n`` is high. The unit derives
-the count of each pipeline stage from it, and a count that stops or jumps
-breaks the ordering and the stamps. The order check of section 8.4 spans
+one in every trace clock cycle from cycle c - 4 (section 10.1) until
+``rst_n`` next falls. The unit derives the count of each pipeline stage
+from it, and a count that stops or jumps while ``rst_n`` is high breaks the
+ordering and the stamps. ``COUNT`` is derived from the count of 7 cycles
+before the read, and the register port performs reads from cycle c + 4 on
+(section 5.1), so a count that stops or jumps just before ``rst_n`` rises
+breaks the first reads of ``COUNT``. The order check of section 8.4 spans
 traces, so a count that jumps back between two traces sets ``ORDER`` on the
 first record of the next trace.
 
@@ -169,19 +173,20 @@ trace clock domain.
    once it has seen ``cfg_ack`` low.
 
 ``cfg_ack`` rises exactly 2 cycles after ``cfg_req`` rises, unless the
-access waits (section 5.3), and falls 1 to 3 cycles after ``cfg_req``
-falls. A read has no side effect.
+access waits (section 5.3) or the request is raised before cycle c + 4 of
+a reset (below), and falls 1 to 3 cycles after ``cfg_req`` falls. A read
+has no side effect.
 ``cfg_rdata`` is 0 while ``cfg_ack`` is low and during the acknowledge of a
 write. Address bits 1:0 are ignored.
 An address that is not in the map reads 0 and ignores writes, and its
 transfer completes normally.
 
 No transfer is accepted while the trace domain is in reset: ``cfg_ack``
-stays low. A request held through a reset is acknowledged in cycle c + 5
-or c + 6 (section 10.1), unless the access waits (section 5.3). A reset in
-the middle of a transfer ends it: ``cfg_ack`` falls, and whether a write
-took effect is not defined, since the reset clears every register that a
-write reaches.
+stays low. A request held through a reset, or raised before cycle c + 4,
+is acknowledged in cycle c + 5 or c + 6 (section 10.1), unless the access
+waits (section 5.3). A reset in the middle of a transfer ends it:
+``cfg_ack`` falls, and whether a write took effect is not defined, since
+the reset clears every register that a write reaches.
 
 5.2 Register map
 ----------------
